@@ -459,9 +459,9 @@ Latency and rate
 An uncontended request is granted in 6 cycles. Issue is held while a mass quote or a
 configuration is applied, during a tick, for one cycle where a read would meet a
 write-back in its bank, while an earlier execution on the same slot is still in the
-pipeline, and while the trip event queue is full. After a mass quote commits,
-executions are served for at least 16 cycles, or until the request port is idle for a
-cycle, before the next message. With ``book_tready`` and ``trip_ready`` high and no tick
+pipeline, and while the trip event queue is full. Up to two waiting mass quotes commit
+back to back. Waiting requests are then served until the request port is idle for a
+cycle, or for 32 cycles at most, before the next message. With ``book_tready`` and ``trip_ready`` high and no tick
 or enabling in progress, every request is granted within 200 cycles of its acceptance.
 
 The sustained rate is at least 1.2 quote entries per cycle over 64-entry messages on
@@ -471,9 +471,9 @@ Reset
 -----
 
 ``rst_n`` is synchronized to ``clk`` on both edges, so it can be asserted and released at
-any time. Two rising edges after ``rst_n`` falls, at the latest, every ready and valid
-output falls. The rest of the logic resets one cycle later. ``rst_n`` must stay low for at
-least 8 cycles.
+any time. Every ready and valid output falls at one rising edge, the third or fourth after
+``rst_n`` falls (the fourth when the first sample is metastable), and the rest of the logic
+resets one cycle later. ``rst_n`` must stay low for at least 8 cycles.
 
 A reset drops every accepted request whose grant has not been transferred, every quote
 packet that has not committed, and every book record, trip event and grant not yet
