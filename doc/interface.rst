@@ -369,7 +369,8 @@ Trip event
      - zero
 
 Trip events leave in the order of the trips. While the gateway holds ``trip_ready`` low,
-up to four events wait, and then issue holds.
+issue holds once two events wait. The queue holds eight, enough for the executions
+already past issue.
 
 Book-update stream
 ------------------
