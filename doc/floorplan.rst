@@ -1,0 +1,384 @@
+Pelmo-MMP floorplan
+===================
+
+The block is a 3:2 rectangle with its long edge to the north, where the order book lies and
+every data interface leaves. The sixteen slot banks fill two fields, one on the west side
+and one on the east side, each two banks high. Between them a hub reaches from the south
+edge to the north edge and holds the crossbar, the execution pipeline, ingress, the commit
+scheduler, egress, protection and the trip sequencer, with the protection and staging
+macros. The bank-slice logic sits in vertical channels inside the bank fields, next to the
+pins of its macros.
+
+Every macro stands upright (R0 or MY). A bank turned by 90 degrees would put its transistors
+across the gate direction of the FinFET process, so R90 and its variants are never used,
+and the floorplan check fails on them.
+
+Outline
+-------
+
+The outline follows from the synthesized netlist. The floorplan script adds the area of the
+standard cells and of the macros, divides by the starting utilization of 52%, and solves
+for a 3:2 die whose core lies one margin inside it. The die height is rounded to 0.54 um,
+so that the die width stays on the 0.054 um site grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells in the netlist
+     - 7,947.0 um2
+   * - macros (16 x 256x128, 4 x 256x64, 4 x 64x64)
+     - 26,217.0 um2
+   * - core target at 52%
+     - 65,700 um2
+   * - core margin
+     - 2.16 um (8 rows) on every side
+   * - die
+     - 319.140 x 212.760 um (67,900 um2)
+   * - core
+     - 314.820 x 208.440 um (65,621 um2)
+   * - utilization at the floorplan, taps included
+     - 52.54%
+
+Height and width sums
+~~~~~~~~~~~~~~~~~~~~~
+
+Banks stand directly on top of one another, and the lower row sits flush with the south
+edge of the core, so that no short rows are left below it.
+
+.. list-table:: Height at 16 banks
+   :header-rows: 1
+
+   * - part
+     - um
+   * - south margin
+     - 2.16
+   * - lower bank row
+     - 84.00
+   * - upper bank row
+     - 84.00
+   * - north band above the bank fields (at least 30)
+     - 40.44
+   * - north margin
+     - 2.16
+   * - die height
+     - 212.76
+
+A bank pair is a mirrored bank (MY), a channel and an R0 bank. The R0 column starts at the
+first 0.432 um grid point (site and M5 track grid) at least 10 um past the mirrored bank,
+and the next pair starts on the grid past the R0 bank, back to back with it.
+
+.. list-table:: Width at 16 banks
+   :header-rows: 1
+
+   * - part
+     - um
+   * - west margin
+     - 2.16
+   * - west field, two pairs of 16.72 + 10.064 + 16.72, 0.192 apart
+     - 87.136
+   * - hub
+     - 140.528
+   * - east field, as the west one
+     - 87.136
+   * - gap to the east core edge
+     - 0.020
+   * - east margin
+     - 2.16
+   * - die width
+     - 319.140
+
+At 12 banks the same derivation gives a die of about 280 x 187 um. The two bank rows then
+leave about 14 um above them, less than the 30 um that the script requires for the north
+band, so the script stops with an error. A 12-bank build needs that band and the pin
+field above the west field reviewed first. The script would place two pairs on the west
+side and one on the east side.
+
+Banks
+-----
+
+Bank k is the macro of generate index k, found by master name and by the first bracketed
+index in its instance name. Pair p holds banks 4p to 4p+3. Pairs 0 and 1 form the west
+field (pair 0 at the west edge), and pairs 2 and 3 the east field (pair 3 at the east
+edge). In each pair the even column of banks is mirrored. The distance is measured from the
+hub point (159.6, 86.2 um), the centre of the hub on the seam between the bank rows, to the
+middle of the bank's pin edge, along x and y.
+
+The slack columns come from the placed design at the slow corner (0.63 V, 100 C) with
+ideal clocks, wires estimated from placement, 5% OCV and the 10% derate of the macros'
+typical-only views, so they are estimates. The request column is the worst path into any
+input of the bank, and the return column the worst path through its read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - orientation
+     - pin edge x, y (um)
+     - distance (um)
+     - request slack (ps)
+     - return slack (ps)
+   * - 0
+     - MY
+     - 18.9, 44.2
+     - 182.7
+     - -957.6
+     - -957.6
+   * - 1
+     - MY
+     - 18.9, 128.2
+     - 182.7
+     - -407.0
+     - -413.7
+   * - 2
+     - R0
+     - 28.9, 44.2
+     - 172.6
+     - -493.5
+     - -493.5
+   * - 3
+     - R0
+     - 28.9, 128.2
+     - 172.6
+     - -427.1
+     - -427.1
+   * - 4
+     - MY
+     - 62.5, 44.2
+     - 139.0
+     - -282.1
+     - -282.1
+   * - 5
+     - MY
+     - 62.5, 128.2
+     - 139.0
+     - -347.4
+     - -347.4
+   * - 6
+     - R0
+     - 72.6, 44.2
+     - 129.0
+     - -362.0
+     - -362.0
+   * - 7
+     - R0
+     - 72.6, 128.2
+     - 129.0
+     - -272.0
+     - -272.0
+   * - 8
+     - MY
+     - 246.5, 44.2
+     - 129.0
+     - -299.4
+     - -299.4
+   * - 9
+     - MY
+     - 246.5, 128.2
+     - 129.0
+     - -332.5
+     - -332.5
+   * - 10
+     - R0
+     - 256.6, 44.2
+     - 139.0
+     - -425.3
+     - -447.7
+   * - 11
+     - R0
+     - 256.6, 128.2
+     - 139.0
+     - -349.6
+     - -349.6
+   * - 12
+     - MY
+     - 290.2, 44.2
+     - 172.6
+     - -691.5
+     - -691.5
+   * - 13
+     - MY
+     - 290.2, 128.2
+     - 172.6
+     - -475.5
+     - -475.5
+   * - 14
+     - R0
+     - 300.2, 44.2
+     - 182.7
+     - -609.7
+     - -609.7
+   * - 15
+     - R0
+     - 300.2, 128.2
+     - 182.7
+     - -498.3
+     - -498.3
+
+For most banks the request and return figures are one path. It starts at the bank's read
+data, passes the slice's merge logic and ends at the same bank's write data. The read data
+also feeds the return multiplexer in the hub, so the placer draws the slice's first gates
+toward the hub (for bank 0 an INVx6 at x = 152 um with 33 loads, 390 ps) and the merged word
+travels back to the bank. The paths will be judged again once the read data is registered
+in the slice before it leaves for the hub.
+
+Other macros
+------------
+
+The four snapshot macros stand as one mirrored pair, two high, against the back of the east
+field, with a 10 um channel of their own, and their tops within 2.16 um of the top of
+the bank fields. The counter and limit files stand west of them, facing the hub centre (R0). The two
+staging files stand at the west side of the hub at the same height, mirrored so that their
+pins face the ingress logic. The staging files are told from the protection files by the
+pattern ``*stag*`` in their instance names.
+
+Keep-outs
+---------
+
+Rows are cut 1.08 um around every macro on all sides, and each remaining row segment ends in
+a tap cell, so the short rows beside and between macros stay within the 30 um tap distance.
+Taps stand every 25 um in longer rows. The slivers between back-to-back banks (0.192 um)
+hold no rows. Macro corners lie on the 0.432 um grid in x and on the 0.048 um M4 track grid
+in y, which keeps the bank pins on their tracks in R0 and MY. A partial placement blockage
+of 70% over the bank channels was tried and left the channels empty, so none is used.
+
+Pins
+----
+
+Data pins stand on the north edge on M5, and clock, reset, tick and scan pins on the south
+edge on M5. Every pin lies on an M5 track (offset 0.012 um, pitch 0.048 um). Within each
+interface the control bits come first, then the data bits in ascending order from west to
+east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - order from west to east
+     - span (um)
+     - pitch (um)
+   * - quote stream
+     - ``quote_tvalid``, ``quote_tlast``, ``quote_tready``, ``quote_tdata[0]`` to ``[255]``
+     - 4.9 to 128.7
+     - 0.480
+   * - execution request and grant, centred on the hub
+     - ``exec_req_valid``, ``exec_req_ready``, ``exec_req_data[0]`` to ``[63]``,
+       ``exec_grant_valid``, ``exec_grant_data[0]`` to ``[31]``
+     - 138.4 to 180.7
+     - 0.432 to 0.480
+   * - book update
+     - ``book_tvalid``, ``book_tlast``, ``book_tready``, ``book_tdata[0]`` to ``[255]``
+     - 189.5 to 288.6
+     - 0.384
+   * - trip event
+     - ``trip_valid``, ``trip_ready``, ``trip_data[0]`` to ``[63]``
+     - 296.6 to 315.3
+     - 0.288
+   * - south centre
+     - ``rst_n``, ``tick``, ``clk`` (at the centre, 159.56), ``scan_en``
+     - 157.2 to 160.8
+     - 1.2
+   * - scan
+     - ``scan_in[i]`` and ``scan_out[i]`` at the middle of the i-th sixteenth of the core
+     - 11.4 to 307.7
+     - 1.2 within a pair
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width, spacing, pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018, pitch 0.54
+   * - M5
+     - vertical straps, joined to the macros' M4 supply bars
+     - 0.12, 0.072, 5.4
+   * - M6
+     - horizontal straps
+     - 0.288, 0.096, 5.4
+   * - M8
+     - horizontal top straps
+     - 1.6, 1.2, 21.6
+   * - M9
+     - vertical top straps and the block's supply pins
+     - 1.6, 1.2, 21.6
+
+M6 and M8 both run horizontally, so M6 joins M9 by stacked vias through M7 and M8 where
+they cross. These stacks and the M8 to M9 vias use a cut pitch of 0.114 um. M7 carries no
+supply straps and stays free for signals. The kit gives M8 and M9 no resistance, so the
+placement script sets 8.4e-3 and 8.9e-3 ohm per square for them. Both supply nets pass the
+connectivity check of the grid after it is built.
+
+Scan chains
+-----------
+
+After the floorplan every flip-flop becomes the SDFH cell of the same drive and threshold,
+except the two synchronizer stages of ``reset_sync`` (``sync_first`` and ``sync_second``),
+which stay plain flip-flops. Scan enable goes to every scan flop. After global placement
+the scan flops are sorted by x and cut into 16 strips of equal count. Chain i runs from
+``scan_in[i]`` up the west half of strip i and down its east half to ``scan_out[i]``, so
+both ends lie near their pins. The chains invert, since SDFH has only QN. The tie cell that
+the synthesized netlist puts on each scan output is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - scan flops
+     - 14,024
+   * - flops kept out of the chains
+     - 2
+   * - chain length
+     - 876 to 877
+
+Checks
+------
+
+``flow/checks.tcl`` holds a floorplan or a placed design (DEF) and the flow's settings to
+these rules, and exits with an error on any failure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - outline
+     - die aspect 1.5 within 0.005, width over height
+   * - utilization
+     - cells, taps and macros over the core, 52% within one point, at the floorplan
+   * - macro_orientation
+     - R0, R180, MX or MY, and R0 or MY for banks
+   * - keep_outs
+     - macros inside the core without overlap, no cell within 1.08 um of a macro
+   * - pin_edges
+     - data ports on the north edge, all others on the south edge
+   * - pin_order
+     - every bus in bit order from west to east, interfaces in the order of the pin table,
+       ``clk`` within one pitch of the centre
+   * - routing_layers
+     - signal layers of the flow up to M7, supply layers M8 and M9, signal pins up to M7,
+       supply pins on M8 or M9
+   * - scan_chains
+     - 16 chains, each traced from ``scan_in[i]`` through buffers and inverters to
+       ``scan_out[i]``, every scan flop on exactly one chain
+
+``tests/cases/floorplan_faults.tcl`` turns a bank by 90 degrees, swaps two data bits,
+moves a data pin to the south edge, moves a cell into a halo and breaks chain 3. With it
+the check must fail on the five items above it names. Routed wires are not traced by this
+check; their layers are judged at sign-off.
+
+What was run
+------------
+
+The floorplan, scan, grid and placement stages ran on the 16-bank synthesized netlist with
+the functional constraints, and the check passed on the floorplan and the placed design and
+failed on the fault file as intended. Clock tree, routing, hold and the shift mode were not
+run. The worst placed slack at the slow corner is -957.6 ps, on the bank-slice paths
+described under Banks.

@@ -1,0 +1,98 @@
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# run
+set design pelmo_mmp
+set threads [env_or PELMO_THREADS 4]
+set build_dir [env_or PELMO_FLOW_DIR build/flow]
+set netlist [env_or PELMO_NETLIST build/synth/pelmo_mmp.v]
+set sdc_file [env_or PELMO_SDC build/synth/pelmo_mmp.sdc]
+file mkdir $build_dir
+
+# kit
+set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
+                 OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+foreach macro $macro_masters {
+  lappend slow_libs $platform_dir/lib/NLDM/$macro.lib
+}
+set site asap7sc7p5t
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+
+# floorplan
+# Die height snaps to 0.54 um so that the 3:2 width stays on the 0.054 um site grid.
+set utilization 0.52
+set aspect 1.5
+set die_step 0.54
+set core_margin 2.16
+# Macro corners snap to 0.432 um in x (site and M5 track grid) and to 2.16 um in y (row and M4
+# track grid), except where a macro stacks on another one.
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set bank_master fakeram_256x128
+set snapshot_master fakeram_256x64
+set regfile_master fakeregfile_64x64
+set bank_index_pattern {\[([0-9]+)\\?\]}
+set staging_pattern {*stag*}
+set bank_channel 10.0
+set macro_halo 1.08
+set macro_gap 4.32
+set north_band 30.0
+set tap_distance 25
+
+# pins
+set north_pin_layer M5
+set south_pin_layer M5
+set pin_width 0.024
+set pin_length 0.5
+set stream_pin_pitch 0.336
+set exec_pin_pitch 0.48
+set south_pin_pitch 1.2
+
+# power grid
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m8 {width 1.6 spacing 1.2 pitch 21.6 offset 2.0}
+set strap_m9 {width 1.6 spacing 1.2 pitch 21.6 offset 2.0}
+set top_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# placement and scan
+set place_density 0.62
+set scan_chains 16
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set sync_patterns {*rst*sync* *reset_sync*sync_first* *reset_sync*sync_second*}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
