@@ -197,8 +197,9 @@ of this list that applies:
 
 When ``quote_tlast`` comes early, the packet ends there. When it is missing on the last
 beat, beats are discarded up to and including the next beat with ``quote_tlast``. Reasons
-5 and 6 are checked again when the message commits, and a message whose maker has been
-disabled or has tripped since its validation is dropped then with reason 5 or 6.
+1 to 4 are decided as the packet arrives. Reasons 5 and 6 are decided when the message
+reaches its turn in stream order, just before it commits, so a configuration ahead of it
+in the stream has taken effect.
 
 Mass quote
 ~~~~~~~~~~

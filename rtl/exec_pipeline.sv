@@ -17,12 +17,14 @@ module exec_pipeline
   output logic [31:0] exec_grant_data,
 
   input  logic issue_hold,
+  input  logic [15:0] bank_busy,
   input  logic port_close,
   input  logic ready_enable,
   input  logic trip_queue_full,
   input  logic decrement_full,
   output logic port_empty,
   output logic pipe_empty,
+  output logic pipe_decided,
 
   output exec_read_t bank_read,
   input  slot_t bank_rdata,
@@ -156,6 +158,7 @@ module exec_pipeline
 
   assign pop = buffer_count != 2'd0
             && !issue_hold
+            && !bank_busy[head.slot[BANK_W-1:0]]
             && !trip_queue_full
             && !decrement_full
             && !slot_hazard
@@ -365,5 +368,6 @@ module exec_pipeline
   assign bank_write.data = write_image;
 
   assign pipe_empty = stage_valid == 5'd0;
+  assign pipe_decided = stage_valid[3:0] == 4'd0;
 
 endmodule

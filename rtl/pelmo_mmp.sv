@@ -51,6 +51,8 @@ module pelmo_mmp
 
   // execution pipeline and protection
   logic                issue_hold;
+  logic                pipe_decided;
+  logic [15:0]         bank_busy;
   logic                port_close;
   logic                ready_enable;
   logic                trip_queue_full;
@@ -105,12 +107,14 @@ module pelmo_mmp
     .exec_grant_valid (exec_grant_valid),
     .exec_grant_data  (exec_grant_data),
     .issue_hold       (issue_hold),
+    .bank_busy        (bank_busy),
     .port_close       (port_close),
     .ready_enable     (ready_enable),
     .trip_queue_full  (trip_queue_full),
     .decrement_full   (decrement_full),
     .port_empty       (port_empty),
     .pipe_empty       (pipe_empty),
+    .pipe_decided     (pipe_decided),
     .bank_read        (bank_read),
     .bank_rdata       (bank_rdata),
     .bank_write       (bank_write),
@@ -193,8 +197,6 @@ module pelmo_mmp
     .quote_tlast           (quote_tlast),
     .quote_tready          (quote_tready),
     .ready_enable          (ready_enable),
-    .maker_enabled         (maker_enabled),
-    .maker_tripped         (maker_tripped),
     .stage_write_even      (stage_write_even),
     .stage_write_odd       (stage_write_odd),
     .stage_write_addr      (stage_write_addr),
@@ -240,6 +242,7 @@ module pelmo_mmp
   ) u_commit_scheduler (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .tick                 (tick),
     .message_valid        (message_valid),
     .message              (message),
@@ -258,9 +261,11 @@ module pelmo_mmp
     .record_ready         (record_ready),
     .record_sent          (record_sent),
     .issue_hold           (issue_hold),
+    .bank_busy            (bank_busy),
     .port_close           (port_close),
     .port_empty           (port_empty),
     .pipe_empty           (pipe_empty),
+    .pipe_decided         (pipe_decided),
     .tick_start           (tick_start),
     .tick_done            (tick_done),
     .cfg_valid            (cfg_valid),
@@ -272,6 +277,7 @@ module pelmo_mmp
     .maker_tripped        (maker_tripped),
     .sweep_pause          (sweep_pause),
     .sweep_quiet          (sweep_quiet),
+    .sweep_covered        (sweep_covered),
     .scrub_request        (scrub_request)
   );
 

@@ -13,8 +13,6 @@ module quote_ingress
   output logic                    quote_tready,
 
   input  logic                    ready_enable,
-  input  logic [MAKERS-1:0]       maker_enabled,
-  input  logic [MAKERS-1:0]       maker_tripped,
 
   output logic                    stage_write_even,
   output logic                    stage_write_odd,
@@ -165,12 +163,7 @@ module quote_ingress
   logic push_config;
   logic allocate;
   logic release_packet;
-  logic maker_enabled_bit;
-  logic maker_tripped_bit;
   parse_state_t parse_next;
-
-  assign maker_enabled_bit = maker_enabled[packet_maker];
-  assign maker_tripped_bit = maker_tripped[packet_maker];
 
   // A packet end can only be decided while the reject register is free, so a beat that
   // may end a packet waits for it. Rejects are rare, so the early stall costs nothing.
@@ -241,12 +234,6 @@ module quote_ingress
           end else if (slot_seen || even_slot_bad || odd_slot_bad) begin
             reject_now = 1'b1;
             reject_reason = REJECT_SLOT;
-          end else if (!maker_enabled_bit) begin
-            reject_now = 1'b1;
-            reject_reason = REJECT_DISABLED;
-          end else if (maker_tripped_bit) begin
-            reject_now = 1'b1;
-            reject_reason = REJECT_TRIPPED;
           end else begin
             push_message = 1'b1;
           end

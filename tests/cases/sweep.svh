@@ -1,0 +1,155 @@
+// every slot of a maker in one row per bank, in messages of 64 entries
+task automatic fill_rows(int maker, int first_row, int rows, int bank_offset, int price);
+  entry_t list[$];
+  for (int row = first_row; row < first_row + rows; row++) begin
+    list.push_back(make_entry(slot_of(row, (row + bank_offset) % NUM_BANKS), price, 100, price + 1, 100));
+    if (list.size() == 64) begin
+      quote(maker, list);
+      list = {};
+    end
+  end
+  if (list.size() != 0) quote(maker, list);
+endtask
+
+task automatic fill_block(int maker, int first_row, int rows, int price);
+  entry_t list[$];
+  for (int row = first_row; row < first_row + rows; row++) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      list.push_back(make_entry(slot_of(row, bank), price, 100, price + 1, 100));
+      if (list.size() == 64) begin
+        quote(maker, list);
+        list = {};
+      end
+    end
+  end
+  if (list.size() != 0) quote(maker, list);
+endtask
+
+// every former slot of a maker must be empty now
+task automatic probe_rows(int maker, int first_row, int rows, int bank_offset, int price);
+  for (int row = first_row; row < first_row + rows; row++) begin
+    send_request(maker, slot_of(row, (row + bank_offset) % NUM_BANKS), 0, price, 1);
+  end
+  wait_idle(2000);
+endtask
+
+task automatic run_sweep();
+  entry_t list[$];
+  int id;
+  int config_id;
+  int granted_before;
+
+  // a second maker trips in mid-walk and joins it (L3)
+  enable_maker(3, 0, FULL_LIMIT, 511);
+  enable_maker(9, 0, FULL_LIMIT, 511);
+  wait_idle(1000);
+  fill_rows(3, 0, 256, 0, 30);
+  fill_rows(9, 0, 256, 5, 90);
+  wait_idle(3000);
+  send_request(3, slot_of(200, 200 % NUM_BANKS), 0, 30, 1);
+  while (model.deletes_seen[3] < 100) begin
+    if (model.pending_deletes_of(3) == 0 && model.tripped[3]) fail("walk of maker 3 ended before maker 9 could join");
+    @(stepped);
+  end
+  send_request(9, slot_of(7, (7 + 5) % NUM_BANKS), 0, 90, 1);
+  wait_idle(5000);
+  if (model.deletes_seen[3] != 256 || model.deletes_seen[9] != 256) begin
+    fail($sformatf("deletes: maker 3 %0d, maker 9 %0d, 256 each expected", model.deletes_seen[3], model.deletes_seen[9]));
+  end
+  enable_maker(3, FULL_LIMIT, FULL_LIMIT, 511);
+  enable_maker(9, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle(1000);
+  granted_before = model.granted;
+  probe_rows(3, 0, 256, 0, 30);
+  probe_rows(9, 0, 256, 5, 90);
+  if (model.granted != granted_before) fail("a swept slot was granted after enabling again");
+
+  // a trip between validation and commit drops the message (L1)
+  enable_maker(4, FULL_LIMIT, FULL_LIMIT, 511);
+  enable_maker(5, 3, FULL_LIMIT, 511);
+  enable_maker(6, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle(1000);
+  list = {};
+  for (int bank = 1; bank < 5; bank++) list.push_back(make_entry(slot_of(1, bank), 60, 1000, 61, 1000));
+  quote(6, list);
+  list = {make_entry(slot_of(2, 2), 50, 100, 51, 100), make_entry(slot_of(3, 3), 50, 100, 51, 100)};
+  quote(5, list);
+  wait_idle(1000);
+  begin
+    int first_id;
+    bit filler_stop;
+    filler_stop = 0;
+    list = {};
+    for (int i = 0; i < 64; i++) list.push_back(make_entry(slot_of(100 + i / 16, i % 16), 40, 100, 41, 100));
+    fork
+      while (!filler_stop) begin
+        if (request_queue.size() < 2) send_request(6, slot_of(1, 1 + cycle % 4), 0, 60, 1);
+        @(stepped);
+      end
+      begin
+        send_quote(4, list, first_id);
+        while (model.message_outcome(first_id) != OUTCOME_COMMITTED || model.commit_active) @(stepped);
+        list = {make_entry(slot_of(110, 2), 55, 10, 56, 10), make_entry(slot_of(111, 3), 55, 10, 56, 10)};
+        send_quote(5, list, id);
+        while (quote_queue.size() != 0 || quote_tvalid) @(stepped);
+        send_request(5, slot_of(2, 2), 0, 50, 2);
+        send_request(5, slot_of(3, 3), 0, 50, 2);
+        wait_cycles(40);
+        filler_stop = 1;
+      end
+    join
+  end
+  wait_idle(3000);
+  expect_tripped(5, 1, "tripping execution behind a validated message");
+  expect_outcome(id, OUTCOME_REJECTED, 6, "message of a maker that tripped before its commit");
+
+  // a delete and a newer quote on one slot keep their order (review case 2)
+  enable_maker(10, 0, FULL_LIMIT, 511);
+  enable_maker(11, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle(1000);
+  fill_block(10, 0, 32, 70);
+  wait_idle(3000);
+  book_ready_percent = 50;
+  send_request(10, slot_of(31, 0), 0, 70, 1);
+  list = {};
+  for (int i = 0; i < 64; i++) list.push_back(make_entry(slot_of(i / 16, i % 16), 75, 20, 76, 20));
+  quote(11, list);
+  list = {};
+  for (int i = 0; i < 64; i++) list.push_back(make_entry(slot_of(28 + i / 16, i % 16), 77, 20, 78, 20));
+  quote(11, list);
+  wait_idle(5000);
+  book_ready_percent = 100;
+  for (int i = 0; i < 64; i++) send_request(11, slot_of(i / 16, i % 16), 0, 75, 20);
+  wait_idle(2000);
+
+  // enabling waits for the walk of the same maker
+  enable_maker(12, 0, FULL_LIMIT, 511);
+  wait_idle(1000);
+  fill_block(12, 64, 32, 120);
+  wait_idle(3000);
+  send_request(12, slot_of(64, 0), 0, 120, 1);
+  wait_cycles(8);
+  send_config(12, 1, FULL_LIMIT, FULL_LIMIT, 511, config_id);
+  list = {};
+  for (int i = 0; i < 64; i++) list.push_back(make_entry(slot_of(64 + i / 16, i % 16), 125, 20, 126, 20));
+  send_quote(12, list, id);
+  wait_idle(5000);
+  expect_outcome(id, OUTCOME_COMMITTED, 0, "mass quote behind enabling during a walk");
+  granted_before = model.granted;
+  for (int i = 0; i < 64; i++) send_request(12, slot_of(64 + i / 16, i % 16), 1, 126, 20);
+  wait_idle(2000);
+  if (model.granted != granted_before + 64) fail("quote made after enabling again was lost to the walk");
+
+  // disabling sweeps the maker, and enabling again finds nothing left
+  enable_maker(13, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle(1000);
+  fill_rows(13, 0, 64, 9, 130);
+  wait_idle(2000);
+  send_config(13, 0, FULL_LIMIT, FULL_LIMIT, 511, config_id);
+  send_config(13, 1, FULL_LIMIT, FULL_LIMIT, 511, config_id);
+  wait_idle(3000);
+  if (model.deletes_seen[13] != 64) fail($sformatf("disabling deleted %0d slots, 64 expected", model.deletes_seen[13]));
+  granted_before = model.granted;
+  probe_rows(13, 0, 64, 9, 130);
+  if (model.granted != granted_before) fail("a slot of a disabled maker survived its walk");
+endtask

@@ -1,0 +1,171 @@
+// packets pushed beat by beat, each with the reason that it must be rejected with
+task automatic reject_case(bit [255:0] beats[$], bit lasts[$], int reason, string what);
+  int id;
+  id = beats[0][55:24];
+  foreach (beats[i]) push_beat(beats[i], lasts[i]);
+  wait_idle(1000);
+  expect_outcome(id, OUTCOME_REJECTED, reason, what);
+endtask
+
+function automatic bit [255:0] lane_beat(entry_t low, entry_t high, bit upper);
+  bit [255:0] beat;
+  beat = '0;
+  beat[127:0] = entry_lane(low);
+  if (upper) beat[255:128] = entry_lane(high);
+  return beat;
+endfunction
+
+task automatic run_validation();
+  bit [255:0] header;
+  bit [255:0] beat;
+  entry_t one;
+  entry_t list[$];
+  int id;
+  one = make_entry(slot_of(9, 3), 700, 30, 701, 30);
+  enable_maker(1, FULL_LIMIT, FULL_LIMIT, 511);
+  enable_maker(3, 0, FULL_LIMIT, 511);
+  wait_idle(1000);
+  list = {make_entry(slot_of(8, 3), 700, 30, 701, 30)};
+  quote(3, list);
+  wait_idle(500);
+  send_request(3, slot_of(8, 3), 0, 700, 1);
+  wait_idle(1000);
+  expect_tripped(3, 1, "setup");
+
+  // unknown type
+  header = quote_header(1, 1, next_id++);
+  header[7:0] = 0;
+  reject_case({header}, {1'b1}, 1, "type 0");
+  header = quote_header(1, 1, next_id++);
+  header[7:0] = 3;
+  reject_case({header, lane_beat(one, one, 1), lane_beat(one, one, 1)}, {1'b0, 1'b0, 1'b1}, 1, "type 3");
+  header = quote_header(1, 1, next_id++);
+  header[7:0] = 255;
+  header[15] = 1;
+  reject_case({header, lane_beat(one, one, 0)}, {1'b0, 1'b1}, 1, "type 255 with a reserved bit");
+
+  // framing
+  header = quote_header(1, 0, next_id++);
+  reject_case({header}, {1'b1}, 2, "entry count 0");
+  header = quote_header(1, 65, next_id++);
+  begin
+    bit [255:0] beats[$];
+    bit lasts[$];
+    beats.push_back(header);
+    lasts.push_back(0);
+    for (int i = 0; i < 33; i++) begin
+      beats.push_back(lane_beat(one, one, 1));
+      lasts.push_back(i == 32);
+    end
+    reject_case(beats, lasts, 2, "entry count 65");
+  end
+  header = config_header(1, 1, FULL_LIMIT, FULL_LIMIT, 511, next_id++);
+  header[23:16] = 1;
+  reject_case({header}, {1'b1}, 2, "configuration with an entry count");
+  header = quote_header(1, 4, next_id++);
+  reject_case({header}, {1'b1}, 2, "tlast on the header of a mass quote");
+  header = quote_header(1, 4, next_id++);
+  reject_case({header, lane_beat(one, one, 1)}, {1'b0, 1'b1}, 2, "tlast early");
+  header = quote_header(1, 2, next_id++);
+  reject_case({header, lane_beat(one, one, 1), lane_beat(one, one, 1), header}, {1'b0, 1'b0, 1'b0, 1'b1}, 2,
+              "tlast missing");
+  header = config_header(1, 1, FULL_LIMIT, FULL_LIMIT, 511, next_id++);
+  reject_case({header, header}, {1'b0, 1'b1}, 2, "configuration without tlast");
+  header = quote_header(1, 2, next_id++);
+  header[7:0] = 7;
+  reject_case({header, lane_beat(one, one, 1)}, {1'b0, 1'b1}, 1, "unknown type before framing");
+
+  // reserved bits
+  header = quote_header(1, 1, next_id++);
+  header[14] = 1;
+  reject_case({header, lane_beat(one, one, 0)}, {1'b0, 1'b1}, 3, "header bit 14");
+  header = quote_header(1, 1, next_id++);
+  header[100] = 1;
+  reject_case({header, lane_beat(one, one, 0)}, {1'b0, 1'b1}, 3, "mass quote header bit 100");
+  for (int i = 0; i < 4; i++) begin
+    int bit_index;
+    bit_index = i == 0 ? 60 : i == 1 ? 90 : i == 2 ? 120 : 200;
+    header = config_header(1, 1, FULL_LIMIT, FULL_LIMIT, 511, next_id++);
+    header[bit_index] = 1;
+    reject_case({header}, {1'b1}, 3, $sformatf("configuration bit %0d", bit_index));
+  end
+  for (int i = 0; i < 4; i++) begin
+    int bit_index;
+    bit_index = i == 0 ? 13 : i == 1 ? 45 : i == 2 ? 100 : 128 + 13;
+    header = quote_header(1, 2, next_id++);
+    beat = lane_beat(one, one, 1);
+    beat[bit_index] = 1;
+    reject_case({header, beat}, {1'b0, 1'b1}, 3, $sformatf("entry beat bit %0d", bit_index));
+  end
+  header = quote_header(1, 3, next_id++);
+  beat = lane_beat(one, one, 0);
+  beat[128 + 20] = 1;
+  reject_case({header, lane_beat(one, one, 1), beat}, {1'b0, 1'b0, 1'b1}, 3, "upper lane of an odd count");
+  header = quote_header(2, 1, next_id++);
+  header[15] = 1;
+  reject_case({header, lane_beat(one, one, 0)}, {1'b0, 1'b1}, 3, "reserved bit from a disabled maker");
+
+  // maker state
+  header = quote_header(2, 1, next_id++);
+  reject_case({header, lane_beat(one, one, 0)}, {1'b0, 1'b1}, 5, "maker not enabled");
+  header = quote_header(3, 1, next_id++);
+  reject_case({header, lane_beat(one, one, 0)}, {1'b0, 1'b1}, 6, "maker tripped");
+
+  // the stream is back in step
+  list = {one, make_entry(slot_of(9, 4), 800, 0, 801, 40), make_entry(slot_of(9, 5), 900, 0, 901, 0),
+          make_entry(slot_of(9, 6), 0, 5, 0, 5)};
+  send_quote(1, list, id);
+  wait_idle(1000);
+  expect_outcome(id, OUTCOME_COMMITTED, 0, "valid mass quote after the rejects");
+
+  // request refusals
+  send_request(2, slot_of(9, 3), 0, 700, 1);
+  send_request(1, slot_of(10, 3), 0, 700, 1);
+  send_request(1, slot_of(8, 3), 0, 700, 1);
+  send_request(1, slot_of(9, 4), 0, 800, 1);
+  send_request(1, slot_of(9, 5), 0, 900, 1);
+  send_request(1, slot_of(9, 3), 0, 701, 1);
+  send_request(1, slot_of(9, 3), 0, 700, 0);
+  send_request(1, slot_of(9, 3), 0, 700, 31);
+  send_request(1, slot_of(9, 6), 1, 0, 5);
+  begin
+    bit [63:0] data;
+    data = request_data(1, slot_of(9, 3), 0, 700, 30);
+    data[63:61] = 3'b111;
+    request_queue.push_back(data);
+  end
+  send_request(1, slot_of(9, 3), 0, 700, 1);
+  send_request(1, slot_of(9, 4), 1, 801, 40);
+  wait_idle(1000);
+  if (model.granted != 3 + 1) fail($sformatf("%0d grants where 3 were planned after the setup", model.granted - 1));
+endtask
+
+task automatic run_slot_range();
+  bit [255:0] header;
+  entry_t list[$];
+  int id;
+  enable_maker(1, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle(1000);
+  for (int bank = NUM_BANKS; bank < 16; bank++) begin
+    // slot 3100 is row 193 of bank 12
+    list = {make_entry(slot_of(5, 0), 10, 10, 11, 10), make_entry(bank == 12 ? 3100 : slot_of(200, bank), 10, 10, 11, 10)};
+    send_quote(1, list, id);
+    wait_idle(1000);
+    expect_outcome(id, NUM_BANKS < 16 ? OUTCOME_REJECTED : OUTCOME_COMMITTED, 4, "slot beyond the banks");
+    header = quote_header(1, 1, next_id++);
+    header[15] = 1;
+    list = {make_entry(slot_of(1, bank), 10, 10, 11, 10)};
+    reject_case({header, lane_beat(list[0], list[0], 0)}, {1'b0, 1'b1}, 3, "reserved bit before the slot range");
+  end
+  list = {};
+  for (int bank = 0; bank < NUM_BANKS; bank++) list.push_back(make_entry(slot_of(255, bank), 20, 10, 21, 10));
+  send_quote(1, list, id);
+  wait_idle(1000);
+  expect_outcome(id, OUTCOME_COMMITTED, 0, "every bank that exists");
+  for (int bank = 0; bank < 16; bank++) begin
+    send_request(1, slot_of(255, bank), 0, 20, 1);
+    send_request(1, slot_of(193, bank), 0, 10, 1);
+  end
+  wait_idle(1000);
+  if (model.granted != NUM_BANKS) fail($sformatf("%0d grants, expected %0d", model.granted, NUM_BANKS));
+endtask

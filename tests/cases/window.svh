@@ -1,0 +1,92 @@
+// one slot per row, so that every row that the scrub visits holds a live record
+task automatic hit_rows(int maker, int bank_offset, int price);
+  for (int row = 0; row < 256; row++) send_request(maker, slot_of(row, (row + bank_offset) % NUM_BANKS), 0, price, 1);
+endtask
+
+task automatic run_window();
+  entry_t list[$];
+  int accepted;
+  walk_bound_check = 1;
+  enable_maker(20, FULL_LIMIT, FULL_LIMIT, 3);
+  enable_maker(21, FULL_LIMIT, FULL_LIMIT, 1);
+  enable_maker(22, 100, FULL_LIMIT, 511);
+  enable_maker(23, 100, FULL_LIMIT, 511);
+  enable_maker(24, FULL_LIMIT, FULL_LIMIT, 511);
+  enable_maker(25, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle(1000);
+  list = {make_entry(slot_of(1, 10), 10, 1000, 11, 1000), make_entry(slot_of(1, 11), 10, 1000, 11, 1000),
+          make_entry(slot_of(1, 12), 10, 1000, 11, 1000), make_entry(slot_of(1, 13), 10, 1000, 11, 1000)};
+  quote(20, list);
+  list = {make_entry(slot_of(2, 10), 10, 1000, 11, 1000), make_entry(slot_of(2, 11), 10, 1000, 11, 1000)};
+  quote(21, list);
+  list = {make_entry(slot_of(3, 12), 10, 1000, 11, 1000)};
+  quote(22, list);
+  list = {make_entry(slot_of(3, 13), 10, 1000, 11, 1000)};
+  quote(23, list);
+  fill_rows(24, 0, 256, 0, 240);
+  fill_rows(25, 0, 256, 7, 250);
+  wait_idle(3000);
+
+  // bucket 0: series A, B and C, series E1, and a record in every row
+  for (int bank = 10; bank <= 12; bank++) send_request(20, slot_of(1, bank), 0, 10, 1);
+  send_request(21, slot_of(2, 10), 0, 10, 1);
+  hit_rows(24, 0, 240);
+  hit_rows(25, 7, 250);
+  wait_idle(3000);
+
+  // requests accepted in the cycle before the tick and in its cycle count before it (O5)
+  while (cycle - last_tick_cycle < TICK_SPACING + 8) @(stepped);
+  send_request(22, slot_of(3, 12), 0, 10, 30);
+  @(stepped);
+  send_request(22, slot_of(3, 12), 0, 10, 30);
+  tick_pending = 1;
+  last_tick_cycle = cycle + 1;
+  @(stepped);
+  accepted = last_request_accept;
+  @(stepped);
+  if (accepted != tick_cycle || request_queue.size() != 0) begin
+    fail($sformatf("request planned for the tick cycle %0d was accepted in cycle %0d", tick_cycle, accepted));
+  end
+  send_request(23, slot_of(3, 13), 0, 10, 30);
+  wait_idle(1000);
+
+  // ticks 2 to 10, then series A, B and C again
+  for (int t = 2; t <= 10; t++) pulse_tick();
+  wait_idle(1000);
+  for (int bank = 10; bank <= 12; bank++) send_request(20, slot_of(1, bank), 0, 10, 1);
+  wait_idle(1000);
+  expect_tripped(20, 0, "three series moved to bucket 10");
+
+  // at tick 16 bucket 0 leaves the window
+  for (int t = 11; t <= 16; t++) pulse_tick();
+  hit_rows(24, 0, 240);
+  wait_idle(3000);
+  send_request(20, slot_of(1, 13), 0, 10, 1);
+  send_request(21, slot_of(2, 10), 0, 10, 1);
+  wait_idle(1000);
+  expect_tripped(20, 1, "series D with A, B and C in bucket 10 (O4)");
+  expect_tripped(21, 0, "series E1 again after 16 ticks");
+  send_request(21, slot_of(2, 11), 0, 10, 1);
+  send_request(22, slot_of(3, 12), 0, 10, 41);
+  send_request(23, slot_of(3, 13), 0, 10, 71);
+  wait_idle(1000);
+  expect_tripped(21, 1, "series E1 counted again 16 ticks later, then E2");
+  expect_tripped(22, 0, "contracts of bucket 0 left the window");
+  expect_tripped(23, 1, "contracts of bucket 1 still in the window");
+
+  // scrub rows against executions right after the tick
+  pulse_tick();
+  hit_rows(25, 7, 250);
+  hit_rows(24, 0, 240);
+  wait_idle(3000);
+  for (int row = 0; row < 256; row++) begin
+    int slot;
+    slot = slot_of(row, row % NUM_BANKS);
+    send_at_price(slot, 0, remaining_of(slot, 0));
+    send_at_price(slot, 0, 1);
+    slot = slot_of(row, (row + 7) % NUM_BANKS);
+    send_at_price(slot, 0, remaining_of(slot, 0));
+    send_at_price(slot, 0, 1);
+  end
+  wait_idle(5000);
+endtask
