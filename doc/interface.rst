@@ -344,7 +344,9 @@ A sweep walks all rows and deletes every slot of each maker being swept, in all 
 A maker that trips or is disabled while a walk is under way joins it, and the walk goes
 round until it has covered every row for every maker that joined. A delete record (kind 2)
 goes out on the book-update stream for every valid slot deleted. A sweep pauses while a
-mass quote commits.
+mass quote commits. A walk takes at most 8 cycles a row, so a full walk of 256 rows ends
+within 2,100 cycles of the last join, plus its pauses for commits and for
+``book_tready``.
 
 Trip event
 ~~~~~~~~~~
