@@ -66,8 +66,9 @@ edge of the core, so that no short rows are left below it.
      - 212.76
 
 A bank pair is a mirrored bank (MY), a channel and an R0 bank. The R0 column starts at the
-first 0.432 um grid point (site and M5 track grid) at least 10 um past the mirrored bank,
-and the next pair starts on the grid past the R0 bank, back to back with it.
+first 0.432 um grid point (site and M5 track grid) at least 16 um past the mirrored bank,
+and the next pair starts on the grid past the R0 bank, back to back with it. The channel
+width follows from the bank slices that it holds (see Bank slices).
 
 .. list-table:: Width at 16 banks
    :header-rows: 1
@@ -76,12 +77,12 @@ and the next pair starts on the grid past the R0 bank, back to back with it.
      - um
    * - west margin
      - 2.16
-   * - west field, two pairs of 16.72 + 10.064 + 16.72, 0.192 apart
-     - 87.136
+   * - west field, two pairs of 16.72 + 16.112 + 16.72, 0.128 apart
+     - 99.232
    * - hub
-     - 140.528
+     - 116.336
    * - east field, as the west one
-     - 87.136
+     - 99.232
    * - gap to the east core edge
      - 0.020
    * - east margin
@@ -106,9 +107,12 @@ hub point (159.6, 86.2 um), the centre of the hub on the seam between the bank r
 middle of the bank's pin edge, along x and y.
 
 The slack columns come from the placed design at the slow corner (0.63 V, 100 C) with
-ideal clocks, wires estimated from placement, 5% OCV and the 10% derate of the macros'
-typical-only views, so they are estimates. The request column is the worst path into any
-input of the bank, and the return column the worst path through its read data.
+ideal clocks, wires estimated from placement, 5% OCV, 28 ps of setup uncertainty and the
+10% derate of the macros' typical-only views, so they are estimates. A request path starts
+at a register in the hub and ends in the bank's slice or at its macro. A return path starts
+at the bank's read data and ends in the hub. A merge path starts at the read data and ends
+in the same slice or at the macro's own inputs, as the read-merge-write of a commit or a
+walk row does.
 
 .. list-table::
    :header-rows: 1
@@ -119,109 +123,171 @@ input of the bank, and the return column the worst path through its read data.
      - distance (um)
      - request slack (ps)
      - return slack (ps)
+     - merge slack (ps)
    * - 0
      - MY
      - 18.9, 44.2
      - 182.7
-     - -957.6
-     - -957.6
+     - 112.5
+     - 144.7
+     - 122.8
    * - 1
      - MY
      - 18.9, 128.2
      - 182.7
-     - -407.0
-     - -413.7
+     - 104.8
+     - 188.9
+     - 109.2
    * - 2
      - R0
-     - 28.9, 44.2
-     - 172.6
-     - -493.5
-     - -493.5
+     - 35.0, 44.2
+     - 166.6
+     - 108.9
+     - 238.9
+     - 132.1
    * - 3
      - R0
-     - 28.9, 128.2
-     - 172.6
-     - -427.1
-     - -427.1
+     - 35.0, 128.2
+     - 166.6
+     - 86.1
+     - 377.3
+     - 95.7
    * - 4
      - MY
-     - 62.5, 44.2
-     - 139.0
-     - -282.1
-     - -282.1
+     - 68.6, 44.2
+     - 133.0
+     - 125.0
+     - 283.4
+     - 128.3
    * - 5
      - MY
-     - 62.5, 128.2
-     - 139.0
-     - -347.4
-     - -347.4
+     - 68.6, 128.2
+     - 133.0
+     - 137.9
+     - 382.3
+     - 111.0
    * - 6
      - R0
-     - 72.6, 44.2
-     - 129.0
-     - -362.0
-     - -362.0
+     - 84.7, 44.2
+     - 116.9
+     - 77.5
+     - 218.5
+     - 81.3
    * - 7
      - R0
-     - 72.6, 128.2
-     - 129.0
-     - -272.0
-     - -272.0
+     - 84.7, 128.2
+     - 116.9
+     - 116.0
+     - 396.9
+     - 94.7
    * - 8
      - MY
-     - 246.5, 44.2
-     - 129.0
-     - -299.4
-     - -299.4
+     - 234.4, 44.2
+     - 116.9
+     - 119.7
+     - 342.4
+     - 126.4
    * - 9
      - MY
-     - 246.5, 128.2
-     - 129.0
-     - -332.5
-     - -332.5
+     - 234.4, 128.2
+     - 116.9
+     - 93.0
+     - 332.2
+     - 89.7
    * - 10
      - R0
-     - 256.6, 44.2
-     - 139.0
-     - -425.3
-     - -447.7
+     - 250.6, 44.2
+     - 133.0
+     - 106.8
+     - 234.8
+     - 86.4
    * - 11
      - R0
-     - 256.6, 128.2
-     - 139.0
-     - -349.6
-     - -349.6
+     - 250.6, 128.2
+     - 133.0
+     - 141.4
+     - 339.0
+     - 111.9
    * - 12
      - MY
-     - 290.2, 44.2
-     - 172.6
-     - -691.5
-     - -691.5
+     - 284.1, 44.2
+     - 166.6
+     - 118.9
+     - 202.7
+     - 124.7
    * - 13
      - MY
-     - 290.2, 128.2
-     - 172.6
-     - -475.5
-     - -475.5
+     - 284.1, 128.2
+     - 166.6
+     - 117.4
+     - 278.8
+     - 122.8
    * - 14
      - R0
      - 300.2, 44.2
      - 182.7
-     - -609.7
-     - -609.7
+     - 110.8
+     - 231.0
+     - 101.4
    * - 15
      - R0
      - 300.2, 128.2
      - 182.7
-     - -498.3
-     - -498.3
+     - 114.7
+     - 308.6
+     - 105.2
 
-For most banks the request and return figures are one path. It starts at the bank's read
-data, passes the slice's merge logic and ends at the same bank's write data. The read data
-also feeds the return multiplexer in the hub, so the placer draws the slice's first gates
-toward the hub (for bank 0 an INVx6 at x = 152 um with 33 loads, 390 ps) and the merged word
-travels back to the bank. The paths will be judged again once the read data is registered
-in the slice before it leaves for the hub.
+Every bank meets setup, with at least 77 ps on its request paths, 144 ps on its return
+paths and 81 ps on its merge paths. The distance alone does not order the slacks, because
+each bank's paths run through its own fence and through buffer trees shared with the other
+banks. The tightest request paths end in the slices' commit queues (from ``port_a_reg`` and
+``port_b_reg``) and at the macros' inputs (from the execution pipeline's issue and
+write-back registers). The tightest merge paths run from the maker field of the read data, at the
+bottom of the pin edge, through the sweep-mask lookup to ``delete_maker`` and to the write
+data 40 to 75 um higher up the same edge.
+
+Bank slices
+-----------
+
+Each bank's slice logic is fenced in the channel beside its macro's pins. A slice holds every
+instance whose name begins with ``u_bank_crossbar.g_bank[k].u_bank.``, every gate that lies
+both downstream and upstream of these registers and the macro, and every gate upstream of
+them whose loads all lie in the slice, such as the slice's own bank decode. Synthesis keeps
+no module boundaries, so the placement script finds the gates by tracing the netlist.
+
+A fence stands against the macro's pin edge, outside the halo, as high as the macro, and is
+as wide as the slice's cells need at a fill of 50%. The free half takes the buffers of
+placement and repair, and later the hold buffers that the macros' 50 ps hold requires on
+their inputs. Buffers that placement or repair put inside a fence join its slice. Every other
+cell is placed outside the fences, in the strip between two fences or in the hub.
+
+.. list-table:: Channel width
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - slice cells after the scan swap
+     - 253 to 261 um2, 1,443 to 1,523 cells
+   * - fence width at 50% over 84 um
+     - 6.05 to 6.21 um
+   * - two fences and two halos
+     - 14.58 um
+   * - strip between the fences
+     - 1.53 um
+   * - channel
+     - 16.112 um
+
+The return multiplexer has a fence of its own, a square of 16.3 x 16.7 um on the hub point.
+It holds the gates between the bank macros and the execution pipeline's return register
+(``return_slot``), 896 cells and 132 um2 at 48%. The multiplexer selects by a register in
+the hub (``read_bank``). Unfenced, its gates stood beside the banks, so that the select
+crossed the die and the selected word crossed it back within one cycle. With the fence the
+read data crosses once, which is the return stage of the execution pipeline.
+
+While the timing-driven placer buffers and resizes, the gates that take a fence's inputs
+from outside it are held unchanged, and they are released before repair. Left free, the
+placer put the whole fan-out of a walk register bit behind an inverter of the westmost
+slice, so that the bit reached the east banks by way of the west edge.
 
 Other macros
 ------------
@@ -238,7 +304,7 @@ Keep-outs
 
 Rows are cut 1.08 um around every macro on all sides, and each remaining row segment ends in
 a tap cell, so the short rows beside and between macros stay within the 30 um tap distance.
-Taps stand every 25 um in longer rows. The slivers between back-to-back banks (0.192 um)
+Taps stand every 25 um in longer rows. The slivers between back-to-back banks (0.128 um)
 hold no rows. Macro corners lie on the 0.432 um grid in x and on the 0.048 um M4 track grid
 in y, which keeps the bank pins on their tracks in R0 and MY. A partial placement blockage
 of 70% over the bank channels was tried and left the channels empty, so none is used.
@@ -379,6 +445,6 @@ What was run
 
 The floorplan, scan, grid and placement stages ran on the 16-bank synthesized netlist with
 the functional constraints, and the check passed on the floorplan and the placed design and
-failed on the fault file as intended. Clock tree, routing, hold and the shift mode were not
-run. The worst placed slack at the slow corner is -957.6 ps, on the bank-slice paths
-described under Banks.
+failed on the fault file as intended. The placed design meets setup at the slow corner with
+53.4 ps to spare, under ideal clocks. Clock tree, routing, hold and the shift mode were not
+run. A trial global route of the placed design had no overflow.

@@ -152,7 +152,7 @@ set regfile_width [expr {[$regfile_master_obj getWidth] / 1e3}]
 set regfile_height [expr {[$regfile_master_obj getHeight] / 1e3}]
 
 set snapshot_right [snap_down [expr {$hub_x1 - $macro_gap - $snapshot_width}] $macro_grid_x]
-set snapshot_left [snap_down [expr {$snapshot_right - $bank_channel - $snapshot_width}] $macro_grid_x]
+set snapshot_left [snap_down [expr {$snapshot_right - $snapshot_channel - $snapshot_width}] $macro_grid_x]
 set snapshot_y0 [snap_down [expr {$field_top - 2 * $snapshot_height}] $macro_grid_y]
 foreach inst $snapshots index {0 1 2 3} {
   set x [expr {$index < 2 ? $snapshot_left : $snapshot_right}]

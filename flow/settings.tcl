@@ -51,7 +51,10 @@ set snapshot_master fakeram_256x64
 set regfile_master fakeregfile_64x64
 set bank_index_pattern {\[([0-9]+)\\?\]}
 set staging_pattern {*stag*}
-set bank_channel 10.0
+# Each channel holds the fences of the two slices that face it, about 6.2 um wide each at half
+# fill, with the halos and a strip between them for buffers of the hub's nets.
+set bank_channel 16.0
+set snapshot_channel 10.0
 set macro_halo 1.08
 set macro_gap 4.32
 set north_band 30.0
@@ -78,6 +81,9 @@ set m9_resistance 8.9e-3
 
 # placement and scan
 set place_density 0.62
+set slice_pattern {^u_bank_crossbar\.g_bank\[([0-9]+)\]\.u_bank\.}
+set slice_fill 0.5
+set return_pattern {^u_exec_pipeline\.return_slot\[}
 set scan_chains 16
 set scan_flop_map {
   DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R

@@ -1,0 +1,124 @@
+Runs
+====
+
+Every placement run executed the floorplan, scan swap, power grid and placement scripts
+of ``flow/`` in that order, the scripts that ``make place`` runs, on the 16-bank
+synthesized netlist with the functional constraints and 6 threads. Each run kept the changes of the run
+before it unless the description says otherwise. Slacks are at the slow corner with ideal
+clocks and wires estimated from placement. Hold was not repaired at this stage. Overflow
+is that of a trial global route of the placed design, and no placement run was routed in
+detail.
+The record of these runs is "Placement at the slow corner".
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - description
+   * - place-0
+     - placement
+     - -957.6
+     - -1,502,167
+     - -8.6
+     - 0
+     - not run
+     - 35,894 (55%)
+     - As committed: 10 um bank channels, no fences, global placement without timing weights, design repair only.
+   * - place-1
+     - placement
+     - -428.3
+     - -566,147
+     - -8.5
+     - not run
+     - not run
+     - 35,914 (55%)
+     - Each bank slice fenced beside its macro at 50% fill, bank channels 16 um.
+   * - place-2
+     - placement
+     - -166.0
+     - -11,648
+     - -8.7
+     - not run
+     - not run
+     - 36,278 (55%)
+     - Timing-driven global placement (the option that let ports move, and turned the timing aims off, dropped).
+   * - place-3
+     - placement
+     - -197.4
+     - -137,675
+     - -8.2
+     - not run
+     - not run
+     - 36,243 (55%)
+     - Return multiplexer fenced on the hub point, each slice's own bank decode added to its fence.
+   * - place-4
+     - placement
+     - -197.4
+     - -137,674
+     - -8.2
+     - not run
+     - not run
+     - 36,243 (55%)
+     - Only cells created by placement or repair join a fence.
+   * - place-5
+     - placement
+     - -377.2
+     - -838,992
+     - -8.0
+     - not run
+     - not run
+     - 35,905 (55%)
+     - Netlist left unchanged during global placement. Rejected.
+   * - place-6
+     - placement
+     - -383.2
+     - -633,750
+     - -8.8
+     - not run
+     - not run
+     - 36,321 (55%)
+     - Unfenced placement first, fences traced on its netlist, then a fenced placement with the netlist unchanged (from place-4). Rejected.
+   * - place-7
+     - placement
+     - -142.8
+     - -46,655
+     - -6.7
+     - not run
+     - not run
+     - 36,563 (56%)
+     - Gates that take a fence's inputs held unchanged during global placement (from place-4).
+   * - place-8
+     - placement
+     - +20.2
+     - 0
+     - -9.2
+     - 0
+     - not run
+     - 36,739 (56%)
+     - Setup repair after design repair, then legalization.
+   * - place-9
+     - placement
+     - +53.4
+     - 0
+     - -8.9
+     - 0
+     - not run
+     - 36,707 (56%)
+     - Snapshot macros' channel back to 10 um, bank channels 16 um. Current result.
+   * - pin access
+     - detailed routing of one bank pair
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0
+     - not measured
+     - One mirrored bank and its partner routed in their channel on the block's grid, for
+       the pin access of a mirrored bank. Its record is "Pin access of a mirrored bank".
