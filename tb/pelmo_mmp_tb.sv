@@ -12,6 +12,9 @@ module pelmo_mmp_tb;
   localparam int TICK_SPACING = 2048;
   localparam int GRANT_BOUND = 200;
   localparam int WALK_BOUND = 400;
+  localparam int SWEEP_BOUND = 2100;
+  localparam int COMMIT_PAUSE = 100;
+  localparam int QUIET_LIMIT = 1000;
   localparam int FULL_LIMIT = (1 << 20) - 1;
 
   logic clk;
@@ -111,6 +114,12 @@ module pelmo_mmp_tb;
   int release_edges;
   int ready_rise_cycle;
 
+  // progress, and the end of a sweep walk that may still run
+  int progress_cycle;
+  int seen_join;
+  int sweep_deadline;
+  int seen_resolved;
+
   // statistics
   int next_id;
   int next_tag;
@@ -153,8 +162,10 @@ module pelmo_mmp_tb;
     bit quote_transfer;
     bit request_transfer;
     cycle = edges + 1;
+    model.now = cycle;
 
-    if (reset_state == 1 && edges >= reset_first_edge + 1) begin
+    // a simulation never samples rst_n metastable, so the outputs fall at the third edge
+    if (reset_state == 1 && edges >= reset_first_edge + 2) begin
       reset_state = 2;
       model.reset();
       checking = 1;
@@ -177,6 +188,7 @@ module pelmo_mmp_tb;
           end
           model.book_beat(book_tdata, book_tlast);
           check_model();
+          progress_cycle = cycle;
           book_held = {book_tlast, book_tdata};
         end
       end else if (book_waiting) begin
@@ -186,6 +198,7 @@ module pelmo_mmp_tb;
         if (trace) $display("%0d grant %s", cycle, grant_text(exec_grant_data));
         model.grant(exec_grant_data, cycle);
         check_model();
+        progress_cycle = cycle;
         if (bound_check && model.last_latency > GRANT_BOUND) begin
           fail($sformatf("grant %0d cycles after acceptance, over the bound of %0d", model.last_latency, GRANT_BOUND));
         end
@@ -198,11 +211,13 @@ module pelmo_mmp_tb;
           if (trace) $display("%0d trip %s", cycle, trip_text(trip_data));
           model.trip_event(trip_data);
           check_model();
+          progress_cycle = cycle;
           trip_held = trip_data;
         end
       end else if (trip_waiting) begin
         fail("trip_valid fell before the transfer");
       end
+      track_sweep();
       if (tick_cycle != 0 && cycle == tick_cycle + 1 && exec_req_ready) begin
         fail("exec_req_ready high in the cycle after a tick");
       end
@@ -244,11 +259,13 @@ module pelmo_mmp_tb;
         if (trace) $display("%0d beat %h last %0d", cycle, quote_tdata, quote_tlast);
         model.quote_beat(quote_tdata, quote_tlast, cycle);
         last_quote_accept = cycle;
+        progress_cycle = cycle;
       end
       if (request_transfer) begin
         if (trace) $display("%0d request %s", cycle, request_text(exec_req_data));
         model.request(exec_req_data, cycle);
         last_request_accept = cycle;
+        progress_cycle = cycle;
       end
       if (tick) begin
         if (trace) $display("%0d tick", cycle);
@@ -259,11 +276,25 @@ module pelmo_mmp_tb;
     -> stepped;
   endtask
 
+  // A walk ends within SWEEP_BOUND cycles of the last join, plus its pauses for commits
+  // and for book_tready. Each mass quote that reaches its turn is counted as one pause.
+  task automatic track_sweep();
+    if (model.last_join != seen_join) begin
+      seen_join = model.last_join;
+      sweep_deadline = seen_join + SWEEP_BOUND;
+    end
+    if (cycle <= sweep_deadline) begin
+      if (book_tvalid && !book_tready) sweep_deadline++;
+      sweep_deadline += COMMIT_PAUSE * (model.quotes_resolved - seen_resolved);
+    end
+    seen_resolved = model.quotes_resolved;
+  endtask
+
   function automatic bit request_tvalid_held();
     return exec_req_valid && !request_taken;
   endfunction
 
-  // reset: outputs low two edges after rst_n falls, readys together after the walk
+  // reset: outputs low from the third edge after rst_n falls, readys together after the walk
   task automatic check_reset_outputs();
     if ({quote_tready, exec_req_ready} === 2'b00) begin
       if (rst_n && edges - release_edges > WALK_BOUND) begin
@@ -304,14 +335,21 @@ module pelmo_mmp_tb;
     repeat (count) @(stepped);
   endtask
 
-  // a sweep walk can take a few thousand cycles, so no drain is cut shorter than that
-  task automatic wait_idle(int limit);
-    int start;
-    start = cycle;
-    if (limit < 5000) limit = 5000;
+  // A drain may wait as long as a walk can still run. Outside that, the block must show
+  // progress at a port within QUIET_LIMIT cycles, which covers a tick's walk.
+  task automatic wait_idle();
+    int since;
+    since = cycle;
     while (!(quote_queue.size() == 0 && request_queue.size() == 0 && !quote_tvalid && !exec_req_valid &&
              model.drained() && !book_tvalid && !trip_valid && !exec_grant_valid)) begin
-      if (cycle - start > limit) fail($sformatf("no drain after %0d cycles", limit));
+      if (progress_cycle > since) since = progress_cycle;
+      if (sweep_deadline > since) since = sweep_deadline;
+      if (cycle - since > QUIET_LIMIT) begin
+        fail($sformatf("no progress at any port for %0d cycles while draining, with no walk left to wait for (%0d beats and %0d requests to send, valid %b, ready %b)",
+                       QUIET_LIMIT, quote_queue.size(), request_queue.size(),
+                       {quote_tvalid, exec_req_valid, book_tvalid, trip_valid, exec_grant_valid},
+                       {quote_tready, exec_req_ready, book_tready, trip_ready}));
+      end
       @(stepped);
     end
   endtask
@@ -540,6 +578,10 @@ module pelmo_mmp_tb;
     bound_check = 0;
     last_quote_accept = 0;
     last_request_accept = 0;
+    progress_cycle = 0;
+    seen_join = 0;
+    sweep_deadline = 0;
+    seen_resolved = 0;
     model = new(NUM_BANKS);
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -574,7 +616,7 @@ module pelmo_mmp_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    wait_idle(20000);
+    wait_idle();
     wait_cycles(20);
     if (book_tvalid || trip_valid || exec_grant_valid) fail("output valid after the drain");
     model.finish();

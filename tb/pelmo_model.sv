@@ -50,8 +50,6 @@ package pelmo_model_pkg;
     int series_limit;
     int reason;
     int cycle;
-    bit seen_disabled;
-    bit seen_tripped;
   endclass
 
   // reciprocal of a quoted size from its seven leading bits
@@ -161,7 +159,15 @@ package pelmo_model_pkg;
     bit [127:0] commit_records[$];
     bit commit_active;
     int outcome[bit [31:0]];
+    int closed_cycle[bit [31:0]];
+    int resolved_cycle[bit [31:0]];
     int reject_reason[bit [31:0]];
+
+    // cycle of the current call, and of the latest maker to join a sweep walk
+    int now;
+    int last_join;
+    int trip_cycle;
+    int quotes_resolved;
 
     // results and counts
     string errors[$];
@@ -384,9 +390,8 @@ package pelmo_model_pkg;
       message.series_limit = header[136:128];
       message.reason = packet_reason;
       message.cycle = packet_cycle;
-      message.seen_disabled = !enabled[message.maker];
-      message.seen_tripped = tripped[message.maker];
       outcome[message.id] = OUTCOME_PENDING;
+      closed_cycle[message.id] = now;
       if (packet_rejected != 0) begin
         outcome[message.id] = OUTCOME_REJECTED;
         if (packet_rejected != packet_reason) begin
@@ -453,7 +458,7 @@ package pelmo_model_pkg;
       int side_price;
       int quoted;
       int remaining;
-      bit trip;
+      bit [2:0] cause;
       bit [31:0] result;
       data = entry.data;
       tag = data[15:0];
@@ -462,7 +467,7 @@ package pelmo_model_pkg;
       side = data[34];
       price = data[50:35];
       quantity = data[60:51];
-      trip = 0;
+      cause = 0;
       side_price = side ? slots[slot].ask_price : slots[slot].bid_price;
       quoted = side ? slots[slot].ask_quoted : slots[slot].bid_quoted;
       remaining = side ? slots[slot].ask_remaining : slots[slot].bid_remaining;
@@ -482,7 +487,6 @@ package pelmo_model_pkg;
         longint contracts;
         longint percentage;
         int series;
-        bit [2:0] cause;
         if (side) slots[slot].ask_remaining -= quantity;
         else slots[slot].bid_remaining -= quantity;
         current = bucket_of(maker, entry.tick);
@@ -501,12 +505,9 @@ package pelmo_model_pkg;
         bucket_contracts[maker][current] += quantity;
         bucket_percentage[maker][current] += percentage_increment(quantity, quoted);
         window_totals(maker, entry.tick, contracts, percentage, series);
-        cause[0] = contracts > contracts_limit[maker];
-        cause[1] = percentage > percentage_limit[maker];
-        cause[2] = series > series_limit[maker];
+        cause = {series > series_limit[maker], percentage > percentage_limit[maker], contracts > contracts_limit[maker]};
         if (cause != 0) begin
           bit [63:0] event_data;
-          trip = 1;
           trips++;
           tripped[maker] = 1;
           event_data = '0;
@@ -515,14 +516,14 @@ package pelmo_model_pkg;
           event_data[31:16] = tag[15:0];
           event_data[40:32] = entry.tick[8:0];
           trip_events.push_back(event_data);
+          trip_cycle = now;
           sweep(maker);
-          note_state(maker);
         end
       end
       result = '0;
       result[15:0] = tag[15:0];
       result[18:16] = status[2:0];
-      result[19] = trip;
+      result[19] = cause != 0;
       result[29:20] = status == 0 ? quantity[9:0] : 10'd0;
       return result;
     endfunction
@@ -550,17 +551,9 @@ package pelmo_model_pkg;
     // trips and sweeps
 
     function void sweep(int maker);
+      last_join = now;
       for (int s = 0; s < SLOTS; s++) begin
         if (slots[s].valid && slots[s].maker == maker) pending_delete[s] = maker;
-      end
-    endfunction
-
-    function void note_state(int maker);
-      foreach (stream_queue[i]) begin
-        if (stream_queue[i].maker == maker) begin
-          if (!enabled[maker]) stream_queue[i].seen_disabled = 1;
-          if (enabled[maker] && tripped[maker]) stream_queue[i].seen_tripped = 1;
-        end
       end
     endfunction
 
@@ -627,23 +620,13 @@ package pelmo_model_pkg;
       return -1;
     endfunction
 
-    // earlier messages must be resolved first, except mass quotes that will be dropped
-    function bit check_stream_order(int index, string what);
-      for (int i = 0; i < index; i++) begin
-        pelmo_message earlier;
-        earlier = stream_queue[i];
-        if (earlier.is_config) begin
-          fail($sformatf("%s id %0d ahead of configuration id %0d, earlier in the stream",
-                         what, stream_queue[index].id, earlier.id));
-          return 0;
-        end
-        if (enabled[earlier.maker] && !tripped[earlier.maker]) begin
-          fail($sformatf("%s id %0d ahead of mass quote id %0d of maker %0d, earlier in the stream",
-                         what, stream_queue[index].id, earlier.id, earlier.maker));
-          return 0;
-        end
+    // messages that pass reasons 1 to 4 are resolved in stream order, drops included
+    function void check_stream_order(int index, string what);
+      if (index > 0) begin
+        fail($sformatf("%s id %0d resolved ahead of %s id %0d of maker %0d, earlier in the stream",
+                       what, stream_queue[index].id, stream_queue[0].is_config ? "configuration" : "mass quote",
+                       stream_queue[0].id, stream_queue[0].maker));
       end
-      return 1;
     endfunction
 
     function void start_commit(bit [31:0] id);
@@ -659,7 +642,7 @@ package pelmo_model_pkg;
         fail($sformatf("update records for configuration id %0d", id));
         return;
       end
-      void'(check_stream_order(index, "mass quote"));
+      check_stream_order(index, "mass quote");
       if (!enabled[message.maker]) begin
         fail($sformatf("mass quote id %0d committed while maker %0d is not enabled", id, message.maker));
       end else if (tripped[message.maker]) begin
@@ -667,6 +650,8 @@ package pelmo_model_pkg;
       end
       stream_queue.delete(index);
       outcome[id] = OUTCOME_COMMITTED;
+      resolved_cycle[id] = now;
+      quotes_resolved++;
       commit_records.delete();
       foreach (message.entries[i]) begin
         apply_entry(message.maker, message.entries[i]);
@@ -766,18 +751,20 @@ package pelmo_model_pkg;
         fail($sformatf("reject for no pending message: %s", record_text(record)));
         return;
       end
+      // reasons 5 and 6 follow the maker's state at the message's turn
       message = stream_queue[index];
+      check_stream_order(index, "rejected mass quote");
       if (message.is_config) begin
         fail($sformatf("valid configuration rejected: %s", record_text(record)));
       end else if (record[7:4] == 5) begin
-        if (!message.seen_disabled) begin
-          fail($sformatf("rejected with reason 5, but maker %0d was enabled since the message came: %s",
+        if (enabled[message.maker]) begin
+          fail($sformatf("rejected with reason 5, but maker %0d is enabled at the message's turn: %s",
                          message.maker, record_text(record)));
         end
       end else if (record[7:4] == 6) begin
-        if (!message.seen_tripped) begin
-          fail($sformatf("rejected with reason 6, but maker %0d did not trip since the message came: %s",
-                         message.maker, record_text(record)));
+        if (!enabled[message.maker] || !tripped[message.maker]) begin
+          fail($sformatf("rejected with reason 6, but maker %0d is %s at the message's turn: %s", message.maker,
+                         enabled[message.maker] ? "not tripped" : "not enabled", record_text(record)));
         end
       end else begin
         fail($sformatf("valid mass quote rejected: %s", record_text(record)));
@@ -785,14 +772,9 @@ package pelmo_model_pkg;
       if (record !== short_record(3, record[7:4], message.maker, 0, id)) begin
         fail($sformatf("reject record with stray bits: %s", record_text(record)));
       end
-      // stream order: an enabling configuration ahead of the message must apply first
-      for (int i = 0; i < index; i++) begin
-        if (stream_queue[i].is_config && stream_queue[i].maker == message.maker && stream_queue[i].enable) begin
-          fail($sformatf("mass quote id %0d rejected with reason %0d ahead of configuration id %0d, which enables maker %0d earlier in the stream",
-                         id, record[7:4], stream_queue[i].id, message.maker));
-        end
-      end
       outcome[id] = OUTCOME_REJECTED;
+      resolved_cycle[id] = now;
+      quotes_resolved++;
       reject_reason[id] = record[7:4];
       stream_queue.delete(index);
     endfunction
@@ -814,9 +796,10 @@ package pelmo_model_pkg;
         fail($sformatf("configuration record: expected %s, seen %s",
                        record_text(short_record(4, 0, maker, 0, id)), record_text(record)));
       end
-      void'(check_stream_order(index, "configuration"));
+      check_stream_order(index, "configuration");
       stream_queue.delete(index);
       outcome[id] = OUTCOME_APPLIED;
+      resolved_cycle[id] = now;
       contracts_limit[maker] = message.contracts_limit;
       percentage_limit[maker] = message.percentage_limit;
       series_limit[maker] = message.series_limit;
@@ -834,7 +817,6 @@ package pelmo_model_pkg;
         enabled[maker] = 0;
         sweep(maker);
       end
-      note_state(maker);
     endfunction
 
     // queries for stimulus

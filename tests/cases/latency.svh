@@ -2,14 +2,14 @@ task automatic run_latency();
   int slots[$];
   entry_t entries[$];
   enable_maker(1, FULL_LIMIT, FULL_LIMIT, 511);
-  wait_idle(2000);
+  wait_idle();
   for (int bank = 0; bank < NUM_BANKS; bank++) begin
     slots.push_back(slot_of(3 * bank + 1, bank));
     slots.push_back(slot_of(255 - bank, bank));
   end
   foreach (slots[i]) entries.push_back(make_entry(slots[i], 1000 + i, 1023, 2000 + i, 1023));
   quote(1, entries);
-  wait_idle(2000);
+  wait_idle();
 
   // one request at a time, each after the port and pipeline are idle
   bound_check = 1;
@@ -18,7 +18,7 @@ task automatic run_latency();
     for (int side = 0; side < 2; side++) begin
       wait_cycles(10);
       send_at_price(slots[i], side, 1);
-      wait_idle(200);
+      wait_idle();
       if (model.last_status != 0) fail($sformatf("uncontended request on slot %0d refused", slots[i]));
       if (model.last_latency != 6) begin
         fail($sformatf("uncontended grant on bank %0d in %0d cycles, not 6", slots[i] & 15, model.last_latency));
@@ -29,11 +29,11 @@ task automatic run_latency();
   // refusals take the same path
   wait_cycles(10);
   send_request(2, slots[0], 0, 1000, 1);
-  wait_idle(200);
+  wait_idle();
   if (model.last_latency != 6) fail("uncontended refusal not granted in 6 cycles");
   wait_cycles(10);
   send_request(1, slot_of(100, 3), 0, 1, 1);
-  wait_idle(200);
+  wait_idle();
   if (model.last_latency != 6) fail("uncontended refusal not granted in 6 cycles");
   $display("FIGURE uncontended_grant_cycles %0d", max_latency);
 endtask

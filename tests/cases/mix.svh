@@ -10,7 +10,7 @@ task automatic run_mix();
   for (int m = 0; m < makers; m++) begin
     enable_maker(m, $urandom_range(200, 3000), $urandom_range(2000, 40000), $urandom_range(8, 60));
   end
-  wait_idle(2000);
+  wait_idle();
   stop = cycle + 9000;
   while (cycle < stop) begin
     int action;
@@ -65,5 +65,5 @@ task automatic run_mix();
   end
   book_ready_percent = 100;
   trip_ready_percent = 100;
-  wait_idle(40000);
+  wait_idle();
 endtask

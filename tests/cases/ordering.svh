@@ -3,35 +3,36 @@ task automatic run_ordering();
   int id;
   int config_id;
   int slot;
+  int granted_before;
   for (int m = 1; m <= 3; m++) enable_maker(m, FULL_LIMIT, FULL_LIMIT, 511);
   enable_maker(7, FULL_LIMIT, FULL_LIMIT, 3);
   enable_maker(10, 10, FULL_LIMIT, 511);
   enable_maker(11, FULL_LIMIT, 500, 511);
   enable_maker(12, FULL_LIMIT, FULL_LIMIT, 2);
   enable_maker(14, 1000, FULL_LIMIT, 511);
-  wait_idle(2000);
+  wait_idle();
 
   // two entries of one message on one slot
   list = {make_entry(slot_of(1, 5), 100, 10, 101, 10), make_entry(slot_of(2, 5), 100, 10, 101, 10),
           make_entry(slot_of(1, 5), 120, 20, 121, 20)};
   quote(1, list);
-  wait_idle(500);
+  wait_idle();
   send_request(1, slot_of(1, 5), 0, 100, 1);
   send_request(1, slot_of(1, 5), 0, 120, 20);
   send_request(1, slot_of(1, 5), 0, 120, 1);
-  wait_idle(500);
+  wait_idle();
   if (model.slots[slot_of(1, 5)].bid_remaining != 0) fail("later entry of one slot did not win");
 
   // two executions on one slot, back to back
   list = {make_entry(slot_of(3, 6), 200, 10, 201, 10)};
   quote(1, list);
-  wait_idle(500);
+  wait_idle();
   for (int i = 0; i < 3; i++) send_request(1, slot_of(3, 6), 0, 200, 3);
   send_request(1, slot_of(3, 6), 0, 200, 1);
   send_request(1, slot_of(3, 6), 0, 200, 1);
   send_request(1, slot_of(3, 6), 1, 201, 10);
   send_request(1, slot_of(3, 6), 1, 201, 1);
-  wait_idle(500);
+  wait_idle();
 
   // write-back against read on one bank, and on one slot, at each spacing
   for (int spacing = 1; spacing <= 7; spacing++) begin
@@ -43,7 +44,7 @@ task automatic run_ordering();
     same = slot_of(40 + spacing, 9);
     list = {make_entry(first, 300, 50, 301, 50), make_entry(second, 300, 50, 301, 50), make_entry(same, 310, 50, 311, 50)};
     quote(2, list);
-    wait_idle(500);
+    wait_idle();
     send_at_price(first, 0, 7);
     wait_cycles(spacing);
     send_at_price(second, 0, 9);
@@ -53,21 +54,21 @@ task automatic run_ordering();
     send_at_price(same, 1, 4);
     wait_cycles(spacing);
     send_at_price(same, 1, 4);
-    wait_idle(500);
+    wait_idle();
     foreach (list[i]) begin
       for (int side = 0; side < 2; side++) begin
         send_at_price(list[i].slot, side, remaining_of(list[i].slot, side));
         send_at_price(list[i].slot, side, 1);
       end
     end
-    wait_idle(500);
+    wait_idle();
   end
 
   // commits against a stream of executions on the same slots
   list = {};
   for (int row = 0; row < 16; row++) list.push_back(make_entry(slot_of(row, 7), 100, 1000, 101, 1000));
   quote(2, list);
-  wait_idle(500);
+  wait_idle();
   fork
     for (int i = 0; i < 240; i++) begin
       send_request(2, slot_of(i % 16, 7), i % 2, (i / 2) % 2 ? 200 + i % 2 : 100 + i % 2, 1);
@@ -85,7 +86,7 @@ task automatic run_ordering();
       quote(3, list);
     end
   join
-  wait_idle(2000);
+  wait_idle();
 
   // back-to-back executions of one maker across a trip, one per limit
   list = {};
@@ -97,64 +98,118 @@ task automatic run_ordering();
   list = {};
   for (int bank = 0; bank < 8; bank++) list.push_back(make_entry(slot_of(52, bank), 10, 100, 11, 100));
   quote(12, list);
-  wait_idle(1000);
+  wait_idle();
   for (int bank = 0; bank < 8; bank++) send_request(10, slot_of(50, bank), 0, 10, 3);
-  wait_idle(5000);
+  wait_idle();
   expect_tripped(10, 1, "contracts over the limit");
   for (int bank = 0; bank < 8; bank++) send_request(11, slot_of(51, bank), 1, 11, 10);
-  wait_idle(5000);
+  wait_idle();
   expect_tripped(11, 1, "percentage over the limit");
   for (int bank = 0; bank < 8; bank++) send_request(12, slot_of(52, bank), 0, 10, 1);
-  wait_idle(5000);
+  wait_idle();
   expect_tripped(12, 1, "series over the limit");
 
   // configuration and mass quotes in stream order
   list = {make_entry(slot_of(60, 2), 500, 20, 501, 20)};
   send_config(13, 1, FULL_LIMIT, FULL_LIMIT, 511, config_id);
   send_quote(13, list, id);
-  wait_idle(1000);
+  wait_idle();
   expect_outcome(id, OUTCOME_COMMITTED, 0, "mass quote behind an enabling configuration");
   send_config(13, 0, FULL_LIMIT, FULL_LIMIT, 511, config_id);
   list = {make_entry(slot_of(61, 2), 500, 20, 501, 20)};
   send_quote(13, list, id);
-  wait_idle(1000);
+  wait_idle();
   expect_outcome(id, OUTCOME_REJECTED, 5, "mass quote behind a disabling configuration");
   send_config(13, 1, FULL_LIMIT, FULL_LIMIT, 511, config_id);
   send_quote(13, list, id);
   send_request(13, slot_of(60, 2), 0, 500, 1);
-  wait_idle(1000);
+  wait_idle();
   expect_outcome(id, OUTCOME_COMMITTED, 0, "mass quote after enabling again");
   list = {make_entry(slot_of(62, 2), 10, 500, 11, 500)};
   quote(14, list);
-  wait_idle(500);
+  wait_idle();
   send_request(14, slot_of(62, 2), 0, 10, 50);
-  wait_idle(500);
+  wait_idle();
   send_config(14, 1, 60, FULL_LIMIT, 511, config_id);
-  wait_idle(500);
+  wait_idle();
   send_request(14, slot_of(62, 2), 0, 10, 5);
-  wait_idle(500);
+  wait_idle();
   expect_tripped(14, 0, "total 55 against a new limit of 60");
   send_request(14, slot_of(62, 2), 0, 10, 6);
-  wait_idle(500);
+  wait_idle();
   expect_tripped(14, 1, "total 61 against a new limit of 60");
 
   // one series re-quoted and hit four times counts once
   for (int i = 0; i < 4; i++) begin
     list = {make_entry(100, 40 + i, 100, 41 + i, 100)};
     quote(7, list);
-    wait_idle(500);
+    wait_idle();
     send_request(7, 100, 0, 40 + i, 1);
-    wait_idle(500);
+    wait_idle();
   end
   expect_tripped(7, 0, "one series hit four times at a series limit of 3");
   list = {make_entry(101, 40, 100, 41, 100), make_entry(102, 40, 100, 41, 100), make_entry(103, 40, 100, 41, 100)};
   quote(7, list);
-  wait_idle(500);
+  wait_idle();
   send_request(7, 101, 0, 40, 1);
   send_request(7, 102, 0, 40, 1);
-  wait_idle(500);
+  wait_idle();
   expect_tripped(7, 0, "three series at a series limit of 3");
   send_request(7, 103, 0, 40, 1);
-  wait_idle(500);
+  wait_idle();
   expect_tripped(7, 1, "four series at a series limit of 3");
+
+  // back-to-back executions of one maker, with series counts that set bits 2 and 3
+  enable_maker(15, FULL_LIMIT, FULL_LIMIT, 4);
+  enable_maker(16, FULL_LIMIT, FULL_LIMIT, 9);
+  wait_idle();
+  for (int m = 15; m <= 16; m++) begin
+    list = {};
+    for (int bank = 0; bank < NUM_BANKS; bank++) list.push_back(make_entry(slot_of(m + 100, bank), 10, 100, 11, 100));
+    quote(m, list);
+  end
+  wait_idle();
+  for (int m = 15; m <= 16; m++) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) send_request(m, slot_of(m + 100, bank), bank % 2, 10 + bank % 2, 1);
+  end
+  wait_idle();
+  expect_tripped(15, 1, "five series back to back at a series limit of 4");
+  expect_tripped(16, 1, "ten series back to back at a series limit of 9");
+
+  // The second execution on a side reads the reciprocal that the first wrote back. A
+  // quoted size of 37 has an odd reciprocal (885), and a quantity of 16 adds exactly that,
+  // so a limit of twice that less one trips at the second execution.
+  for (int bank = 0; bank < NUM_BANKS; bank++) begin
+    for (int side = 0; side < 2; side++) enable_maker(30 + 2 * bank + side, FULL_LIMIT, 2 * 885 - 1, 511);
+  end
+  wait_idle();
+  for (int bank = 0; bank < NUM_BANKS; bank++) begin
+    for (int side = 0; side < 2; side++) begin
+      list = {make_entry(slot_of(220 + side, bank), 70, 37, 71, 37)};
+      quote(30 + 2 * bank + side, list);
+    end
+  end
+  wait_idle();
+  for (int round = 0; round < 2; round++) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int side = 0; side < 2; side++) send_request(30 + 2 * bank + side, slot_of(220 + side, bank), side, 70 + side, 16);
+    end
+    wait_idle();
+  end
+  for (int maker = 30; maker < 30 + 2 * NUM_BANKS; maker++) expect_tripped(maker, 1, "second execution at the percentage limit");
+
+  // Requests to the bank of a commit wait in the port until its last write is done. Each
+  // message puts all its entries in one bank, on rows that held nothing before.
+  granted_before = model.granted;
+  for (int bank = 0; bank < NUM_BANKS; bank++) begin
+    list = {};
+    for (int row = 0; row < 8; row++) list.push_back(make_entry(slot_of(200 + row, bank), 600 + bank, 20, 601 + bank, 20));
+    quote(2, list);
+    while (!model.commit_active) @(stepped);
+    for (int row = 7; row >= 0; row--) send_request(2, slot_of(200 + row, bank), row % 2, 600 + bank + row % 2, 1);
+    wait_idle();
+    if (model.granted != granted_before + 8) fail($sformatf("%0d of 8 requests granted behind a commit to bank %0d",
+                                                            model.granted - granted_before, bank));
+    granted_before = model.granted;
+  end
 endtask

@@ -27,13 +27,13 @@ task automatic first_access(int reason);
     fail($sformatf("after reset %0d the readys rose in cycle %0d, beat taken in %0d, request in %0d", reason,
                    ready_rise_cycle, last_quote_accept, last_request_accept));
   end
-  wait_idle(1000);
+  wait_idle();
   expect_outcome(config_id, OUTCOME_APPLIED, 0, "configuration in the first cycle after reset");
 endtask
 
 task automatic setup_makers();
   for (int m = 1; m <= 4; m++) enable_maker(m, m == 4 ? 40 : FULL_LIMIT, FULL_LIMIT, 511);
-  wait_idle(1000);
+  wait_idle();
 endtask
 
 task automatic run_reset();
@@ -48,10 +48,10 @@ task automatic run_reset();
   first_access(1);
   list = {make_entry(slot_of(0, 0), 10, 5, 11, 5)};
   send_quote(1, list, id);
-  wait_idle(1000);
+  wait_idle();
   send_request(1, slot_of(0, 0), 0, 10, 5);
   send_request(1, slot_of(1, 0), 0, 10, 1);
-  wait_idle(1000);
+  wait_idle();
 
   // during a commit held by the book, falling after a rising edge
   setup_makers();
@@ -65,13 +65,13 @@ task automatic run_reset();
   // with trip events waiting on trip_ready, and walks under way
   setup_makers();
   for (int m = 5; m <= 10; m++) enable_maker(m, 0, FULL_LIMIT, 511);
-  wait_idle(1000);
+  wait_idle();
   for (int m = 5; m <= 10; m++) begin
     list = {};
     for (int bank = 0; bank < NUM_BANKS; bank++) list.push_back(make_entry(slot_of(m, bank), 10, 100, 11, 100));
     quote(m, list);
   end
-  wait_idle(1000);
+  wait_idle();
   trip_ready_percent = 0;
   busy_traffic(200);
   for (int m = 5; m <= 10; m++) send_request(m, slot_of(m, m % NUM_BANKS), 0, 10, 1);
@@ -92,8 +92,8 @@ task automatic run_reset();
   setup_makers();
   list = {make_entry(slot_of(5, 5), 10, 100, 11, 100)};
   quote(4, list);
-  wait_idle(1000);
+  wait_idle();
   send_request(4, slot_of(5, 5), 0, 10, 41);
-  wait_idle(1000);
+  wait_idle();
   expect_tripped(4, 1, "trip after the resets");
 endtask

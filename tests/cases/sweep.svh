@@ -30,7 +30,7 @@ task automatic probe_rows(int maker, int first_row, int rows, int bank_offset, i
   for (int row = first_row; row < first_row + rows; row++) begin
     send_request(maker, slot_of(row, (row + bank_offset) % NUM_BANKS), 0, price, 1);
   end
-  wait_idle(2000);
+  wait_idle();
 endtask
 
 task automatic run_sweep();
@@ -38,27 +38,28 @@ task automatic run_sweep();
   int id;
   int config_id;
   int granted_before;
+  int trips_before;
 
   // a second maker trips in mid-walk and joins it (L3)
   enable_maker(3, 0, FULL_LIMIT, 511);
   enable_maker(9, 0, FULL_LIMIT, 511);
-  wait_idle(1000);
+  wait_idle();
   fill_rows(3, 0, 256, 0, 30);
   fill_rows(9, 0, 256, 5, 90);
-  wait_idle(3000);
+  wait_idle();
   send_request(3, slot_of(200, 200 % NUM_BANKS), 0, 30, 1);
   while (model.deletes_seen[3] < 100) begin
     if (model.pending_deletes_of(3) == 0 && model.tripped[3]) fail("walk of maker 3 ended before maker 9 could join");
     @(stepped);
   end
   send_request(9, slot_of(7, (7 + 5) % NUM_BANKS), 0, 90, 1);
-  wait_idle(5000);
+  wait_idle();
   if (model.deletes_seen[3] != 256 || model.deletes_seen[9] != 256) begin
     fail($sformatf("deletes: maker 3 %0d, maker 9 %0d, 256 each expected", model.deletes_seen[3], model.deletes_seen[9]));
   end
   enable_maker(3, FULL_LIMIT, FULL_LIMIT, 511);
   enable_maker(9, FULL_LIMIT, FULL_LIMIT, 511);
-  wait_idle(1000);
+  wait_idle();
   granted_before = model.granted;
   probe_rows(3, 0, 256, 0, 30);
   probe_rows(9, 0, 256, 5, 90);
@@ -68,13 +69,13 @@ task automatic run_sweep();
   enable_maker(4, FULL_LIMIT, FULL_LIMIT, 511);
   enable_maker(5, 3, FULL_LIMIT, 511);
   enable_maker(6, FULL_LIMIT, FULL_LIMIT, 511);
-  wait_idle(1000);
+  wait_idle();
   list = {};
   for (int bank = 1; bank < 5; bank++) list.push_back(make_entry(slot_of(1, bank), 60, 1000, 61, 1000));
   quote(6, list);
   list = {make_entry(slot_of(2, 2), 50, 100, 51, 100), make_entry(slot_of(3, 3), 50, 100, 51, 100)};
   quote(5, list);
-  wait_idle(1000);
+  wait_idle();
   begin
     int first_id;
     bit filler_stop;
@@ -89,26 +90,35 @@ task automatic run_sweep();
       begin
         send_quote(4, list, first_id);
         while (model.message_outcome(first_id) != OUTCOME_COMMITTED || model.commit_active) @(stepped);
-        list = {make_entry(slot_of(110, 2), 55, 10, 56, 10), make_entry(slot_of(111, 3), 55, 10, 56, 10)};
-        send_quote(5, list, id);
-        while (quote_queue.size() != 0 || quote_tvalid) @(stepped);
+        filler_stop = 1;
+
+        // The entry beat waits until both requests are in, so the second request trips
+        // the maker after the message is complete and before its turn.
+        id = next_id++;
+        push_beat(quote_header(5, 2, id), 0);
+        while (quote_queue.size() != 0 || request_queue.size() != 0) @(stepped);
         send_request(5, slot_of(2, 2), 0, 50, 2);
         send_request(5, slot_of(3, 3), 0, 50, 2);
-        wait_cycles(40);
-        filler_stop = 1;
+        while (request_queue.size() != 0 || exec_req_valid) @(stepped);
+        list = {make_entry(slot_of(110, 2), 55, 10, 56, 10), make_entry(slot_of(111, 3), 55, 10, 56, 10)};
+        push_beat({entry_lane(list[1]), entry_lane(list[0])}, 1);
       end
     join
   end
-  wait_idle(3000);
+  wait_idle();
+  if (!(model.closed_cycle[id] < model.trip_cycle && model.trip_cycle < model.resolved_cycle[id])) begin
+    fail($sformatf("message complete in cycle %0d, trip in %0d, turn in %0d: the trip is not between them",
+                   model.closed_cycle[id], model.trip_cycle, model.resolved_cycle[id]));
+  end
   expect_tripped(5, 1, "tripping execution behind a validated message");
   expect_outcome(id, OUTCOME_REJECTED, 6, "message of a maker that tripped before its commit");
 
   // a delete and a newer quote on one slot keep their order (review case 2)
   enable_maker(10, 0, FULL_LIMIT, 511);
   enable_maker(11, FULL_LIMIT, FULL_LIMIT, 511);
-  wait_idle(1000);
+  wait_idle();
   fill_block(10, 0, 32, 70);
-  wait_idle(3000);
+  wait_idle();
   book_ready_percent = 50;
   send_request(10, slot_of(31, 0), 0, 70, 1);
   list = {};
@@ -117,39 +127,69 @@ task automatic run_sweep();
   list = {};
   for (int i = 0; i < 64; i++) list.push_back(make_entry(slot_of(28 + i / 16, i % 16), 77, 20, 78, 20));
   quote(11, list);
-  wait_idle(5000);
+  wait_idle();
   book_ready_percent = 100;
   for (int i = 0; i < 64; i++) send_request(11, slot_of(i / 16, i % 16), 0, 75, 20);
-  wait_idle(2000);
+  wait_idle();
 
   // enabling waits for the walk of the same maker
   enable_maker(12, 0, FULL_LIMIT, 511);
-  wait_idle(1000);
+  wait_idle();
   fill_block(12, 64, 32, 120);
-  wait_idle(3000);
+  wait_idle();
   send_request(12, slot_of(64, 0), 0, 120, 1);
   wait_cycles(8);
   send_config(12, 1, FULL_LIMIT, FULL_LIMIT, 511, config_id);
   list = {};
   for (int i = 0; i < 64; i++) list.push_back(make_entry(slot_of(64 + i / 16, i % 16), 125, 20, 126, 20));
   send_quote(12, list, id);
-  wait_idle(5000);
+  wait_idle();
   expect_outcome(id, OUTCOME_COMMITTED, 0, "mass quote behind enabling during a walk");
   granted_before = model.granted;
   for (int i = 0; i < 64; i++) send_request(12, slot_of(64 + i / 16, i % 16), 1, 126, 20);
-  wait_idle(2000);
+  wait_idle();
   if (model.granted != granted_before + 64) fail("quote made after enabling again was lost to the walk");
 
   // disabling sweeps the maker, and enabling again finds nothing left
   enable_maker(13, FULL_LIMIT, FULL_LIMIT, 511);
-  wait_idle(1000);
+  wait_idle();
   fill_rows(13, 0, 64, 9, 130);
-  wait_idle(2000);
+  wait_idle();
   send_config(13, 0, FULL_LIMIT, FULL_LIMIT, 511, config_id);
   send_config(13, 1, FULL_LIMIT, FULL_LIMIT, 511, config_id);
-  wait_idle(3000);
+  wait_idle();
   if (model.deletes_seen[13] != 64) fail($sformatf("disabling deleted %0d slots, 64 expected", model.deletes_seen[13]));
   granted_before = model.granted;
   probe_rows(13, 0, 64, 9, 130);
   if (model.granted != granted_before) fail("a slot of a disabled maker survived its walk");
+
+  // Trip events held by the gateway. With executions far apart, one event is offered at
+  // the port and issue holds once two more wait in the queue. A burst of trips already
+  // past issue must fit the queue of eight.
+  for (int m = 40; m < 52; m++) enable_maker(m, 0, FULL_LIMIT, 511);
+  wait_idle();
+  for (int m = 40; m < 52; m++) begin
+    list = {make_entry(slot_of(m, m % NUM_BANKS), 80, 100, 81, 100)};
+    quote(m, list);
+  end
+  wait_idle();
+  trip_ready_percent = 0;
+  trips_before = model.trips;
+  for (int m = 40; m < 44; m++) begin
+    send_request(m, slot_of(m, m % NUM_BANKS), 0, 80, 1);
+    wait_cycles(12);
+  end
+  wait_cycles(100);
+  if (model.trips != trips_before + 3) begin
+    fail($sformatf("%0d trips granted while trip_ready was low, 3 expected (one offered, two queued)",
+                   model.trips - trips_before));
+  end
+  trip_ready_percent = 100;
+  wait_idle();
+  trip_ready_percent = 0;
+  for (int m = 44; m < 52; m++) send_request(m, slot_of(m, m % NUM_BANKS), 0, 80, 1);
+  wait_cycles(100);
+  trip_ready_percent = 100;
+  wait_idle();
+  if (model.trips != trips_before + 12) fail($sformatf("%0d of 12 trips seen", model.trips - trips_before));
 endtask

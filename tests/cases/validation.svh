@@ -3,7 +3,7 @@ task automatic reject_case(bit [255:0] beats[$], bit lasts[$], int reason, strin
   int id;
   id = beats[0][55:24];
   foreach (beats[i]) push_beat(beats[i], lasts[i]);
-  wait_idle(1000);
+  wait_idle();
   expect_outcome(id, OUTCOME_REJECTED, reason, what);
 endtask
 
@@ -24,12 +24,12 @@ task automatic run_validation();
   one = make_entry(slot_of(9, 3), 700, 30, 701, 30);
   enable_maker(1, FULL_LIMIT, FULL_LIMIT, 511);
   enable_maker(3, 0, FULL_LIMIT, 511);
-  wait_idle(1000);
+  wait_idle();
   list = {make_entry(slot_of(8, 3), 700, 30, 701, 30)};
   quote(3, list);
-  wait_idle(500);
+  wait_idle();
   send_request(3, slot_of(8, 3), 0, 700, 1);
-  wait_idle(1000);
+  wait_idle();
   expect_tripped(3, 1, "setup");
 
   // unknown type
@@ -115,7 +115,7 @@ task automatic run_validation();
   list = {one, make_entry(slot_of(9, 4), 800, 0, 801, 40), make_entry(slot_of(9, 5), 900, 0, 901, 0),
           make_entry(slot_of(9, 6), 0, 5, 0, 5)};
   send_quote(1, list, id);
-  wait_idle(1000);
+  wait_idle();
   expect_outcome(id, OUTCOME_COMMITTED, 0, "valid mass quote after the rejects");
 
   // request refusals
@@ -136,7 +136,7 @@ task automatic run_validation();
   end
   send_request(1, slot_of(9, 3), 0, 700, 1);
   send_request(1, slot_of(9, 4), 1, 801, 40);
-  wait_idle(1000);
+  wait_idle();
   if (model.granted != 3 + 1) fail($sformatf("%0d grants where 3 were planned after the setup", model.granted - 1));
 endtask
 
@@ -145,12 +145,12 @@ task automatic run_slot_range();
   entry_t list[$];
   int id;
   enable_maker(1, FULL_LIMIT, FULL_LIMIT, 511);
-  wait_idle(1000);
+  wait_idle();
   for (int bank = NUM_BANKS; bank < 16; bank++) begin
     // slot 3100 is row 193 of bank 12
     list = {make_entry(slot_of(5, 0), 10, 10, 11, 10), make_entry(bank == 12 ? 3100 : slot_of(200, bank), 10, 10, 11, 10)};
     send_quote(1, list, id);
-    wait_idle(1000);
+    wait_idle();
     expect_outcome(id, NUM_BANKS < 16 ? OUTCOME_REJECTED : OUTCOME_COMMITTED, 4, "slot beyond the banks");
     header = quote_header(1, 1, next_id++);
     header[15] = 1;
@@ -160,12 +160,12 @@ task automatic run_slot_range();
   list = {};
   for (int bank = 0; bank < NUM_BANKS; bank++) list.push_back(make_entry(slot_of(255, bank), 20, 10, 21, 10));
   send_quote(1, list, id);
-  wait_idle(1000);
+  wait_idle();
   expect_outcome(id, OUTCOME_COMMITTED, 0, "every bank that exists");
   for (int bank = 0; bank < 16; bank++) begin
     send_request(1, slot_of(255, bank), 0, 20, 1);
     send_request(1, slot_of(193, bank), 0, 10, 1);
   end
-  wait_idle(1000);
+  wait_idle();
   if (model.granted != NUM_BANKS) fail($sformatf("%0d grants, expected %0d", model.granted, NUM_BANKS));
 endtask

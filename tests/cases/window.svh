@@ -13,7 +13,7 @@ task automatic run_window();
   enable_maker(23, 100, FULL_LIMIT, 511);
   enable_maker(24, FULL_LIMIT, FULL_LIMIT, 511);
   enable_maker(25, FULL_LIMIT, FULL_LIMIT, 511);
-  wait_idle(1000);
+  wait_idle();
   list = {make_entry(slot_of(1, 10), 10, 1000, 11, 1000), make_entry(slot_of(1, 11), 10, 1000, 11, 1000),
           make_entry(slot_of(1, 12), 10, 1000, 11, 1000), make_entry(slot_of(1, 13), 10, 1000, 11, 1000)};
   quote(20, list);
@@ -25,14 +25,14 @@ task automatic run_window();
   quote(23, list);
   fill_rows(24, 0, 256, 0, 240);
   fill_rows(25, 0, 256, 7, 250);
-  wait_idle(3000);
+  wait_idle();
 
   // bucket 0: series A, B and C, series E1, and a record in every row
   for (int bank = 10; bank <= 12; bank++) send_request(20, slot_of(1, bank), 0, 10, 1);
   send_request(21, slot_of(2, 10), 0, 10, 1);
   hit_rows(24, 0, 240);
   hit_rows(25, 7, 250);
-  wait_idle(3000);
+  wait_idle();
 
   // requests accepted in the cycle before the tick and in its cycle count before it (O5)
   while (cycle - last_tick_cycle < TICK_SPACING + 8) @(stepped);
@@ -48,28 +48,28 @@ task automatic run_window();
     fail($sformatf("request planned for the tick cycle %0d was accepted in cycle %0d", tick_cycle, accepted));
   end
   send_request(23, slot_of(3, 13), 0, 10, 30);
-  wait_idle(1000);
+  wait_idle();
 
   // ticks 2 to 10, then series A, B and C again
   for (int t = 2; t <= 10; t++) pulse_tick();
-  wait_idle(1000);
+  wait_idle();
   for (int bank = 10; bank <= 12; bank++) send_request(20, slot_of(1, bank), 0, 10, 1);
-  wait_idle(1000);
+  wait_idle();
   expect_tripped(20, 0, "three series moved to bucket 10");
 
   // at tick 16 bucket 0 leaves the window
   for (int t = 11; t <= 16; t++) pulse_tick();
   hit_rows(24, 0, 240);
-  wait_idle(3000);
+  wait_idle();
   send_request(20, slot_of(1, 13), 0, 10, 1);
   send_request(21, slot_of(2, 10), 0, 10, 1);
-  wait_idle(1000);
+  wait_idle();
   expect_tripped(20, 1, "series D with A, B and C in bucket 10 (O4)");
   expect_tripped(21, 0, "series E1 again after 16 ticks");
   send_request(21, slot_of(2, 11), 0, 10, 1);
   send_request(22, slot_of(3, 12), 0, 10, 41);
   send_request(23, slot_of(3, 13), 0, 10, 71);
-  wait_idle(1000);
+  wait_idle();
   expect_tripped(21, 1, "series E1 counted again 16 ticks later, then E2");
   expect_tripped(22, 0, "contracts of bucket 0 left the window");
   expect_tripped(23, 1, "contracts of bucket 1 still in the window");
@@ -78,7 +78,7 @@ task automatic run_window();
   pulse_tick();
   hit_rows(25, 7, 250);
   hit_rows(24, 0, 240);
-  wait_idle(3000);
+  wait_idle();
   for (int row = 0; row < 256; row++) begin
     int slot;
     slot = slot_of(row, row % NUM_BANKS);
@@ -88,5 +88,5 @@ task automatic run_window();
     send_at_price(slot, 0, remaining_of(slot, 0));
     send_at_price(slot, 0, 1);
   end
-  wait_idle(5000);
+  wait_idle();
 endtask

@@ -9,7 +9,7 @@ task automatic run_workload();
   real rate;
   makers = 16;
   for (int m = 0; m < makers; m++) enable_maker(m, FULL_LIMIT, FULL_LIMIT, 511);
-  wait_idle(2000);
+  wait_idle();
 
   bound_check = 1;
   start = cycle;
@@ -44,7 +44,7 @@ task automatic run_workload();
       updates_end = model.updates_seen;
     end
   join
-  wait_idle(5000);
+  wait_idle();
 
   rate = real'(updates_end - updates_start) / real'(window_end - window_start);
   $display("workload: %0d requests offered, %0d entries in %0d cycles", requests_offered,
