@@ -31,6 +31,8 @@ module trip_sequencer
 
   // trip event queue behind the port register
   // Eight entries cover the five executions past issue and the registered full flag.
+  // The full flag ignores the pop of the same cycle, so trip_ready only reaches the
+  // port register's load enable and the queue head.
   localparam int QUEUE_DEPTH = 8;
   localparam int EVENT_W = 34;
 
@@ -80,7 +82,7 @@ module trip_sequencer
       queue_head <= queue_head + 3'(queue_pop);
       queue_tail <= queue_tail + 3'(trip_event_valid);
       queue_count <= queue_count_next;
-      trip_queue_full <= queue_count_next >= 4'd2;
+      trip_queue_full <= queue_count + 4'(trip_event_valid) >= 4'd2;
     end
   end
 

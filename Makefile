@@ -1,0 +1,176 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+NUM_BANKS ?= 16
+THREADS ?= 8
+SIGNOFF_CONFIG ?= signoff/pelmo_mmp.toml
+BUILD ?= build
+
+include tools/tools.mk
+
+RTL := rtl/pelmo_pkg.sv $(filter-out rtl/pelmo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# content keys
+# Each stage leaves a stamp named by a hash of its input files, its settings and the key of the
+# stage before, so that a stage is redone when a content changes, never for a file date alone.
+key = $(shell cat $(1) | sha256sum | cut -c1-8)$(shell echo '$(2)' | sha256sum | cut -c1-8)
+
+SYNTH_KEY := $(call key,$(RTL) constraints/func.sdc tools/synth.tcl,$(NUM_BANKS) $(SYNTH))
+FLOORPLAN_KEY := $(call key,flow/settings.tcl flow/floorplan.tcl,$(SYNTH_KEY) $(PNR))
+SCAN_KEY := $(call key,flow/settings.tcl flow/scan_swap.tcl,$(FLOORPLAN_KEY))
+PDN_KEY := $(call key,flow/settings.tcl flow/pdn.tcl,$(SCAN_KEY))
+PLACE_KEY := $(call key,flow/settings.tcl flow/place.tcl tools/place_checks.tcl,$(PDN_KEY) $(PNR_PLACE))
+
+SYNTH_DONE := $(BUILD)/synth/done.$(SYNTH_KEY)
+FLOORPLAN_DONE := $(BUILD)/flow/floorplan.done.$(FLOORPLAN_KEY)
+SCAN_DONE := $(BUILD)/flow/scan_swap.done.$(SCAN_KEY)
+PDN_DONE := $(BUILD)/flow/pdn.done.$(PDN_KEY)
+PLACE_DONE := $(BUILD)/flow/place.done.$(PLACE_KEY)
+
+FLOW_ENV := PELMO_NETLIST=$(BUILD)/synth/pelmo_mmp.v PELMO_SDC=constraints/func.sdc \
+  PELMO_FLOW_DIR=$(BUILD)/flow PELMO_THREADS=$(THREADS)
+
+.PHONY: all tools lint bench synth floorplan place netlist early equivalence check-floorplan picture model ci signoff clean
+
+all: place
+
+# lint
+LINT_DIR := $(BUILD)/lint
+
+lint:
+	mkdir -p $(LINT_DIR)
+	printf '`verilator_config\nlint_off -file "%s"\n' '$(icg_model)' > $(LINT_DIR)/kit.vlt
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-SPECIFYIGN --timescale 1ns/1ps \
+	  --top-module pelmo_mmp $(LINT_DIR)/kit.vlt $(RTL) \
+	  $(foreach model,$(wildcard rtl/macros/*.sv) $(icg_model),-v $(model))
+
+# testbench
+BENCH_DIR := $(BUILD)/bench
+
+bench:
+	mkdir -p $(BENCH_DIR)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  > $(BENCH_DIR)/files.f
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["bench"]["plusargs"]))' \
+	  > $(BENCH_DIR)/runs.txt
+	failed=0; \
+	while read -r args; do \
+	  log=$(BENCH_DIR)/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_' | sed 's/^_*//').log; \
+	  if $(SIM) -f $(BENCH_DIR)/files.f -Itests/cases $$args +period_ns=0.941 > $$log 2>&1 \
+	     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "PASS $$args"; \
+	  else \
+	    echo "FAIL $$args ($$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# synthesis
+synth: $(SYNTH_DONE)
+
+$(SYNTH_DONE):
+	rm -rf $(BUILD)/synth/done.* $(BUILD)/synth/stages
+	mkdir -p $(BUILD)/synth
+	printf '%s\n' $(RTL) > $(BUILD)/synth/rtl.f
+	$(SYNTH) $(BUILD)/synth $(NUM_BANKS) $(THREADS) $(BUILD)/synth/rtl.f constraints/func.sdc \
+	  > $(BUILD)/synth/synth.log 2>&1 || { tail -n 20 $(BUILD)/synth/synth.log; exit 1; }
+	$(call synth_summary,$(BUILD)/synth/synth.log)
+	cat $(BUILD)/synth/vt.txt
+	touch $@
+
+# floorplan through detailed placement
+floorplan: $(PDN_DONE)
+
+$(FLOORPLAN_DONE): $(SYNTH_DONE)
+	rm -f $(BUILD)/flow/floorplan.done.*
+	mkdir -p $(BUILD)/flow
+	$(FLOW_ENV) $(PNR) -log $(BUILD)/flow/floorplan.log flow/floorplan.tcl > $(BUILD)/flow/floorplan.out 2>&1 \
+	  || { tail -n 20 $(BUILD)/flow/floorplan.out; exit 1; }
+	touch $@
+
+$(SCAN_DONE): $(FLOORPLAN_DONE)
+	rm -f $(BUILD)/flow/scan_swap.done.*
+	$(FLOW_ENV) $(PNR) -log $(BUILD)/flow/scan_swap.log flow/scan_swap.tcl > $(BUILD)/flow/scan_swap.out 2>&1 \
+	  || { tail -n 20 $(BUILD)/flow/scan_swap.out; exit 1; }
+	touch $@
+
+$(PDN_DONE): $(SCAN_DONE)
+	rm -f $(BUILD)/flow/pdn.done.*
+	$(FLOW_ENV) $(PNR) -log $(BUILD)/flow/pdn.log flow/pdn.tcl > $(BUILD)/flow/pdn.out 2>&1 \
+	  || { tail -n 20 $(BUILD)/flow/pdn.out; exit 1; }
+	touch $@
+
+place: $(PLACE_DONE)
+
+$(PLACE_DONE): $(PDN_DONE)
+	rm -f $(BUILD)/flow/place.done.*
+	$(FLOW_ENV) $(call PNR_PLACE,$(BUILD)/flow/place.record.json,$(BUILD)/flow/place.log) \
+	  > $(BUILD)/flow/place.out 2>&1 || { tail -n 20 $(BUILD)/flow/place.out; exit 1; }
+	touch $@
+
+netlist: $(BUILD)/flow/place.v
+
+$(BUILD)/flow/place.v: $(PLACE_DONE)
+	$(call pnr_netlist,$(BUILD)/flow/place.odb,$@) > $(BUILD)/flow/netlist.out 2>&1 \
+	  || { tail -n 20 $(BUILD)/flow/netlist.out; exit 1; }
+
+# checks of the placed design
+early: $(PLACE_DONE)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/place.def
+
+# The checker refuses a path through a link and inputs in its working folder, so it runs in the
+# real build folder with its inputs one level down.
+EQ_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence
+
+equivalence: $(BUILD)/flow/place.v
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(EQ_REF) -G NUM_BANKS=$(NUM_BANKS) --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) \
+	  > $(EQ_DIR)/ref.out 2>&1 || { tail -n 20 $(EQ_DIR)/ref.out; exit 1; }
+	python3 tools/drop_port.py $(BUILD)/flow/place.v $(EQ_DIR)/in/net.v scan_out
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	sed 's|@LIB_DIR@|$(lib_dir)|' $(EQ_JOB) > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQ) job.yaml > equivalence.out 2>&1 || { tail -n 5 equivalence.out; exit 1; }
+	tail -n 1 $(EQ_DIR)/equivalence.out
+
+check-floorplan: $(PLACE_DONE)
+	$(FLOW_ENV) PELMO_CHECK_STAGE=place $(PNR) flow/checks.tcl
+
+picture: $(PLACE_DONE)
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# protocol models, outside CI
+MODEL_DIR := $(BUILD)/model
+
+model:
+	mkdir -p $(MODEL_DIR)
+	for model in model/*.m; do \
+	  name=$$(basename $$model .m); \
+	  rumur --threads 4 --output $(MODEL_DIR)/$$name.c $$model; \
+	  cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread; \
+	  timeout 300 $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1 || { tail -n 20 $(MODEL_DIR)/$$name.log; exit 1; }; \
+	  grep -A 2 '^Status' $(MODEL_DIR)/$$name.log; \
+	done
+
+# the machine image's tools, which no package provides
+tools:
+	for tool in $(TOOL_COMMANDS) openroad verilator signoff; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
+
+# continuous integration
+ci: tools
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+signoff: place
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/lint $(BUILD)/model
