@@ -1,0 +1,36 @@
+lib_dir := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+macro_libs := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(lib_dir)/$(macro).lib)
+icg_model := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# commands that the machine image provides
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+# synthesis
+SYNTH = gatesyn tools/synth.tcl
+
+# the summary line of a synthesis log: cells, registers, area and the estimated clock
+synth_summary = grep -h 'FLOW-040' $(1)
+
+# place and route
+PNR = laypnr -exit -no_init -threads $(THREADS)
+
+# The placement hook names laypnr's own checks, and --no-guess stops at a constraint that names
+# nothing. STA-9764 (unconstrained endpoints) is left to the hook, which accepts the reset
+# synchronizer's input under its set_max_delay.
+PNR_PLACE = laypnr --run-record $(1) --no-guess --allow STA-9764 -exit -no_init -threads $(THREADS) \
+  -log $(2) tools/place_checks.tcl
+
+# tap cells have no function and no Liberty view
+pnr_netlist = printf 'write_verilog -remove_cells {TAPCELL_ASAP7_75t_*} %s\n' $(2) > $(2).tcl && \
+  laypnr -exit -no_init -db $(1) $(2).tcl
+
+# simulation
+SIM = poppy sim --threads 4 --timescale 1ns/1ps --top pelmo_mmp_tb $(icg_model)
+
+# equivalence
+# scan_out has no function with scan_en low, so it leaves the reference here and the netlist
+# in tools/drop_port.py
+EQ_REF = gatesyn ref --top pelmo_mmp --lib $(lib_dir)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(foreach lib,$(macro_libs),--lib $(lib)) --remove-port scan_out
+EQ = eqcheck --config
+EQ_JOB = tools/eqcheck.yaml
