@@ -341,15 +341,25 @@ module commit_scheduler
       .gated_clk   (recip_clk)
     );
 
+    logic place_message;
+    staged_entry_t place_entry;
+    logic [RECIP_W-1:0] place_bid_recip;
+    logic [RECIP_W-1:0] place_ask_recip;
+
     always_ff @(posedge entry_clk) begin
-      window[place].message <= landing_tag.message;
-      window[place].entry <= land_even[place] ? stage_read_even_data : stage_read_odd_data;
+      place_message <= landing_tag.message;
+      place_entry <= land_even[place] ? stage_read_even_data : stage_read_odd_data;
     end
 
     always_ff @(posedge recip_clk) begin
-      window[place].bid_recip <= recip_even[place] ? even_bid_recip : odd_bid_recip;
-      window[place].ask_recip <= recip_even[place] ? even_ask_recip : odd_ask_recip;
+      place_bid_recip <= recip_even[place] ? even_bid_recip : odd_bid_recip;
+      place_ask_recip <= recip_even[place] ? even_ask_recip : odd_ask_recip;
     end
+
+    assign window[place].message = place_message;
+    assign window[place].entry = place_entry;
+    assign window[place].bid_recip = place_bid_recip;
+    assign window[place].ask_recip = place_ask_recip;
 
     assign window_bank[place] = window[place].entry.slot[BANK_W-1:0];
 
@@ -537,11 +547,15 @@ module commit_scheduler
       .gated_clk   (record_clk)
     );
 
+    record_entry_t stored;
+
     always_ff @(posedge record_clk) begin
-      record_store[index] <= '{message: landing_tag.message, last: landing_tag.last,
-                               has_odd: landing_tag.has_odd, even: stage_read_even_data,
-                               odd: stage_read_odd_data};
+      stored <= '{message: landing_tag.message, last: landing_tag.last,
+                  has_odd: landing_tag.has_odd, even: stage_read_even_data,
+                  odd: stage_read_odd_data};
     end
+
+    assign record_store[index] = stored;
   end
 
   always_comb begin
