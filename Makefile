@@ -142,18 +142,55 @@ check-floorplan: $(PLACE_DONE)
 picture: $(PLACE_DONE)
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
-# protocol models, outside CI
-MODEL_DIR := $(BUILD)/model
+# checks of the project that the sign-off command does not make
+# CHECK_NETLIST names the netlist under test: the placed one for now, the routed one once it exists.
+.PHONY: own-checks scan-check reset-check vt-check
 
-model:
-	mkdir -p $(MODEL_DIR)
-	for model in model/*.m; do \
-	  name=$$(basename $$model .m); \
-	  rumur --threads 4 --output $(MODEL_DIR)/$$name.c $$model; \
-	  cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread; \
-	  timeout 300 $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1 || { tail -n 20 $(MODEL_DIR)/$$name.log; exit 1; }; \
-	  grep -A 2 '^Status' $(MODEL_DIR)/$$name.log; \
-	done
+CHECK_DIR := $(BUILD)/checks
+CHECK_NETLIST ?= $(BUILD)/flow/place.v
+MACRO_MODELS := $(wildcard rtl/macros/*.sv)
+
+own-checks:
+	$(MAKE) -k check-floorplan scan-check reset-check vt-check
+
+$(CHECK_DIR)/cells.v: scripts/clock_gate_models.py
+	mkdir -p $(CHECK_DIR)
+	$(CELL_MODELS) $(CHECK_DIR)/library_cells.v > $(CHECK_DIR)/cells.log 2>&1 || { tail -n 5 $(CHECK_DIR)/cells.log; exit 1; }
+	python3 scripts/clock_gate_models.py $(filter %.lib,$(check_libs)) > $(CHECK_DIR)/clock_gates.v
+	cat $(CHECK_DIR)/library_cells.v $(CHECK_DIR)/clock_gates.v > $@
+
+scan-check: $(CHECK_NETLIST) $(CHECK_DIR)/cells.v
+	python3 scripts/scan_chains.py $(CHECK_NETLIST) $(CHECK_DIR)/scan_chains.svh $(CHECK_DIR)/scan_chains.txt
+	if $(CHECK_SIM) scan_shift_tb -I$(CHECK_DIR) $(CHECK_DIR)/cells.v $(MACRO_MODELS) $(CHECK_NETLIST) \
+	     scripts/scan_shift_tb.sv > $(CHECK_DIR)/scan_shift.log 2>&1 \
+	   && [ "$$(tail -n 1 $(CHECK_DIR)/scan_shift.log)" = "SCAN PASS" ]; then \
+	  grep -c '^PASS chain' $(CHECK_DIR)/scan_shift.log | sed 's/$$/ chains shift/'; \
+	  echo "PASS scan shift ($(CHECK_NETLIST))"; \
+	else \
+	  grep -v '^PASS' $(CHECK_DIR)/scan_shift.log | tail -n 25; \
+	  echo "FAIL scan shift ($(CHECK_NETLIST), $(CHECK_DIR)/scan_shift.log)"; exit 1; \
+	fi
+
+reset-check: $(CHECK_NETLIST) $(CHECK_DIR)/cells.v
+	failed=0; \
+	for view in rtl netlist; do \
+	  if [ $$view = rtl ]; then files="$(icg_model) $(RTL)"; else files="$(CHECK_DIR)/cells.v $(CHECK_NETLIST)"; fi; \
+	  log=$(CHECK_DIR)/reset_$$view.log; \
+	  if $(CHECK_SIM) reset_tb $$files $(MACRO_MODELS) scripts/reset_tb.sv > $$log 2>&1 \
+	     && [ "$$(tail -n 1 $$log)" = "RESET PASS" ]; then \
+	    grep '^control' $$log; echo "PASS reset on the $$view"; \
+	  else \
+	    grep -E '^(control|FAIL)' $$log || tail -n 10 $$log; echo "FAIL reset on the $$view ($$log)"; failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+vt-check: $(CHECK_NETLIST)
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/vt_share.py $(CHECK_NETLIST) | tee $(CHECK_DIR)/vt_share.txt
+
+# protocol models, outside CI
+include model/model.mk
 
 # the machine image's tools, which no package provides
 tools:
@@ -171,6 +208,7 @@ ci: tools
 
 signoff: place
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) own-checks
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/lint $(BUILD)/model
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/lint $(BUILD)/model $(BUILD)/checks
