@@ -28,11 +28,17 @@ FLOORPLAN_DONE := $(BUILD)/flow/floorplan.done.$(FLOORPLAN_KEY)
 SCAN_DONE := $(BUILD)/flow/scan_swap.done.$(SCAN_KEY)
 PDN_DONE := $(BUILD)/flow/pdn.done.$(PDN_KEY)
 PLACE_DONE := $(BUILD)/flow/place.done.$(PLACE_KEY)
+CTS_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/fences.tcl flow/cts.tcl,$(PLACE_KEY))
+ROUTE_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/fences.tcl flow/route.tcl,$(CTS_KEY))
+FINISH_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/finish.tcl,$(ROUTE_KEY))
+CTS_DONE := $(BUILD)/flow/cts.done.$(CTS_KEY)
+ROUTE_DONE := $(BUILD)/flow/route.done.$(ROUTE_KEY)
+FINISH_DONE := $(BUILD)/flow/finish.done.$(FINISH_KEY)
 
 FLOW_ENV := PELMO_NETLIST=$(BUILD)/synth/pelmo_mmp.v PELMO_SDC=constraints/func.sdc \
   PELMO_FLOW_DIR=$(BUILD)/flow PELMO_THREADS=$(THREADS)
 
-.PHONY: all tools lint bench synth floorplan place netlist early equivalence check-floorplan picture model ci signoff clean
+.PHONY: all tools lint bench synth floorplan place netlist early equivalence check-floorplan picture model ci signoff clean cts route finish gds views final-picture
 
 all: place
 
@@ -142,8 +148,72 @@ check-floorplan: $(PLACE_DONE)
 picture: $(PLACE_DONE)
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
+# clock tree, routing and the final database
+cts: $(CTS_DONE)
+
+$(CTS_DONE): $(PLACE_DONE)
+	rm -f $(BUILD)/flow/cts.done.*
+	$(FLOW_ENV) $(PNR) -log $(BUILD)/flow/cts.log flow/cts.tcl > $(BUILD)/flow/cts.out 2>&1 \
+	  || { tail -n 20 $(BUILD)/flow/cts.out; exit 1; }
+	cat $(BUILD)/flow/cts_clock.txt
+	touch $@
+
+route: $(ROUTE_DONE)
+
+$(ROUTE_DONE): $(CTS_DONE)
+	rm -f $(BUILD)/flow/route.done.*
+	$(FLOW_ENV) $(PNR) -log $(BUILD)/flow/route.log flow/route.tcl > $(BUILD)/flow/route.out 2>&1 \
+	  || { tail -n 20 $(BUILD)/flow/route.out; exit 1; }
+	touch $@
+
+finish: $(FINISH_DONE)
+
+$(FINISH_DONE): $(ROUTE_DONE)
+	rm -f $(BUILD)/flow/finish.done.*
+	$(FLOW_ENV) $(PNR) -log $(BUILD)/flow/finish.log flow/finish.tcl > $(BUILD)/flow/finish.out 2>&1 \
+	  || { tail -n 20 $(BUILD)/flow/finish.out; exit 1; }
+	touch $@
+
+# GDS
+# The technology file names the LEFs relative to the DEF's folder; from anywhere else the
+# streamed layout loses its vias with only a warning. The SRAMs have no layout of their own.
+platform_dir := $(FLOW_HOME)/platforms/asap7
+layout_lefs := $(platform_dir)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(platform_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(platform_dir)/lef/$(macro).lef)
+cell_layouts := $(foreach vt,R L SL,$(platform_dir)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS := $(BUILD)/flow/pelmo_mmp.gds
+
+gds: $(GDS)
+
+$(GDS): $(FINISH_DONE)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform_dir)/KLayout/asap7.lyt \
+	  --output $(BUILD)/flow/klayout.lyt --lef-files $(layout_lefs) --reference-dir $(BUILD)/flow
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pelmo_mmp \
+	  -rd in_def=$$(realpath $(BUILD)/flow/final.def) -rd in_files="$(cell_layouts)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$$(realpath $(BUILD)/flow/klayout.lyt) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/flow/gds.out 2>&1 || { tail -n 20 $(BUILD)/flow/gds.out; exit 1; }
+	! grep -i 'warn\|error' $(BUILD)/flow/gds.out
+
+# hand-off views: LEF, and Liberty for each corner
+VIEWS_DONE := $(BUILD)/flow/views/done.$(call key,flow/views.tcl constraints/func.sdc,$(FINISH_KEY))
+
+views: $(VIEWS_DONE)
+
+$(VIEWS_DONE): $(FINISH_DONE)
+	rm -rf $(BUILD)/flow/views
+	for corner in slow typical fast; do \
+	  PELMO_CORNER=$$corner $(FLOW_ENV) $(PNR) -log $(BUILD)/flow/views_$$corner.log flow/views.tcl \
+	    > $(BUILD)/flow/views_$$corner.out 2>&1 || { tail -n 20 $(BUILD)/flow/views_$$corner.out; exit 1; }; \
+	done
+	touch $@
+
+final-picture: $(FINISH_DONE)
+	$(FLOW_ENV) PELMO_PICTURE_DEF=$(BUILD)/flow/final.def PELMO_PICTURE=$(BUILD)/flow/final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
 # checks of the project that the sign-off command does not make
-# CHECK_NETLIST names the netlist under test: the placed one for now, the routed one once it exists.
+# CHECK_NETLIST is the netlist under test, the placed one until a routed netlist exists.
 .PHONY: own-checks scan-check reset-check vt-check
 
 CHECK_DIR := $(BUILD)/checks
@@ -206,7 +276,7 @@ ci: tools
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-signoff: place
+signoff: gds views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks
 

@@ -209,6 +209,7 @@ module book_egress
   always_ff @(posedge clk) begin
     if (rst_port) begin
       out_valid <= '0;
+      out_last <= '0;
       shown_valid <= 1'b0;
       shown_slot <= 1'b0;
     end else begin
@@ -217,13 +218,15 @@ module book_egress
       if (other_free) begin
         out_valid[!show] <= queue_count != '0;
       end
+      if (queue_pop) begin
+        out_last[!show] <= queue[queue_head].last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       out_data[!show] <= queue[queue_head].data;
-      out_last[!show] <= queue[queue_head].last;
       out_first[!show] <= queue[queue_head].first;
     end
   end
