@@ -27,6 +27,14 @@ pnr_netlist = printf 'write_verilog -remove_cells {TAPCELL_ASAP7_75t_*} %s\n' $(
 # simulation
 SIM = poppy sim --threads 4 --timescale 1ns/1ps --top pelmo_mmp_tb $(icg_model)
 
+# gate-level simulation for the scan and reset checks
+# Cell models come from the slow-corner Liberty, without delays. Clock gates get none from the
+# model writer, so scripts/clock_gate_models.py adds them.
+check_libs := $(foreach vt,R L SL,$(lib_dir)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(lib_dir)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)))
+CELL_MODELS = gatesyn models $(foreach lib,$(check_libs),--lib $(lib)) -o
+CHECK_SIM = poppy sim --threads 3 --timescale 1ns/1ps -nospecify --top
+
 # equivalence
 # scan_out has no function with scan_en low, so it leaves the reference here and the netlist
 # in tools/drop_port.py
