@@ -4,48 +4,64 @@ Pelmo-MMP design review
 The plan of Pelmo-MMP was reviewed before design work against the statement of work. The
 reviewers worked concrete cases through it and reported only faults that they could show.
 Rows O, L and B come from the first review and cover ordinary operation, limits and mode
-changes, and budgets. Rows R come from a second review of the plan after those fixes. Each
-fix now stands in the specification, Pelmo-MMP interface or Pelmo-MMP units.
+changes, and budgets. Rows R come from a second review of the plan after those fixes. Rows
+M are the counterexamples of the protocol models (Protocol models, section Findings and
+decisions), one for each disproved reading of the documents. Each fix now stands in the
+specification, Pelmo-MMP interface or Pelmo-MMP units.
 
-The covering runs are those of the top-level testbench, selected by ``+test=``, and the
-project's own checks. None of them has been run against this table yet.
+The covering runs are those of the top-level testbench, selected by ``+test=``, the model
+runs of ``make model``, and the project's own checks. Every testbench run that the design
+description lists (``workload``, ``latency``, ``ordering``, ``validation``, ``sweep``,
+``window``, ``reset``, ``reset`` from a random start, and ``mix`` with two seeds) passes in
+``signoff run --only lock,design,bench``. Every model run passes: the three proofs find no
+error, and each variant stops on its expected error. The status column says which covering
+runs have been run and passed, and which are still open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 32 20
+   :widths: 4 30 7 27 20 12
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - status
    * - O1
-     - Executions arrive every four cycles, so one is always between issue and write-back.
-       A commit that waits for an empty pipeline never starts, staging fills and the quote
-       rate falls to zero.
+     - Executions arrive every four cycles, so one is always between issue and write-
+       back. A commit that waits for an empty pipeline never starts, staging fills and
+       the quote rate falls to zero.
      - high
-     - With a validated message waiting, issue takes no new request once the request port
-       has been idle for a cycle, or after 32 cycles of service. The pipeline drains and up
-       to two waiting messages commit back to back, so executions and commits alternate,
-       and every request is granted within 200 cycles.
-     - ``+test=workload``, with an assertion on the 200-cycle bound
+     - With a validated message waiting, the request port closes once the port buffer is
+       empty or after 32 cycles of service. The buffer drains into the pipeline, issue is
+       held, and the commit starts once every issued execution has its grant and trip
+       decision. Executions and commits alternate, and every request is granted within
+       200 cycles.
+     - ``+test=workload`` and ``+test=latency``, each failing on a grant more than 200
+       cycles after acceptance
+     - Run and passed.
    * - O2
      - Two executions on one bank issue four cycles apart. The first one's write-back and
        the second one's read reach the single-port macro at the same edge, and one access
        is lost.
      - high
-     - Issue holds the later request for one cycle when an execution to the same bank
-       issued four cycles before it.
-     - ``+test=meeting`` with executions four cycles apart on one bank, ``+test=workload``
+     - Issue holds the later request for one cycle when a granted execution on the same
+       bank issued four cycles before it.
+     - - ``+test=ordering``, executions on one bank and on one slot at spacings of 1 to 7
+         cycles
+       - ``+test=workload``
+       - model run ``pipeline_v5``
+     - Run and passed.
    * - O3
-     - A maker executes on a slot and then quotes it again. The macro has no write mask, so
-       the commit overwrites the slot's execution record and the series is counted twice
-       or never.
+     - A maker executes on a slot and then quotes it again. The macro has no write mask,
+       so the commit overwrites the slot's execution record and the series is counted
+       twice or never.
      - high
      - A bank slice commits by read-merge-write over two accesses and keeps the slot's
-       record while the owner is unchanged. A change of owner clears it.
-     - ``+test=protection``, one series quoted again and hit four times in the window at a
-       series limit of 3, no trip
+       record while the owner is unchanged. A change of owner clears it (row M8).
+     - ``+test=ordering``, one series quoted again and hit four times at a series limit
+       of 3 without a trip, then a trip at the fourth series
+     - Run and passed.
    * - O4
      - Series limit 3. Series A, B and C trade at ticks t and t+10, and D at t+16.
        Counting a series once per 16 ticks from its last counted trade shows one series
@@ -53,130 +69,241 @@ project's own checks. None of them has been run against this table yet.
      - high
      - A series counts once, in the bucket of its latest execution. A new execution moves
        the count to the current bucket, and a bucket's count leaves the window with it.
-     - ``+test=protection`` with this sequence, trip at D
+     - ``+test=window`` with this sequence, trip at D
+     - Run and passed.
    * - O5
-     - An execution issued before a tick writes its counters after the tick's walk has read
-       them, so it counts in the next bucket and stays in the window one tick too long.
+     - An execution issued before a tick writes its counters after the tick's walk has
+       read them, so it counts in the next bucket and stays in the window one tick too
+       long.
      - medium
      - A tick in cycle t applies to requests accepted after t. Earlier requests count in
-       the old bucket, and the tick's walk starts only when the pipeline is empty.
-     - ``+test=protection``, a tick in the cycle after an acceptance, window totals
-       checked 16 ticks later
+       the old bucket, and the tick's walk starts only when the pipeline and the
+       decrement queue are empty.
+     - - ``+test=window``, requests accepted in the cycle before a tick and in its cycle,
+         contracts checked as buckets 0 and 1 leave the window
+       - model run ``pipeline``
+     - Run and passed.
    * - L1
      - A maker's message is validated, then one of its executions trips it before the
-       commit. A commit that checks only the enable writes slots that the sweep has already
-       passed, and quotes of a tripped maker survive.
+       commit. A commit that checks only the enable writes slots that the sweep has
+       already passed, and quotes of a tripped maker survive.
      - high
-     - The enable and the trip flag are checked again when the commit starts. A message
-       from a maker disabled or tripped since validation is dropped whole with reject
-       reason 5 or 6.
-     - ``+test=trips``, a trip between validation and commit
+     - The enable and the trip flag are checked again when the commit starts, and when a
+       second message is chained into a commit. A message from a maker disabled or
+       tripped since validation is dropped whole with reject reason 5 or 6.
+     - - ``+test=sweep``, a trip between a message's validation and its turn, message
+         rejected with reason 6
+       - model run ``messages``
+     - Run and passed.
    * - L2
      - At 12 banks, with slots dealt out to the banks by division, slot 3100 falls in row
        258. The 8-bit row address truncates it to row 2 and overwrites another maker's
        slot.
      - high
      - The slot number carries the bank in bits [3:0] and the row in bits [11:4]. A bank
-       field of ``NUM_BANKS`` or more is rejected in a message (reason 4) and refused in an
-       execution (status 2).
-     - regression build at ``NUM_BANKS`` = 12, ``+test=quotes`` with out-of-range slots in
-       messages and executions
+       field of ``NUM_BANKS`` or more is rejected in a message (reason 4) and refused in
+       an execution (status 2).
+     - ``+test=slot_range`` built at ``NUM_BANKS`` = 12 (``tests/run_banks12.sh``), with
+       out-of-range slots in messages and executions
+     - Passed on an earlier RTL and not run on the current one. At 16 banks every bank
+       field exists, so no run of the design description reaches the case.
    * - L3
      - Maker 3 trips and the walk reaches row 100. Maker 9 trips and joins, and the walk
        ends at the last row, so rows 0 to 99 are never checked for maker 9 and its quotes
        there survive a later enable.
      - high
      - A maker that joins a walk under way is swept until the walk has covered every row
-       for it. Enabling waits until no walk covers the maker.
-     - ``+test=trips``, a second trip in mid-walk with every slot of both makers deleted,
-       and an enable during the walk
+       for it (row M5). Enabling waits until no walk covers the maker (row M1).
+     - - ``+test=sweep``, a second trip in mid-walk with every slot of both makers
+         deleted and probed after enabling, and an enabling sent during a walk
+       - model run ``messages``
+     - Run and passed.
    * - L4
      - ``rst_n`` falls while requests arrive. The ready outputs stay high through the
-       synchronizer's delay, requests are accepted, and the reset then clears them without
-       a grant.
+       synchronizer's delay, requests are accepted, and the reset then clears them
+       without a grant.
      - medium
      - No fix can stop the transfers in the cycles before the reset reaches the ports, so
-       the interface states what a reset drops (every request whose grant has not been
-       transferred, every packet not yet committed, every record and event not yet
-       transferred). The ready outputs fall at a clock edge before the logic resets and
-       rise together when the initialization walk ends.
-     - ``+test=reset``, a reset in mid-traffic and an access in the first cycle after the
-       walk ends
+       the interface states what a reset drops. The ready outputs fall at a clock edge
+       one cycle before the logic resets and rise together when the initialization walks
+       end.
+     - ``+test=reset``: in mid-traffic, during a commit held by the book, with trip
+       events waiting, during the initialization walk, and an access in the first cycle
+       after the walk ends
+     - Run and passed.
    * - B1
      - The last execution issues at I, its write-back lands at I+5 and the first commit
-       operation follows. About 34 cycles of commit, 5 of turnaround and 13.3 of executions
-       fill the 53.3-cycle budget with no margin.
+       operation follows. About 34 cycles of commit, 5 of turnaround and 13.3 of
+       executions fill the 53.3-cycle budget with no margin.
      - high
-     - Two waiting messages commit back to back behind one turnaround. The specification
-       (Sustained rate) recounts the budget at 102.7 cycles for a pair, 1.25 entries a
-       cycle (estimate). It rests on a bank credit that the scheduler reuses at the edge
-       after the bank reads the operation, and on a second message joining the first
-       message's commit when its validation completes during it.
-     - ``+test=workload``, ``FIGURE quote_entries_per_cycle`` against 1.2
+     - The scheduler sends entries out of entry order across banks, chains a second
+       waiting message into the commit, starts the commit on the last execution's trip
+       decision, and lets requests issue during the commit's tail to banks whose credits
+       are home. The specification derives the budget (Sustained rate).
+     - ``+test=workload``, ``FIGURE quote_entries_per_cycle`` 1.240 against 1.2
+     - Run and passed.
    * - B2
      - One maker sends an execution every four cycles. Holding each at issue until its
        predecessor's trip decision spaces them five cycles apart, so the queue grows
        without bound.
      - high
-     - There is no hold for the same maker. Check 2 takes the totals of the youngest older
-       execution of that maker still in flight, and the percentage increment uses the
-       reciprocal stored in the slot, so the trip flag is set in time for the next
+     - There is no hold for the same maker. The check takes the totals of the youngest
+       older execution of that maker still in flight, and the percentage increment uses
+       the reciprocal stored in the slot, so the trip flag is set in time for the next
        execution's check.
-     - ``+test=trips``, back-to-back executions of one maker across its trip,
-       ``+test=latency``, ``FIGURE uncontended_grant_cycles`` against 7
+     - - ``+test=ordering``, back-to-back executions of one maker across a trip for each
+         limit
+       - ``+test=latency``, ``FIGURE uncontended_grant_cycles`` 6 against 7
+       - model runs ``pipeline`` and ``pipeline_v6`` to ``pipeline_v10``
+     - Run and passed.
    * - B3
      - With a 30 um north band, two rows of upright banks across the width (168 um) leave
        10 um of the 208 um height for the hub and halos, and at 12 banks (190 um) they do
        not fit.
      - medium
-     - The hub moves out of the bank rows into a central column that reaches the north
-       edge, with eight banks on either side. The height sum is 2 + 168 + 2 + 34 + 2 =
-       208 um at 16 banks, and 190 um at 12. The turned banks first proposed here are
-       withdrawn (row R4).
-     - floorplan check of utilization, keep-outs and macro orientation, and the height
-       table of the specification
+     - The hub moves out of the bank rows into a central column from the south edge to
+       the north edge, with eight banks on either side. The height sum is 2.16 + 84 + 84
+       + 40.44 + 2.16 = 212.76 um at 16 banks. At 12 banks the band would be about 14 um,
+       so a 12-bank outline needs the band reviewed first. The turned banks first
+       proposed here are withdrawn (row R4).
+     - floorplan check of utilization, keep-outs and macro orientation on the floorplan
+       and the placed design, and the height table of the specification
+     - Run and passed at 16 banks. A 12-bank floorplan is not built.
    * - R1
-     - A slot's execution record outlives the window. A slot executed in bucket 3 and then
-       left alone is hit again when bucket 3 is current again, and counts as a repeat, so
-       a maker hit on 50 such slots counts no series. A configuration of an enabled maker
-       cleared its series counts but not its slots' records, and the next move out of an
-       old bucket underflows that bucket's count.
+     - A slot's execution record outlives the window. A slot executed in bucket 3 and
+       then left alone is hit again when bucket 3 is current again, and counts as a
+       repeat, so a maker hit on 50 such slots counts no series. A configuration of an
+       enabled maker cleared its series counts but not its slots' records, and the next
+       move out of an old bucket underflows that bucket's count.
      - high
-     - The slot keeps a 9-bit tick stamp with a valid bit. A scrub visits one row of every
-       bank at each tick and clears records older than the window, so each is cleared
-       within 256 ticks, long before the stamp wraps. Enabling happens only from a state in
-       which the maker has no live slot, because disabling and tripping sweep all its
-       slots. A configuration of an enabled maker keeps its counters.
-     - ``+test=protection``, a slot hit again 16 ticks later counts a new series, and a
-       configuration of an enabled maker keeps its totals
+     - The slot keeps a 9-bit tick stamp with a valid bit. A scrub visits one row of
+       every bank at each tick and clears records older than the window, so each is
+       cleared within 256 ticks, long before the stamp wraps. Enabling happens only from
+       a state in which the maker has no live slot, because disabling and tripping sweep
+       all its slots. A configuration of an enabled maker keeps its counters.
+     - - ``+test=window``, a series counted again 16 ticks later and scrub rows against
+         executions right after a tick
+       - ``+test=ordering``, a configuration of an enabled maker keeps its totals (55
+         against a new limit of 60, trip at 61)
+       - model run ``pipeline_v12``
+     - Run and passed.
    * - R2
      - Maker X is being swept and its deletes wait for the book-update stream. Maker Y's
-       message commits to one of those slots. If Y's update leaves first, the book gets the
-       new quote and then the delete, and drops a quote that the block still holds.
+       message commits to one of those slots. If Y's update leaves first, the book gets
+       the new quote and then the delete, and drops a quote that the block still holds.
      - high
-     - Sweeps pause during commits, and a commit starts only when no delete is waiting, so
-       the records of one slot leave in the order of its writes.
-     - ``+test=meeting``, a commit on a slot whose delete waits behind a low
-       ``book_tready``, and ``+test=trips``
+     - Sweeps pause during commits, a commit starts only when no row is in progress, and
+       egress sends every waiting delete ahead of a new commit packet, so the records of
+       one slot leave in the order of its writes (row M7).
+     - - ``+test=sweep``, a delete and a newer quote on one slot with ``book_tready``
+         high half the time
+       - model run ``messages``
+     - Run and passed.
    * - R3
      - The block is reset alone in mid-traffic. An asynchronous assertion drops
-       ``exec_req_ready`` at any time, so the book can sample it high in one flop and low in
-       another and lose or repeat a request. A grant's valid can stay high while its tag
-       and status are already cleared. Timing sign-off and RTL simulation both miss this.
+       ``exec_req_ready`` at any time, so the book can sample it high in one flop and low
+       in another and lose or repeat a request. A grant's valid can stay high while its
+       tag and status are already cleared. Timing sign-off and RTL simulation both miss
+       this.
      - high
      - Assertion and release of ``rst_n`` are both synchronized. Every ready and valid
        output falls at a clock edge one cycle before the logic resets, and ``rst_n`` must
        stay low for at least 8 cycles.
-     - ``+test=reset`` at the minimum length, alone, in mid-traffic and from a random
-       start state, the four-state reset simulation, and the sign-off crossing check on
-       ``rst_n``
+     - - ``+test=reset`` at the minimum length, alone and in mid-traffic, and from a
+         random start state (``+seed=7`` with random initial values)
+       - the four-state reset simulation on the RTL and the placed netlist
+       - the sign-off crossing check on ``rst_n``
+     - The testbench and the reset simulation were run and passed. The crossing check has
+       not been run.
    * - R4
      - A bank turned by 90 degrees puts its transistors across the single gate direction
        of the FinFET process, which the abstract views hide from DRC and LVS. The turn is
-       not needed either. Upright mirrored pairs are 4 x 43.4 = 174 um wide, which leaves
-       about 138 um of the 312 um width for a hub, and two 84 um rows fit the 190 um of the
-       12-bank outline.
+       not needed either, because upright mirrored pairs fit beside a central hub.
      - high
      - The banks are placed upright in mirrored pairs, two rows high, on both sides of a
-       central hub. Macros are placed only in R0, R180, MX or MY.
-     - floorplan check of macro orientations
+       central hub. Macros are placed only in R0 or MY.
+     - floorplan check of macro orientations, which fails on a bank turned by 90 degrees
+       in ``tests/cases/floorplan_faults.tcl``
+     - Run and passed.
+   * - M1
+     - A trip adds the maker to the sweep two cycles after its trip event. A
+       configuration that enables the maker is applied when the pipeline is empty, which
+       can be before the join, so it finds no sweep covering the maker and enables it
+       while it still owns its slots. The walk then deletes slots of an enabled maker.
+     - high
+     - ``sweep_covered`` reports a tripping maker from its trip event and a disabled one
+       at once, until its walk ends. The scheduler and protection read it three cycles
+       after the pipeline has emptied.
+     - - model runs ``messages`` and ``messages_v1``
+       - ``+test=sweep``, an enabling configuration sent behind the maker's tripping
+         execution
+     - Run and passed.
+   * - M2
+     - Two entries of one message for one bank arrive on ports A and B in one cycle. If
+       the bank FIFO takes B first, the earlier entry wins and the slot's writes leave
+       the order of its book records.
+     - high
+     - A bank FIFO enters port A's operation before port B's, and port A carries the
+       older entry. The scheduler also never sends two operations to one bank in one
+       cycle.
+     - - model runs ``messages`` and ``messages_v2``
+       - ``+test=ordering``, two entries of one message on one slot, the later one wins
+     - Run and passed. The testbench cannot reach the same-cycle case, since the
+       scheduler never produces it.
+   * - M3
+     - A walk row reads a slot, an execution's write-back lands on it, and the walk then
+       writes back its stale copy. The execution's size and record are lost.
+     - high
+     - When an execution writes the slot of a bank's operation between its read and its
+       write, the operation starts again from its read, so the walk's rule is applied to
+       the written data.
+     - - model runs ``messages_tick`` and ``messages_v3``
+       - ``+test=window``, scrub rows against executions right after a tick
+     - Run and passed.
+   * - M4
+     - A configuration that enables maker M waits in the scheduler while ingress
+       validates the mass quote behind it and rejects it with reason 5.
+     - medium
+     - Reasons 5 and 6 are decided when the message reaches its turn in stream order,
+       just before it commits.
+     - - model runs ``messages`` and ``messages_v4``
+       - ``+test=ordering``, configurations and mass quotes of one maker in stream order
+     - Run and passed.
+   * - M5
+     - Maker B trips while row 0 is in progress for maker A. If the walk ends at the row
+       at which B joined, B's slot in row 0 is never deleted.
+     - high
+     - A maker that joins during a row is covered from the next row, and the walk goes
+       one full round of 256 rows from there.
+     - - model runs ``messages`` and ``messages_v5``
+       - ``+test=sweep``, a second trip in mid-walk
+     - Run and passed.
+   * - M6
+     - Issue is released when the last commit operation has been sent, while a bank FIFO
+       still holds it. An execution is then granted between the first and last write.
+     - high
+     - Issue stays held for every bank that has not returned all commit credits of the
+       message, and for all banks until the first record of each packet has left.
+     - - model runs ``messages`` and ``messages_v6``
+       - ``+test=ordering``, requests to the bank of a commit wait until its last write,
+         for every bank
+     - Run and passed.
+   * - M7
+     - A commit starts while a bank still offers a delete record. Its update record is
+       queued ahead of the delete of the same slot.
+     - high
+     - A commit waits for ``sweep_quiet``, which holds until every bank's delete has been
+       taken by egress, and egress sends waiting deletes ahead of a new commit.
+     - - model runs ``messages`` and ``messages_v7``
+       - ``+test=sweep``, as row R2
+     - Run and passed.
+   * - M8
+     - A commit that keeps the record when the owner changes leaves a record of another
+       maker in the slot.
+     - high
+     - A commit keeps the record only while the owner is unchanged, as the interface
+       states, and clears it otherwise.
+     - - model runs ``messages`` and ``messages_v8``
+       - ``+test=mix``, random changes of owner at series limits of 8 to 60
+     - The model runs and the random runs passed. A directed testbench case is still to
+       be written.

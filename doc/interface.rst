@@ -7,8 +7,10 @@ Quotes and configuration arrive on one AXI4-Stream from the gateway router. The 
 book sends execution requests and receives a grant or refusal for each, and it receives
 every change of a slot on the book-update stream. Trip events go to the gateway.
 
-Every data port is registered next to its pin. Every ready output comes from a flip-flop.
-All ports are synchronous to ``clk``.
+Every data port is registered next to its pin. The book-update stream's outputs come from
+two such registers through a 2:1 select driven by a flip-flop, so that ``book_tready`` can
+be registered at its pin too. Every ready output comes from a flip-flop. All ports are
+synchronous to ``clk``.
 
 Ports
 -----
@@ -463,7 +465,8 @@ Latency and rate
 An uncontended request is granted in 6 cycles. Issue is held while a mass quote or a
 configuration is applied, during a tick, for one cycle where a read would meet a
 write-back in its bank, while an earlier execution on the same slot is still in the
-pipeline, and while the trip event queue is full. Up to two waiting mass quotes commit
+pipeline, while nine or more series moves wait to be applied to the window snapshots, and
+while the trip event queue is full. Up to two waiting mass quotes commit
 back to back. Waiting requests are then served until the request port is idle for a
 cycle, or for 32 cycles at most, before the next message. With ``book_tready`` and ``trip_ready`` high and no tick
 or enabling in progress, every request is granted within 200 cycles of its acceptance.

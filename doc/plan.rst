@@ -12,7 +12,8 @@ group of underlyings.
 The block is ``pelmo_mmp``, one flat hard macro in ASAP7 with one clock, ``clk``, and 24
 SRAM macros. The order book lies to the north, and every data interface leaves through
 the north edge. Ports, field formats, behaviour and ordering are specified in Pelmo-MMP
-interface. The units and the signals between them are specified in Pelmo-MMP units.
+interface. The units and the signals between them are specified in Pelmo-MMP units, the
+placement of macros, fences and pins in Pelmo-MMP floorplan.
 
 Targets
 -------
@@ -74,16 +75,19 @@ Units and data flow
 
 Quotes arrive on the quote stream. ``quote_ingress`` registers them at the pins, parses and
 validates each packet whole, and writes the entries in their staged form to one of the two
-message buffers of ``message_stage``. ``commit_scheduler`` holds executions off, commits a
-validated message through quote ports A and B of ``bank_crossbar`` into the ``slot_bank``
-slices, and hands its book records to ``book_egress``.
+message buffers of ``message_stage``. ``commit_scheduler`` holds executions off and commits
+a validated message through quote ports A and B of ``bank_crossbar`` into the ``slot_bank``
+slices. It sends entries out of entry order across banks and in entry order within each
+bank, chains a second waiting message into the commit, and hands the book records to
+``book_egress`` in entry order.
 
 Execution requests enter ``exec_pipeline``, which issues them through the crossbar's
 execution port, checks the slot, and asks ``protection`` for the maker's window totals and
 limits. The grant leaves at the north pins and the write-back goes back to the bank through
 the crossbar. A trip goes from ``protection`` to ``trip_sequencer``, which sends the trip
-event to the gateway and sweeps the banks with a row operation to every bank. The deletes
-leave on the book-update stream.
+event to the gateway and sweeps the banks with a row operation to every bank. Each bank
+hands its deletes to ``book_egress``, which merges them with the commit records and the
+rejects into the book-update stream.
 
 The cycle of every signal between units is given in Pelmo-MMP units. The table below
 gives the floorplan region of each unit.
@@ -93,24 +97,19 @@ gives the floorplan region of each unit.
 
    * - unit
      - region
-   * - ``quote_ingress``, ``message_stage``
-     - north band over the west banks, and the west side of the hub with the two staging
-       macros
-   * - ``exec_pipeline``
-     - hub, port and grant registers at the north pins, issue and return registers at the
-       crossbar
-   * - ``bank_crossbar``
-     - hub centre line, spines into the four bank channels
+   * - ``exec_pipeline``, ``bank_crossbar``, ``commit_scheduler``, ``trip_sequencer``,
+       ``quote_ingress``, ``book_egress``, ``protection``
+     - hub between the bank fields, from the south edge to the north pins
+   * - ``message_stage``
+     - staging macros on the west side of the hub
+   * - protection macros
+     - against the back of the east bank field
    * - ``slot_bank``
-     - bank channels, next to the macro pins
-   * - ``protection``
-     - east side of the hub with the snapshot, counter and limit macros
-   * - ``commit_scheduler``, ``trip_sequencer``
-     - hub
-   * - ``book_egress``
-     - north band over the east banks
+     - fenced in the bank channels, beside the macro pins
+   * - return multiplexer of ``bank_crossbar``
+     - fenced on the hub point, the centre of the hub between the bank rows
    * - ``reset_sync``
-     - south edge, next to ``rst_n``
+     - next to ``rst_n`` at the south edge
 
 Memories
 --------
@@ -172,44 +171,72 @@ M1 to M4 only. The kit's simulation models are not used, because the register fi
 has the wrong ports and the RAM model ORs the written data into the word. The project's
 own models are written from the LEF pins.
 
-Outline
--------
+Bank count
+----------
 
-The outline is a 3:2 rectangle at 52% starting utilization, counted against the die area:
-
-.. math::
-
-   A = \frac{A_{macro} + A_{cell}}{0.52}, \qquad W = \sqrt{1.5\,A}, \qquad H = \frac{W}{1.5}
+``NUM_BANKS`` is 16. The whole RTL was synthesized at 16 and at 12 banks (First synthesis
+and the bank count). Sixteen banks give 58,673 cells, 15,934 of them registers,
+17% over the estimate of 50,000 and well inside the size check. Twelve banks give 50,868
+cells, about 1,951 fewer a bank, and come nearest to the estimate. The rate decides
+against them. The workload on the whole RTL sustains 1.207 entries a cycle at 12 banks,
+within 0.6% of the target, which leaves no room for the testbench's measurement window or
+for later changes to the commit path, against 1.238 at 16 banks.
 
 .. list-table::
    :header-rows: 1
 
-   * - banks
-     - macro area (um²)
-     - cell area (um²)
-     - die area (um²)
-     - width x height (um)
-   * - 16
-     - 26,217
-     - 7,500 (placeholder)
-     - 64,840
-     - 312 x 208
+   * - ``NUM_BANKS``
+     - cells
+     - entries a cycle
    * - 12
-     - 20,599
-     - 7,500 (placeholder)
-     - 54,037
-     - 285 x 190
-   * - chosen count
-     - from the first synthesis
-     - from the first synthesis
-     - from the first synthesis
-     - from the first synthesis
+     - 50,868
+     - 1.207
+   * - 13
+     - not synthesized
+     - 1.204
+   * - 14
+     - not synthesized
+     - 1.232
+   * - 16
+     - 58,673
+     - 1.238
 
-The cell area of 7,500 um² is a placeholder. The synthesized cell area comes from the first
-synthesis, whose run record gives it, and the outline is derived again from that figure.
-The width and height are rounded up to whole micrometres and then snapped to the row and
-site grid. The core, 2 um inside the die, is then at 53.7% at 16 banks. The outline is
-fixed at RTL freeze.
+Outline
+-------
+
+The outline is a 3:2 rectangle. Its core lies one margin inside the die on every side, and
+the standard cells and macros fill the core at 52% at the floorplan:
+
+.. math::
+
+   A_{core} = \frac{A_{cell} + A_{macro}}{0.52}, \qquad
+   (W - 2m)(H - 2m) = A_{core}, \qquad W = 1.5\,H
+
+The floorplan script solves this from the synthesized netlist's cell area. It rounds the die
+height to 0.54 um, so that the width stays on the 0.054 um site grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells in the netlist
+     - 7,947.0 um²
+   * - macros, 16 banks
+     - 26,217.0 um²
+   * - core target at 52%
+     - 65,700 um²
+   * - core margin m
+     - 2.16 um (8 rows)
+   * - die
+     - 319.140 x 212.760 um (67,900 um²)
+   * - core
+     - 314.820 x 208.440 um (65,621 um²)
+   * - utilization at the floorplan, taps included
+     - 52.54%
+
+These are the figures of Pelmo-MMP floorplan, section Outline. The outline follows the
+netlist until RTL freeze, at which its width, height and area are entered here and held.
 
 Sustained rate
 --------------
@@ -218,8 +245,8 @@ A 64-entry message at 1.2 entries a cycle must be handled in 53.3 cycles. Execut
 commits alternate, and up to two waiting messages commit back to back (Pelmo-MMP interface,
 section Latency and rate). In steady state the workload keeps both staging buffers busy, so
 the messages commit in pairs. The period T of a pair holds the execution service, the
-turnaround from the last issue to the first commit operation, the two commits, and the
-tail from the last commit operation to the last slot write.
+turnaround from the last issue to the first commit operation, the two commits, the bank
+stalls and the tail from the last commit operation to the last slot write.
 
 Executions arrive at one every four cycles and are served at one a cycle, so the service
 takes a quarter of the period and
@@ -235,49 +262,39 @@ takes a quarter of the period and
      - cycles
    * - commit, 128 entries on quote ports A and B, two a cycle
      - 64
-   * - bank stalls with two credits a bank, 2 x 2.3 (estimate)
-     - 4.6
-   * - turnaround, last issue at edge I, write-back at I+5, first commit operation at I+6
-     - 5
-   * - tail, last commit operation to last slot write (estimate)
-     - 3.4
-   * - execution service, 25.7 requests at one a cycle
-     - 25.7
-   * - period T
-     - 102.7
-   * - rate, 128 / T
-     - 1.25 entries a cycle
+   * - turnaround, last issue at edge I, trip decision at I+4, commit from I+5, first
+       pick at I+6
+     - 6
+   * - stalls and tail, the most that the target allows
+     - 10.0
+   * - period T at the target
+     - 106.7
+   * - stalls and tail at the measured rate of 1.240 (T = 103.2)
+     - 7.4
 
-The margin over two budgets of 53.3 cycles is 4.0 cycles, or 3.9% of the rate. The service
-of 25.7 cycles stays under the bound of 32. The stall and tail figures come from a queue
-model of the bank credits over 20,000 random 64-entry messages. In it, a bank takes a
-commit operation two cycles after it is sent, reads and writes it in two cycles, and
-returns the credit so that it can be used at the edge after the read.
+The workload run (``+test=workload``) measures 1.240 entries a cycle at 16 banks in the
+testbench's measurement window, and ``signoff run --only lock,design,bench`` reports it as
+``quote_entries_per_cycle`` against the goal of 1.2. In this model that leaves 7.4 cycles a
+pair for stalls and tail, inside the 10.0 allowed. At 12 banks the measured 1.207 leaves
+9.5.
 
-The budget rests on two conditions.
+Three features of the scheduler keep stalls and tail small (Pelmo-MMP units, section
+commit_scheduler).
 
-- A credit is usable at the edge after its bank reads the operation. One edge later, the
-  stalls rise to 5.1 cycles a message and the rate falls to 1.16.
-- A second message that completes validation while the first one commits joins it. If only
-  messages that wait when the first commit starts were paired, the pairs would break up and
-  the rate would fall to about 1.1 (a rough model of ingress, staging and the scheduler).
+- Entries leave out of entry order across banks. A window of 16 staged entries lets an
+  entry for a free bank go ahead of older entries for a bank whose two credits are in use.
+  A bank's credit comes back to the scheduler two edges after the bank writes the entry.
+  A scheduler that sent the entries in entry order measured 0.77 entries a cycle on this
+  workload.
+- A second message that completes validation while the first one commits is chained into
+  it, so the pair shares one turnaround.
+- Requests issue again during the commit's tail to banks whose credits are all home, so
+  the tail overlaps the next execution service.
 
-The scheduler reads staging and computes the reciprocals during the turnaround, so the
+The scheduler reads staging and computes the reciprocals before the commit starts, so the
 commit operations go out back to back. Ingress takes a message in 33 beats and the
-book-update stream carries its records in 32 beats, so neither limits the rate.
-
-The margin can be widened in two ways. The executions after a commit can issue from the
-edge after the last commit operation, to banks with no commit operation queued or in
-progress. With two credits a bank the last slot write lands at most five edges after the
-last commit operation, so their grants still follow it. This removes the tail and gives
-1.30. The first commit operation can also go out at I+5, because the write-back crosses
-the spine in the cycle before and lands at I+5, and the operation reaches its bank one
-edge later.
-
-At 12 banks the stall estimate is 4.1 cycles a message and the rate 1.19, below the target.
-A 12-bank build needs either the early issue after a commit (1.24) or three credits a bank
-(0.4 stall cycles a message, 1.30). The workload run measures the rate
-(``FIGURE quote_entries_per_cycle``). Sweeps are outside this budget.
+book-update stream carries its records in 32 beats, so neither limits the rate. Sweeps are
+outside this budget.
 
 Execution latency
 -----------------
@@ -316,11 +333,12 @@ and its grant is on the port in cycle k+6.
 
 Six cycles leave one spare against the 7-cycle target. The spare cycle can take a repeater
 register on the spine where placed timing needs one, and every bank then takes the same
-latency of seven cycles.
+latency of seven cycles. The latency run (``+test=latency``) measures 6 cycles from every
+bank.
 
-The bank and return stages carry the longest wires. The estimates below are at SS, with
-about 0.6 ps/um for a repeated M5 or M6 wire (BUFx4f every 100 um) and rounded figures for
-the kit's LVT cells.
+The bank and return stages carry the longest wires. The budgets below were estimated
+before placement at SS, with about 0.6 ps/um for a repeated M5 or M6 wire (BUFx4f every
+100 um) and rounded figures for the kit's LVT cells.
 
 .. list-table::
    :header-rows: 1
@@ -372,179 +390,136 @@ the kit's LVT cells.
    * - slack at 941 ps (estimate)
      - 483
 
-The spine stages are therefore not expected to need the spare cycle. Check 2 is bound by
-logic rather than wire (forwarding of the youngest older execution's totals, the window
-totals and the limit compare), which is why the units chapter splits the protection work
-over check 1 and check 2. Its figure comes from the first synthesis.
+The placed design, with ideal clocks, gives every bank at least 77 ps of slack on its
+request paths, 144 ps on its return paths and 81 ps on its merge paths (Pelmo-MMP
+floorplan, section Banks). These figures are far below the estimates, because the tightest
+request paths end in the slices' commit queues and the merge path from a bank's read data
+to its own write data is not in the budget above. The early macro clock is not yet in them.
+The spine stages meet setup without the spare cycle.
 
 Floorplan
 ---------
 
+The floorplan is specified in Pelmo-MMP floorplan. This section gives its structure and
+the sums that fix it.
+
 Bank orientation
 ~~~~~~~~~~~~~~~~
 
-Every macro is placed upright, in R0, R180, MX or MY, and never turned by 90 degrees. In a
-FinFET process every transistor gate must run in one direction, and a turned macro would
-put its transistors across it. The abstract views hide this from DRC and LVS, so the
-floorplan check holds the orientations instead (Pelmo-MMP design review, row R4).
+Every macro is placed upright, in R0 or MY, and never turned by 90 degrees. In a FinFET
+process every transistor gate must run in one direction, and a turned macro would put its
+transistors across it. The abstract views hide this from DRC and LVS, so the floorplan
+check holds the orientations instead (Pelmo-MMP design review, row R4).
 
-The banks form mirrored pairs. The west bank of a pair is MY and the east bank R0, so
-their pin edges face a shared channel of about 10 um, which holds the two bank slices.
-Two pairs side by side and two rows high make a group of eight banks on the west side, and
-the same group lies on the east side. The hub between the groups reaches the north edge,
-so the crossbar, the execution pipeline and the execution pins form one column.
+The banks form mirrored pairs: an MY bank, a channel and an R0 bank, so that both pin
+edges face the channel. Two pairs side by side and two banks high make the west field of
+eight banks, and the east field is the same. The hub between the fields reaches from the
+south edge to the north edge, so the crossbar, the execution pipeline and the execution
+pins form one column.
+
+Bank slices
+~~~~~~~~~~~
+
+Each bank's slice logic is fenced in the channel against its macro's pin edge, as high as
+the macro and as wide as the slice's cells need at a fill of 50%. The free half takes the
+buffers of placement and repair and the hold buffers on the macro inputs. Unfenced, the
+placer drew the slices toward the hub, and the read-merge-write of a commit crossed the die
+twice in one cycle (Placement at the slow corner). The return multiplexer has a fence of
+its own on the hub point, so the read data crosses once, in the return stage.
+
+.. list-table:: Channel width
+   :header-rows: 1
+
+   * - part
+     - um
+   * - two fences, 6.05 to 6.21 um each for 1,443 to 1,523 cells at 50%, and two halos
+     - 14.58
+   * - strip between the fences
+     - 1.53
+   * - channel
+     - 16.112
 
 Width and height
 ~~~~~~~~~~~~~~~~
 
-A pair is 16.72 + 10 + 16.72 = 43.44 um wide. The pairs of a group abut at their pinless
-edges, and the rows abut at the macros' pinless top and bottom edges. The core margin and
-the macro halos are 2 um.
+The lower bank row sits on the south edge of the core and the upper row directly on it.
+The north band above the bank fields holds the port registers and must be at least 30 um
+high.
 
-.. list-table::
+.. list-table:: Height at 16 banks
    :header-rows: 1
 
-   * - width, 16 banks
+   * - part
      - um
-   * - core margins, 2 x 2
-     - 4.0
-   * - west group, 2 x 43.44
-     - 86.9
-   * - halos between the groups and the hub, 2 x 2
-     - 4.0
-   * - hub
-     - 130.2
-   * - east group, 2 x 43.44
-     - 86.9
-   * - die width
-     - 312.0
-
-.. list-table::
-   :header-rows: 1
-
-   * - height, 16 banks
-     - um
-   * - core margin, south
-     - 2.0
+   * - south margin
+     - 2.16
    * - lower bank row
-     - 84.0
+     - 84.00
    * - upper bank row
-     - 84.0
-   * - halo above the banks
-     - 2.0
-   * - north band, pin field and port registers
-     - 34.0
-   * - core margin, north
-     - 2.0
+     - 84.00
+   * - north band above the bank fields
+     - 40.44
+   * - north margin
+     - 2.16
    * - die height
-     - 208.0
+     - 212.76
 
-The bank groups take 173.8 um of the 312 um width, which leaves 138.2 um between them and
-130.2 um of hub inside the margins and halos. The north band holds between 1,000 and 1,300
-port flops, depending on the skid buffers of the outputs, in about 5,900 um² over the
-groups, and the hub is open beneath the execution pins.
-
-At 12 banks each group holds three pairs. Two pairs fill the lower row and one pair sits in
-the upper row at the inner position. The outer upper position is left to logic.
-
-.. list-table::
+.. list-table:: Width at 16 banks
    :header-rows: 1
 
-   * - 12 banks
-     - width (um)
-     - height (um)
-   * - core margins
-     - 4.0
-     - 4.0
-   * - bank groups
-     - 173.8
-     - 168.0
-   * - halos
-     - 4.0
-     - 2.0
-   * - hub or north band
-     - 103.2
-     - 16.0
-   * - die
-     - 285.0
-     - 190.0
+   * - part
+     - um
+   * - west margin
+     - 2.16
+   * - west field, two pairs of 16.72 + 16.112 + 16.72, 0.128 apart
+     - 99.232
+   * - hub
+     - 116.336
+   * - east field
+     - 99.232
+   * - gap to the east core edge
+     - 0.020
+   * - east margin
+     - 2.16
+   * - die width
+     - 319.140
 
-The banks set a lower bound on the height of 174 um plus the north band. With a band of
-10 um the 12-bank die must be at least 184 um high, whatever the synthesized area.
+At 12 banks the same derivation gives a die of about 280 x 187 um, whose two bank rows
+leave about 14 um for the north band, less than its 30 um. A 12-bank outline would need
+the band and the pin field reviewed first.
 
 Bank positions
 ~~~~~~~~~~~~~~
 
-Even banks lie in the west group and odd banks in the east group. Within a group, bank
-number b takes position b/2 in this order: lower inner pair (MY, then R0), upper inner
-pair, lower outer pair, upper outer pair. The 12-bank build then leaves the upper outer
-pairs empty.
-
-The crossbar lies on the hub's centre line (x = 156 um) at 62 um above the south die edge,
-which is midway between the farthest read data pins of the two rows (2 um and 122.6 um).
-The read data pins take the lowest 36.6 um of a macro's pin edge, the write data the next
-36.6 um and the address and controls the top 5 um. The issue and return registers sit at
-the crossbar, and the port-to-issue and check-to-grant stages carry the 145 um to the north
-pins.
-
-The wire from the crossbar to a pin of a bank is estimated as
-
-.. math::
-
-   d = |x_{crossbar} - x_{channel}| + |y_{crossbar} - y_{pin}| + \frac{w_{channel}}{2}
-
-with the channel centres at 23.7 and 67.2 um from the west die edge (and their mirror
-images in the east group).
-
-.. list-table::
-   :header-rows: 1
-
-   * - position
-     - banks (west, east)
-     - read data, farthest bit (um)
-     - address, controls and write data, farthest pin (um)
-   * - lower inner
-     - 0, 2 and 1, 3
-     - 154
-     - 117
-   * - upper inner
-     - 4, 6 and 5, 7
-     - 154
-     - 201
-   * - lower outer
-     - 8, 10 and 9, 11
-     - 197
-     - 161
-   * - upper outer
-     - 12, 14 and 13, 15
-     - 198
-     - 245
-
-These distances are estimates. The floorplan note gives each bank's placed distance and
-the worst slack on its request and return paths.
+Pair p holds banks 4p to 4p+3, the mirrored column first. Pairs 0 and 1 form the west field,
+with pair 0 at the west edge, and pairs 2 and 3 the east field, with pair 3 at the east
+edge. Banks are found by master name and generate index. Measured along x and y from the
+hub point (159.6, 86.2 um) to the middle of each pin edge, the banks lie between 116.9 um
+(banks 6 to 9) and 182.7 um (banks 0, 1, 14 and 15) away. Pelmo-MMP floorplan, section Banks,
+gives each bank's distance and placed slacks.
 
 Other macros
 ~~~~~~~~~~~~
 
-The two staging macros are placed upright on the west side of the hub, near the quote
-stream registers. The four snapshot macros and the counter and limit macros are placed
-upright on the east side of the hub, with their pin edges toward the hub centre. Every
-macro has a 2 um halo.
+The four snapshot macros stand as one mirrored pair, two high, against the back of the east
+field with a 10 um channel of their own. The counter and limit files stand west of them,
+facing the hub centre. The two staging files stand on the west side of the hub, mirrored so
+that their pins face the ingress logic. Every macro is kept 1.08 um from the rows on all
+sides.
 
 Pins
 ~~~~
 
-The data interfaces are placed on the north edge by interface, from west to east: the quote
-stream over the west group and the west part of the hub, the execution request and the
-grant over the hub centre, the book update over the east part of the hub and the east
-group, and the trip event at the east end. The 683 north pins lie about 0.45 um apart on
-average, which is about nine M5 tracks. Within an interface the pins follow the book's bit
-order, which is written at RTL freeze as a generated table with its generator and held
-from then on.
+The data interfaces are placed on the north edge on M5 by interface, from west to east:
+the quote stream, the execution request and grant centred on the hub, the book update,
+and the trip event at the east end. The 683 north pins lie 0.288 to 0.480 um apart, six to
+ten M5 tracks. Within an interface the control bits come first and the data bits follow in
+ascending order from west to east. The book's bit order is written at RTL freeze as a
+generated table with its generator and held from then on.
 
 ``clk`` is at the centre of the south edge, with ``rst_n``, ``tick`` and ``scan_en`` beside
-it. ``scan_in`` and ``scan_out`` are spread along the south edge under the hub, each pair
-next to the chain that it serves.
+it. ``scan_in[i]`` and ``scan_out[i]`` stand on the south edge at the middle of the i-th
+sixteenth of the core width, next to the chain that they serve.
 
 Clocking
 --------
@@ -599,13 +574,14 @@ again after the tree is built, so that the port budgets count from the propagate
 Reset
 -----
 
-``rst_n`` passes through a two-stage synchronizer (``reset_sync``) on both edges, so every
-reset output changes only at a clock edge. The synchronizer drives ``rst_port`` to the
-flops of every ready and valid output, and ``rst`` to the rest of the logic one cycle later.
-The ready and valid outputs therefore fall at a clock edge one cycle before the logic
-resets, and a running neighbour never samples them while they change (Pelmo-MMP design
-review, row R3). The times seen at the ports, and what a reset drops, are given in
-Pelmo-MMP interface, section Reset.
+``rst_n`` passes through a two-stage synchronizer (``reset_sync``) whose flip-flops have no
+asynchronous clear, so both its fall and its rise are synchronized and every reset output
+changes only at a clock edge. The synchronizer drives ``rst_port`` to the flip-flops of
+every ready and valid output, and ``rst`` to the rest of the logic one cycle later. The
+ready and valid outputs therefore fall at a clock edge, the third or fourth after ``rst_n``
+falls, one cycle before the logic resets, and a running neighbour never samples them while
+they change (Pelmo-MMP design review, row R3). The times seen at the ports, and what a
+reset drops, are given in Pelmo-MMP interface, section Reset.
 
 ``rst_n`` must stay low for at least 8 cycles. The length makes sure that at least one edge
 finds every flop in reset together, whatever the start state.
@@ -617,21 +593,23 @@ finds every flop in reset together, whatever the start state.
      - cycles
    * - port flops cleared one edge ahead of the logic
      - 1
-   * - register stages that the layout may add to the reset distribution
-     - 2
    * - one edge with every flop in reset
      - 1
    * - fall and rise of ``rst_n`` each sampled one edge late by the synchronizer
+     - 2
+   * - register stages that the layout may add to the reset distribution (none so far)
      - 2
    * - margin
      - 2
    * - minimum length
      - 8
 
-After release, initialization walks clear every slot (256 rows in every bank at once) and
-every counter, snapshot and limit word. Every maker starts disabled and the tick
-number at 0. The ready outputs stay low until both walks end, at most 400 cycles after
-``rst_n`` rises.
+After release, two initialization walks run at once. The trip sequencer clears every slot,
+256 rows in every bank in lockstep, and protection clears every counter, snapshot and limit
+word. Every maker starts disabled and the tick number at 0. The ready outputs rise together
+when both walks end. The four-state reset simulation sees them rise 265 cycles after
+``rst_n`` rises, on the RTL and on the placed netlist (Pelmo-MMP project checks), against
+the interface's bound of 400.
 
 Scan
 ----
@@ -642,18 +620,21 @@ non-scan, which keeps the scan multiplexer out of the path that resolves metasta
 and leaves the reset under the control of ``rst_n`` during test.
 
 The flops are swapped for scan flops after the floorplan and stitched into 16 chains by
-location after a first global placement, with chain lengths within one flop of each other.
-``scan_en`` fans out to every scan flop and clock gate, so it gets its own buffer tree. The
-chains shift at 100 MHz, and hold is met at the fast corner in shift mode. A shift
-simulation through every chain on the final netlist checks them.
+location after global placement: sorted by x, cut into 16 strips of equal count, and run
+up the west half and down the east half of each strip. The placed netlist has 15,932 scan
+flops in chains of 995 and 996. ``scan_en`` fans out to every scan flop and clock gate, so
+it gets its own buffer tree. The chains shift at 100 MHz, and hold must be met at the fast
+corner in shift mode. The shift simulation through every chain passes on the placed
+netlist (Pelmo-MMP project checks).
 
 Power grid
 ----------
 
-The standard cells take the rails on M1 and M2. Straps on M5 (vertical) and M6
-(horizontal) run over the whole core and over the macros, where they reach the macros' M4
-power pins. M8 (horizontal) and M9 (vertical) carry the block's supply, and the block's
-supply pins are on M9. Signals stay on M1 to M7.
+The standard cells take the rails on M1 and M2. Straps on M5 (vertical, 5.4 um pitch) and
+M6 (horizontal, 5.4 um pitch) run over the whole core and over the macros, where M5 joins
+the macros' M4 supply bars. M8 (horizontal) and M9 (vertical), at a pitch of 21.6 um, carry
+the block's supply, and the block's supply pins are on M9. M7 carries no supply and stays
+free for signals, so signals use M1 to M7.
 
 The static IR drop must stay within 3% per rail, which is 21 mV at the typical 0.7 V on
 VDD and on VSS. The feed points of the analysis are the block's supply pins on M9. The
@@ -665,7 +646,7 @@ macros count at the specification's powers:
 
 which is 114 mA at 0.7 V. The standard cells add the power of the workload run's activity
 on the final netlist. A bank draws 2.85 uW/um² over its own area, more than twice the
-block's average macro density of 1.23 uW/um², so the straps over the bank groups carry the
+block's average macro density of 1.23 uW/um², so the straps over the bank fields carry the
 densest current.
 
 .. list-table::
@@ -682,13 +663,28 @@ densest current.
 
 This split is an estimate. The sign-off power grid check measures the drop.
 
+Verification
+------------
+
+The ordering rules of the protocol (messages, commits, executions, trips, sweeps and
+enabling) and the execution pipeline are checked on two Murphi models at the smallest size
+at which requests collide (Protocol models). Both check clean, and every variant that
+removes a stall or a forwarding path, or takes a disproved reading of the documents, stops
+on its expected error. Their findings stand in the design review as rows M1 to M8.
+
+The self-checking testbench compares every grant, book record and trip event with its
+reference model. Its runs are listed in Pelmo-MMP design review against the cases that
+they cover, and all of them pass in ``signoff run --only lock,design,bench``.
+
 Status
 ------
 
 RTL freeze is not yet declared. At RTL freeze the outline's width, height and area and the
 pin order are entered here and held from then on.
 
-Every figure in this chapter is derived, not measured. The outline rests on a placeholder
-cell area. The stage budgets, distances, stall counts and IR split are estimates, and the
-stage budgets rest on the typical-only macro view. No synthesis, placement, timing or
-simulation result has been entered yet.
+The bank count, the rate and the latency are measured (Bank count, Sustained rate,
+Execution latency). The outline and the placed slacks come from the 16-bank netlist, with
+ideal clocks and the typical-only macro views, and are estimates. The placed design meets
+setup at the slow corner with 53.4 ps to spare (Runs, run place-9). The stage budgets before
+placement, the IR split and the minimum reset length are derived. Clock tree, routing,
+hold and sign-off timing have no run record yet.

@@ -149,6 +149,7 @@ module trip_sequencer
   logic [ROW_W-1:0]     sweep_row;
   logic [ROW_W-1:0]     scrub_row;
   logic                 scrub_pending;
+  logic [3:0]           scrub_count;
   logic                 row_active;
   logic [NUM_BANKS-1:0] ack_seen;
   logic                 init_active;
@@ -163,6 +164,7 @@ module trip_sequencer
   logic                 joining;
 
   assign can_start = !init_active && !row_active && !sweep_pause;
+  assign scrub_pending = scrub_count != '0;
   assign start_scrub = can_start && scrub_pending;
   assign start_sweep = can_start && !scrub_pending && rows_left != 9'd0;
   assign start_init = init_active && rows_left != 9'd0;
@@ -177,7 +179,7 @@ module trip_sequencer
       rows_left <= 9'd256;
       sweep_row <= '0;
       scrub_row <= '0;
-      scrub_pending <= 1'b0;
+      scrub_count <= '0;
       row_active <= 1'b0;
       init_active <= 1'b1;
       init_acks <= '0;
@@ -195,7 +197,8 @@ module trip_sequencer
       if (start_scrub) begin
         scrub_row <= scrub_row + 1'b1;
       end
-      scrub_pending <= scrub_request || (scrub_pending && !start_scrub);
+      // Requests are counted, so a tick whose row waits behind a long pause is not lost.
+      scrub_count <= scrub_count + 4'(scrub_request && scrub_count != 4'hf) - 4'(start_scrub);
       row_active <= (start_scrub || start_sweep) || (row_active && !row_finish);
       // banks clear in lockstep, so every bank acknowledges the same cycle
       if (init_active && walk_ack == '1) begin

@@ -1,0 +1,41 @@
+Pelmo-MMP documents
+===================
+
+Pelmo-MMP is the mass-quote and market-maker protection engine of the options exchange
+matching chip, one flat hard block, ``pelmo_mmp``, in ASAP7 at 941 ps. Its documents are
+listed below in reading order. The specification derives the design from its targets, the
+interface and units chapters are the contracts that the RTL and the testbench are written
+to, and the remaining chapters cover the layout, the timing constraints and the checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - title
+     - contents
+   * - Pelmo-MMP specification
+     - targets, units and data flow, memories, bank count, outline, sustained rate,
+       execution latency, floorplan structure, clocking, reset, scan, power grid and status
+   * - Pelmo-MMP interface
+     - ports, field formats, validation, behaviour at the ports, ordering where requests
+       meet, latency, reset and scan
+   * - Pelmo-MMP units
+     - the units of the RTL, the signals between them and the cycle of each
+   * - Protocol models
+     - the Murphi models of the protocol and of the execution pipeline, their findings
+       and runs
+   * - Pelmo-MMP design review
+     - faults found in the plan and by the models, their fixes and the runs that cover
+       them
+   * - Pelmo-MMP floorplan
+     - outline, bank fields and fences, macro placement, keep-outs, pins, power grid, scan
+       chains and the floorplan check
+   * - Pelmo-MMP timing constraints
+     - clock, port drivers and loads, port budgets, reset and exceptions of each mode
+   * - Pelmo-MMP project checks
+     - the checks that the sign-off command does not make: scan shift, four-state reset,
+       threshold mix and floorplan rules
+
+The run records are kept apart from these chapters. Runs lists every run with its stage,
+slack, overflow and area, and each run that decided something has its own record: First
+synthesis and the bank count, Pin access of a mirrored bank, and Placement at the slow
+corner. The tools that run each step, and their versions, are given in Tools.
