@@ -53,7 +53,7 @@
       "+test=ordering",
       "+test=validation",
       "+test=sweep",
-      "+test=window +cycles=60000",
+      "+test=window +cycles=80000",
       "+test=reset",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=mix +seed=1 +cycles=100000",

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/pelmo_mmp.v"
-def = "build/flow/place.def"
+def = "build/flow/final.def"
+gds = "build/flow/pelmo_mmp.gds"
 
 # functional mode and scan shift
 [[mode]]

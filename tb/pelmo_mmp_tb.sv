@@ -99,6 +99,7 @@ module pelmo_mmp_tb;
   int last_tick_cycle;
   int tick_cycle;
   bit walk_bound_check;
+  bit ready_after_tick;
   int last_quote_accept;
   int last_request_accept;
 
@@ -221,7 +222,9 @@ module pelmo_mmp_tb;
       if (tick_cycle != 0 && cycle == tick_cycle + 1 && exec_req_ready) begin
         fail("exec_req_ready high in the cycle after a tick");
       end
-      if (walk_bound_check && tick_cycle != 0 && cycle == tick_cycle + WALK_BOUND + 1 && !exec_req_ready) begin
+      // the port buffer can hold ready low as well, so only its first rise is timed
+      if (tick_cycle != 0 && cycle > tick_cycle + 1 && exec_req_ready) ready_after_tick = 1;
+      if (walk_bound_check && tick_cycle != 0 && cycle == tick_cycle + WALK_BOUND + 1 && !ready_after_tick) begin
         fail("exec_req_ready still low 400 cycles after a tick");
       end
     end
@@ -271,6 +274,7 @@ module pelmo_mmp_tb;
         if (trace) $display("%0d tick", cycle);
         model.tick();
         tick_cycle = cycle;
+        ready_after_tick = 0;
       end
     end
     -> stepped;
@@ -566,6 +570,7 @@ module pelmo_mmp_tb;
     last_tick_cycle = -TICK_SPACING;
     tick_cycle = 0;
     walk_bound_check = 0;
+    ready_after_tick = 0;
     book_waiting = 0;
     trip_waiting = 0;
     reset_state = 1;

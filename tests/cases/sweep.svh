@@ -39,6 +39,7 @@ task automatic run_sweep();
   int config_id;
   int granted_before;
   int trips_before;
+  int deletes_before;
 
   // a second maker trips in mid-walk and joins it (L3)
   enable_maker(3, 0, FULL_LIMIT, 511);
@@ -184,6 +185,13 @@ task automatic run_sweep();
     fail($sformatf("%0d trips granted while trip_ready was low, 3 expected (one offered, two queued)",
                    model.trips - trips_before));
   end
+
+  // the held request keeps a waiting message in its drain, and a tick comes meanwhile
+  list = {make_entry(slot_of(60, 6), 90, 10, 91, 10)};
+  quote(6, list);
+  wait_cycles(60);
+  pulse_tick();
+  wait_cycles(20);
   trip_ready_percent = 100;
   wait_idle();
   trip_ready_percent = 0;
@@ -192,4 +200,47 @@ task automatic run_sweep();
   trip_ready_percent = 100;
   wait_idle();
   if (model.trips != trips_before + 12) fail($sformatf("%0d of 12 trips seen", model.trips - trips_before));
+
+  // an enabling configuration of a live maker whose execution trips it during the drain
+  enable_maker(56, 2, FULL_LIMIT, 511);
+  wait_idle();
+  list = {make_entry(slot_of(56, 8), 95, 10, 96, 10)};
+  quote(56, list);
+  wait_idle();
+  send_request(56, slot_of(56, 8), 0, 95, 3);
+  send_config(56, 1, FULL_LIMIT, FULL_LIMIT, 511, config_id);
+  wait_idle();
+  expect_outcome(config_id, OUTCOME_APPLIED, 0, "enabling behind a tripping execution");
+  expect_tripped(56, 0, "enabled again after its walk");
+
+  // A walk deletes maker 57 on odd rows while executions of maker 58 on even rows keep
+  // every bank busy, so deletes are held behind execution accesses.
+  enable_maker(57, 0, FULL_LIMIT, 511);
+  enable_maker(58, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle();
+  for (int maker = 57; maker <= 58; maker++) begin
+    list = {};
+    for (int row = 128 + (58 - maker); row < 256; row += 2) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        list.push_back(make_entry(slot_of(row, bank), 150, 100, 151, 100));
+        if (list.size() == 64) begin
+          quote(maker, list);
+          list = {};
+        end
+      end
+    end
+    if (list.size() != 0) quote(maker, list);
+  end
+  wait_idle();
+  deletes_before = model.deletes_seen[57];
+  send_request(57, slot_of(129, 0), 0, 150, 1);
+  for (int i = 0; i < 2000; i++) begin
+    if (request_queue.size() < 4) send_request(58, slot_of(128 + 2 * ((i / NUM_BANKS) % 64), i % NUM_BANKS), i % 2, 150 + i % 2, 1);
+    @(stepped);
+  end
+  wait_idle();
+  if (model.deletes_seen[57] - deletes_before != 64 * NUM_BANKS) begin
+    fail($sformatf("walk against executions deleted %0d slots, %0d expected", model.deletes_seen[57] - deletes_before,
+                   64 * NUM_BANKS));
+  end
 endtask

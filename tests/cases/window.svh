@@ -6,6 +6,7 @@ endtask
 task automatic run_window();
   entry_t list[$];
   int accepted;
+  int id;
   walk_bound_check = 1;
   enable_maker(20, FULL_LIMIT, FULL_LIMIT, 3);
   enable_maker(21, FULL_LIMIT, FULL_LIMIT, 1);
@@ -13,6 +14,7 @@ task automatic run_window();
   enable_maker(23, 100, FULL_LIMIT, 511);
   enable_maker(24, FULL_LIMIT, FULL_LIMIT, 511);
   enable_maker(25, FULL_LIMIT, FULL_LIMIT, 511);
+  enable_maker(26, 100, FULL_LIMIT, 511);
   wait_idle();
   list = {make_entry(slot_of(1, 10), 10, 1000, 11, 1000), make_entry(slot_of(1, 11), 10, 1000, 11, 1000),
           make_entry(slot_of(1, 12), 10, 1000, 11, 1000), make_entry(slot_of(1, 13), 10, 1000, 11, 1000)};
@@ -23,6 +25,8 @@ task automatic run_window();
   quote(22, list);
   list = {make_entry(slot_of(3, 13), 10, 1000, 11, 1000)};
   quote(23, list);
+  list = {make_entry(slot_of(4, 14), 10, 1000, 11, 1000)};
+  quote(26, list);
   fill_rows(24, 0, 256, 0, 240);
   fill_rows(25, 0, 256, 7, 250);
   wait_idle();
@@ -30,6 +34,7 @@ task automatic run_window();
   // bucket 0: series A, B and C, series E1, and a record in every row
   for (int bank = 10; bank <= 12; bank++) send_request(20, slot_of(1, bank), 0, 10, 1);
   send_request(21, slot_of(2, 10), 0, 10, 1);
+  send_request(26, slot_of(4, 14), 0, 10, 60);
   hit_rows(24, 0, 240);
   hit_rows(25, 7, 250);
   wait_idle();
@@ -50,8 +55,15 @@ task automatic run_window();
   send_request(23, slot_of(3, 13), 0, 10, 30);
   wait_idle();
 
-  // ticks 2 to 10, then series A, B and C again
-  for (int t = 2; t <= 10; t++) pulse_tick();
+  // Ticks 2 to 10, then series A, B and C again. Before tick 4 every row is hit again,
+  // so the moves out of bucket 0 queue decrements while the tick comes.
+  for (int t = 2; t <= 10; t++) begin
+    if (t == 4) begin
+      while (cycle - last_tick_cycle < TICK_SPACING + 4 - 200) @(stepped);
+      hit_rows(24, 0, 240);
+    end
+    pulse_tick();
+  end
   wait_idle();
   for (int bank = 10; bank <= 12; bank++) send_request(20, slot_of(1, bank), 0, 10, 1);
   wait_idle();
@@ -89,4 +101,20 @@ task automatic run_window();
     send_at_price(slot, 0, 1);
   end
   wait_idle();
+
+  // Enabling again clears every snapshot. The snapshots of buckets 11 and 15 were taken
+  // with 60 contracts counted, and at tick 26 bucket 11 is the oldest in the window.
+  send_config(26, 0, 100, FULL_LIMIT, 511, id);
+  send_config(26, 1, 100, FULL_LIMIT, 511, id);
+  wait_idle();
+  list = {make_entry(slot_of(4, 14), 10, 1000, 11, 1000)};
+  quote(26, list);
+  wait_idle();
+  while (model.tick_count < 26) pulse_tick();
+  send_request(26, slot_of(4, 14), 0, 10, 50);
+  wait_idle();
+  expect_tripped(26, 0, "50 contracts after enabling again, with bucket 11 the oldest");
+  send_request(26, slot_of(4, 14), 0, 10, 51);
+  wait_idle();
+  expect_tripped(26, 1, "101 contracts after enabling again");
 endtask
