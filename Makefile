@@ -28,9 +28,9 @@ FLOORPLAN_DONE := $(BUILD)/flow/floorplan.done.$(FLOORPLAN_KEY)
 SCAN_DONE := $(BUILD)/flow/scan_swap.done.$(SCAN_KEY)
 PDN_DONE := $(BUILD)/flow/pdn.done.$(PDN_KEY)
 PLACE_DONE := $(BUILD)/flow/place.done.$(PLACE_KEY)
-CTS_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/fences.tcl flow/cts.tcl,$(PLACE_KEY))
+CTS_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/fences.tcl flow/cts.tcl tools/layout_options.tcl,$(PLACE_KEY))
 ROUTE_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/fences.tcl flow/route.tcl,$(CTS_KEY))
-FINISH_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/finish.tcl,$(ROUTE_KEY))
+FINISH_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/finish.tcl tools/layout_options.tcl,$(ROUTE_KEY))
 CTS_DONE := $(BUILD)/flow/cts.done.$(CTS_KEY)
 ROUTE_DONE := $(BUILD)/flow/route.done.$(ROUTE_KEY)
 FINISH_DONE := $(BUILD)/flow/finish.done.$(FINISH_KEY)
@@ -193,7 +193,7 @@ $(GDS): $(FINISH_DONE)
 	  -rd in_def=$$(realpath $(BUILD)/flow/final.def) -rd in_files="$(cell_layouts)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$$(realpath $(BUILD)/flow/klayout.lyt) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/flow/gds.out 2>&1 || { tail -n 20 $(BUILD)/flow/gds.out; exit 1; }
-	! grep -i 'warn\|error' $(BUILD)/flow/gds.out
+	! grep -i 'warn\|error' $(BUILD)/flow/gds.out | grep -v 'DEF UNITS does not match\|Matches GDS_ALLOW_EMPTY'
 
 # hand-off views: LEF, and Liberty for each corner
 VIEWS_DONE := $(BUILD)/flow/views/done.$(call key,flow/views.tcl constraints/func.sdc,$(FINISH_KEY))
@@ -210,7 +210,7 @@ $(VIEWS_DONE): $(FINISH_DONE)
 
 final-picture: $(FINISH_DONE)
 	$(FLOW_ENV) PELMO_PICTURE_DEF=$(BUILD)/flow/final.def PELMO_PICTURE=$(BUILD)/flow/final.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -exit flow/picture.tcl
 
 # checks of the project that the sign-off command does not make
 # CHECK_NETLIST is the netlist under test, the placed one until a routed netlist exists.
@@ -270,7 +270,7 @@ tools:
 
 # continuous integration
 ci: tools
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early

@@ -374,8 +374,8 @@ Trip event
      - zero
 
 Trip events leave in the order of the trips. While the gateway holds ``trip_ready`` low,
-issue holds once two events wait. The queue holds eight, enough for the executions
-already past issue.
+issue holds once two events wait behind the one offered at the port. The queue holds
+eight, enough for the executions already past issue.
 
 Book-update stream
 ------------------

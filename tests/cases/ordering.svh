@@ -1,9 +1,23 @@
+// a message of eight entries in one bank, with requests for them arriving during its commit
+task automatic commit_behind(int bank);
+  entry_t list[$];
+  int granted_before;
+  granted_before = model.granted;
+  for (int row = 0; row < 8; row++) list.push_back(make_entry(slot_of(200 + row, bank), 600 + bank, 20, 601 + bank, 20));
+  quote(2, list);
+  while (!model.commit_active) @(stepped);
+  for (int row = 7; row >= 0; row--) send_request(2, slot_of(200 + row, bank), row % 2, 600 + bank + row % 2, 1);
+  wait_idle();
+  if (model.granted != granted_before + 8) begin
+    fail($sformatf("%0d of 8 requests granted behind a commit to bank %0d", model.granted - granted_before, bank));
+  end
+endtask
+
 task automatic run_ordering();
   entry_t list[$];
   int id;
   int config_id;
   int slot;
-  int granted_before;
   for (int m = 1; m <= 3; m++) enable_maker(m, FULL_LIMIT, FULL_LIMIT, 511);
   enable_maker(7, FULL_LIMIT, FULL_LIMIT, 3);
   enable_maker(10, 10, FULL_LIMIT, 511);
@@ -200,16 +214,5 @@ task automatic run_ordering();
 
   // Requests to the bank of a commit wait in the port until its last write is done. Each
   // message puts all its entries in one bank, on rows that held nothing before.
-  granted_before = model.granted;
-  for (int bank = 0; bank < NUM_BANKS; bank++) begin
-    list = {};
-    for (int row = 0; row < 8; row++) list.push_back(make_entry(slot_of(200 + row, bank), 600 + bank, 20, 601 + bank, 20));
-    quote(2, list);
-    while (!model.commit_active) @(stepped);
-    for (int row = 7; row >= 0; row--) send_request(2, slot_of(200 + row, bank), row % 2, 600 + bank + row % 2, 1);
-    wait_idle();
-    if (model.granted != granted_before + 8) fail($sformatf("%0d of 8 requests granted behind a commit to bank %0d",
-                                                            model.granted - granted_before, bank));
-    granted_before = model.granted;
-  end
+  for (int bank = 0; bank < NUM_BANKS; bank++) commit_behind(bank);
 endtask

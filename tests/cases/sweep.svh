@@ -33,6 +33,32 @@ task automatic probe_rows(int maker, int first_row, int rows, int bank_offset, i
   wait_idle();
 endtask
 
+// every other row from first_row up, in all banks
+task automatic fill_alternate(int maker, int first_row, int price);
+  entry_t list[$];
+  for (int row = first_row; row < 256; row += 2) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      list.push_back(make_entry(slot_of(row, bank), price, 100, price + 1, 100));
+      if (list.size() == 64) begin
+        quote(maker, list);
+        list = {};
+      end
+    end
+  end
+  if (list.size() != 0) quote(maker, list);
+endtask
+
+// single-contract requests on every other row from first_row up, one bank after another
+task automatic busy_rows(int maker, int first_row, int count, int price);
+  for (int i = 0; i < count; i++) begin
+    if (request_queue.size() < 4) begin
+      send_request(maker, slot_of(first_row + 2 * ((i / NUM_BANKS) % ((256 - first_row) / 2)), i % NUM_BANKS), i % 2,
+                   price + i % 2, 1);
+    end
+    @(stepped);
+  end
+endtask
+
 task automatic run_sweep();
   entry_t list[$];
   int id;
@@ -218,26 +244,12 @@ task automatic run_sweep();
   enable_maker(57, 0, FULL_LIMIT, 511);
   enable_maker(58, FULL_LIMIT, FULL_LIMIT, 511);
   wait_idle();
-  for (int maker = 57; maker <= 58; maker++) begin
-    list = {};
-    for (int row = 128 + (58 - maker); row < 256; row += 2) begin
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        list.push_back(make_entry(slot_of(row, bank), 150, 100, 151, 100));
-        if (list.size() == 64) begin
-          quote(maker, list);
-          list = {};
-        end
-      end
-    end
-    if (list.size() != 0) quote(maker, list);
-  end
+  fill_alternate(57, 129, 150);
+  fill_alternate(58, 128, 150);
   wait_idle();
   deletes_before = model.deletes_seen[57];
   send_request(57, slot_of(129, 0), 0, 150, 1);
-  for (int i = 0; i < 2000; i++) begin
-    if (request_queue.size() < 4) send_request(58, slot_of(128 + 2 * ((i / NUM_BANKS) % 64), i % NUM_BANKS), i % 2, 150 + i % 2, 1);
-    @(stepped);
-  end
+  busy_rows(58, 128, 2000, 150);
   wait_idle();
   if (model.deletes_seen[57] - deletes_before != 64 * NUM_BANKS) begin
     fail($sformatf("walk against executions deleted %0d slots, %0d expected", model.deletes_seen[57] - deletes_before,
