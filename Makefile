@@ -30,15 +30,17 @@ PDN_DONE := $(BUILD)/flow/pdn.done.$(PDN_KEY)
 PLACE_DONE := $(BUILD)/flow/place.done.$(PLACE_KEY)
 CTS_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/fences.tcl flow/cts.tcl tools/layout_options.tcl,$(PLACE_KEY))
 ROUTE_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/fences.tcl flow/route.tcl,$(CTS_KEY))
-FINISH_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/finish.tcl tools/layout_options.tcl,$(ROUTE_KEY))
+ECO_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/fences.tcl flow/eco.tcl tools/layout_options.tcl,$(ROUTE_KEY))
+FINISH_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/finish.tcl tools/layout_options.tcl,$(ECO_KEY))
 CTS_DONE := $(BUILD)/flow/cts.done.$(CTS_KEY)
 ROUTE_DONE := $(BUILD)/flow/route.done.$(ROUTE_KEY)
+ECO_DONE := $(BUILD)/flow/eco.done.$(ECO_KEY)
 FINISH_DONE := $(BUILD)/flow/finish.done.$(FINISH_KEY)
 
 FLOW_ENV := PELMO_NETLIST=$(BUILD)/synth/pelmo_mmp.v PELMO_SDC=constraints/func.sdc \
   PELMO_FLOW_DIR=$(BUILD)/flow PELMO_THREADS=$(THREADS)
 
-.PHONY: all tools lint bench synth floorplan place netlist early equivalence check-floorplan picture model ci signoff clean cts route finish gds views final-picture
+.PHONY: all tools lint bench synth floorplan place netlist early equivalence check-floorplan picture model ci signoff clean cts route eco finish gds views final-picture
 
 all: place
 
@@ -166,9 +168,18 @@ $(ROUTE_DONE): $(CTS_DONE)
 	  || { tail -n 20 $(BUILD)/flow/route.out; exit 1; }
 	touch $@
 
+# The routed database is mended on extracted wires before fill.
+eco: $(ECO_DONE)
+
+$(ECO_DONE): $(ROUTE_DONE)
+	rm -f $(BUILD)/flow/eco.done.*
+	$(FLOW_ENV) $(PNR) -log $(BUILD)/flow/eco.log flow/eco.tcl > $(BUILD)/flow/eco.out 2>&1 \
+	  || { tail -n 20 $(BUILD)/flow/eco.out; exit 1; }
+	touch $@
+
 finish: $(FINISH_DONE)
 
-$(FINISH_DONE): $(ROUTE_DONE)
+$(FINISH_DONE): $(ECO_DONE)
 	rm -f $(BUILD)/flow/finish.done.*
 	$(FLOW_ENV) $(PNR) -log $(BUILD)/flow/finish.log flow/finish.tcl > $(BUILD)/flow/finish.out 2>&1 \
 	  || { tail -n 20 $(BUILD)/flow/finish.out; exit 1; }

@@ -551,8 +551,10 @@ to 25 ps, which meets the tighter of the two. The insertion target bounds the co
 paths that they do not share. With 300 ps of insertion this stays under 30 ps. The slew
 target is the sign-off limit at the typical corner, met at the slow corner.
 
-The 24 macro clock pins are fed from a branch that leaves the trunk earlier than the flop
-leaves, so they are clocked about 60 ps ahead of the flops. Paths into a macro then start
+The 28 clock pins of the 24 macros hang on a tree of their own, fed from ``clk`` beside the
+flop tree's root, with delay cells ahead of its root that set its latency. They are clocked
+about 60 ps ahead of the flops. Taps on the flop tree itself were tried first, but those within
+reach of the banks lie low in the tree and gave only 10 to 33 ps. Paths into a macro then start
 60 ps late against its 50 ps hold, which needs few hold buffers at FF even though the
 offset shrinks there with the buffer delays. The read data gains the same 60 ps. The macro
 clock pins are not gated, because the macros idle on their chip enable and a gate would

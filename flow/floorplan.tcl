@@ -98,7 +98,8 @@ set pair_pitch [snap_up [expr {$right_column + $bank_width}] $macro_grid_x]
 set west_x0 [snap_up $core_x0 $macro_grid_x]
 set east_x0 [snap_down [expr {$core_x1 - ($east_pairs - 1) * $pair_pitch - $right_column - $bank_width}] $macro_grid_x]
 set field_y0 [snap_up $core_y0 $macro_grid_y]
-set field_top [expr {$field_y0 + 2 * $bank_height}]
+set bank_seam 8.64
+set field_top [expr {$field_y0 + 2 * $bank_height + $bank_seam}]
 if {$field_top > $core_y1 - $north_band} {
   error [format "bank field top %.2f leaves less than the %.1f um north band" $field_top $north_band]
 }
@@ -118,7 +119,7 @@ dict for {index inst} $bank_by_index {
   }
   set orient [expr {$column == 0 ? "MY" : "R0"}]
   set x [expr {$x + $column * $right_column}]
-  set y [expr {$field_y0 + $row * $bank_height}]
+  set y [expr {$field_y0 + $row * ($bank_height + $bank_seam)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   lappend bank_table [list $index $x $y $orient]
 }
@@ -153,11 +154,12 @@ set regfile_height [expr {[$regfile_master_obj getHeight] / 1e3}]
 
 set snapshot_right [snap_down [expr {$hub_x1 - $macro_gap - $snapshot_width}] $macro_grid_x]
 set snapshot_left [snap_down [expr {$snapshot_right - $snapshot_channel - $snapshot_width}] $macro_grid_x]
-set snapshot_y0 [snap_down [expr {$field_top - 2 * $snapshot_height}] $macro_grid_y]
+set snapshot_gap 2.16
+set snapshot_y0 [snap_down [expr {$field_top - 2 * $snapshot_height - $snapshot_gap}] $macro_grid_y]
 foreach inst $snapshots index {0 1 2 3} {
   set x [expr {$index < 2 ? $snapshot_left : $snapshot_right}]
   set orient [expr {$index < 2 ? "MY" : "R0"}]
-  set y [expr {$snapshot_y0 + ($index % 2) * $snapshot_height}]
+  set y [expr {$snapshot_y0 + ($index % 2) * ($snapshot_height + $snapshot_gap)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
 set regfile_x [snap_down [expr {$snapshot_left - $macro_gap - $regfile_width}] $macro_grid_x]

@@ -122,3 +122,55 @@ The record of these runs is "Placement at the slow corner".
      - not measured
      - One mirrored bank and its partner routed in their channel on the block's grid, for
        the pin access of a mirrored bank. Its record is "Pin access of a mirrored bank".
+   * - cts-0
+     - clock tree
+     - +43.6
+     - 0
+     - +6.8
+     - not run
+     - not run
+     - 38,524 (57%)
+     - Trial on the 59,308-cell netlist with 8 threads: flop tree with the macros on a tree
+       of their own, setup and hold repaired at both corners on estimated wires. Its record
+       is "Clock tree and routing".
+   * - route-0
+     - routed, filled and streamed
+     - +17.7
+     - 0
+     - -1.2
+     - 0
+     - 3,464
+     - 38,924 (57%)
+     - ``make gds views`` on the 59,247-cell netlist with 6 threads. Slacks from the
+       extracted layout (setup slow, hold fast). Violations on M6 over the bank columns
+       beside the hub. The layout of the first full sign-off run.
+   * - route-1
+     - detailed routing, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 5,182
+     - not measured
+     - route-0 with a 20-minute limit on detailed routing; the count stayed between 5,200
+       and 5,500 for twelve rounds. Rejected.
+   * - seam-1
+     - routed and filled
+     - +17.8
+     - 0
+     - +1.4
+     - 0
+     - 5
+     - 38,912 (57%)
+     - Trial with 2 threads: upper bank row 8.64 um higher, leaving a routing channel between
+       the rows in the same outline. The five violations are at the stacked snapshot macros.
+   * - seam-2
+     - routed and filled
+     - +24.0
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 38,809 (57%)
+     - seam-1 with the stacked snapshot macros 2.16 um apart. Floorplan change not yet made
+       in the floorplan script.

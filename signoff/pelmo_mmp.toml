@@ -60,6 +60,12 @@ output_ns = [0.0, 0.420]
 [timing]
 max_delay_ns = 0.941
 
+# reserved request bits
+[[allow]]
+what = "unread_input"
+names = ["exec_req_data[61]", "exec_req_data[62]", "exec_req_data[63]"]
+reason = "bits 63 to 61 of an execution request are reserved and ignored, as the interface specifies"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
