@@ -12,7 +12,8 @@ SYNTH = gatesyn tools/synth.tcl
 synth_summary = grep -h 'FLOW-040' $(1)
 
 # place and route
-PNR = laypnr -exit -no_init -threads $(THREADS)
+# The clock tree and finishing scripts read laypnr's own options from the hook.
+PNR = PELMO_LAYOUT_OPTIONS=tools/layout_options.tcl laypnr -exit -no_init -threads $(THREADS)
 
 # The placement hook names laypnr's own checks, and --no-guess stops at a constraint that names
 # nothing. STA-9764 (unconstrained endpoints) is left to the hook, which accepts the reset
