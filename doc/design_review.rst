@@ -237,7 +237,7 @@ runs have been run and passed, and which are still open.
      - - model runs ``messages`` and ``messages_v1``
        - ``+test=sweep``, an enabling configuration sent behind the maker's tripping
          execution
-     - Run and passed.
+     - Model runs and ``+test=sweep`` passed.
    * - M2
      - Two entries of one message for one bank arrive on ports A and B in one cycle. If
        the bank FIFO takes B first, the earlier entry wins and the slot's writes leave
@@ -248,8 +248,8 @@ runs have been run and passed, and which are still open.
        cycle.
      - - model runs ``messages`` and ``messages_v2``
        - ``+test=ordering``, two entries of one message on one slot, the later one wins
-     - Run and passed. The testbench cannot reach the same-cycle case, since the
-       scheduler never produces it.
+     - Model runs and ``+test=ordering`` passed. The same-cycle case is not reachable
+       from the ports.
    * - M3
      - A walk row reads a slot, an execution's write-back lands on it, and the walk then
        writes back its stale copy. The execution's size and record are lost.
@@ -259,7 +259,7 @@ runs have been run and passed, and which are still open.
        the written data.
      - - model runs ``messages_tick`` and ``messages_v3``
        - ``+test=window``, scrub rows against executions right after a tick
-     - Run and passed.
+     - Model runs, ``+test=window`` and ``+test=sweep`` passed.
    * - M4
      - A configuration that enables maker M waits in the scheduler while ingress
        validates the mass quote behind it and rejects it with reason 5.
@@ -268,7 +268,7 @@ runs have been run and passed, and which are still open.
        just before it commits.
      - - model runs ``messages`` and ``messages_v4``
        - ``+test=ordering``, configurations and mass quotes of one maker in stream order
-     - Run and passed.
+     - Model runs, ``+test=ordering`` and ``+test=sweep`` passed.
    * - M5
      - Maker B trips while row 0 is in progress for maker A. If the walk ends at the row
        at which B joined, B's slot in row 0 is never deleted.
@@ -277,7 +277,7 @@ runs have been run and passed, and which are still open.
        one full round of 256 rows from there.
      - - model runs ``messages`` and ``messages_v5``
        - ``+test=sweep``, a second trip in mid-walk
-     - Run and passed.
+     - Model runs and ``+test=sweep`` passed.
    * - M6
      - Issue is released when the last commit operation has been sent, while a bank FIFO
        still holds it. An execution is then granted between the first and last write.
@@ -287,7 +287,7 @@ runs have been run and passed, and which are still open.
      - - model runs ``messages`` and ``messages_v6``
        - ``+test=ordering``, requests to the bank of a commit wait until its last write,
          for every bank
-     - Run and passed.
+     - Model runs and ``+test=ordering`` passed.
    * - M7
      - A commit starts while a bank still offers a delete record. Its update record is
        queued ahead of the delete of the same slot.
@@ -296,7 +296,7 @@ runs have been run and passed, and which are still open.
        taken by egress, and egress sends waiting deletes ahead of a new commit.
      - - model runs ``messages`` and ``messages_v7``
        - ``+test=sweep``, as row R2
-     - Run and passed.
+     - Model runs and ``+test=sweep`` passed.
    * - M8
      - A commit that keeps the record when the owner changes leaves a record of another
        maker in the slot.
@@ -305,5 +305,4 @@ runs have been run and passed, and which are still open.
        states, and clears it otherwise.
      - - model runs ``messages`` and ``messages_v8``
        - ``+test=mix``, random changes of owner at series limits of 8 to 60
-     - The model runs and the random runs passed. A directed testbench case is still to
-       be written.
+     - Model runs, ``+test=ordering`` and ``+test=mix`` passed.

@@ -179,6 +179,7 @@ package pelmo_model_pkg;
     int trips;
     int entries_committed;
     int deletes_seen[MAKERS];
+    int last_delete_slot;
     int records_seen;
     int updates_seen;
 
@@ -714,6 +715,7 @@ package pelmo_model_pkg;
       end
       pending_delete.delete(slot);
       deletes_seen[maker]++;
+      last_delete_slot = slot;
       if (slots[slot].valid && slots[slot].maker == maker) slots[slot] = '{default: 0};
     endfunction
 
@@ -805,7 +807,11 @@ package pelmo_model_pkg;
       series_limit[maker] = message.series_limit;
       if (message.enable) begin
         if (!enabled[maker] || tripped[maker]) begin
-          // enabling waits for the walk, so every slot of the maker is gone by now
+          // enabling waits for the walk, so every delete of the maker is ahead of this record
+          if (pending_deletes_of(maker) != 0) begin
+            fail($sformatf("maker %0d enabled with %0d of its delete records still to come", maker,
+                           pending_deletes_of(maker)));
+          end
           foreach (pending_delete[s]) begin
             if (pending_delete[s] == maker && slots[s].valid && slots[s].maker == maker) slots[s] = '{default: 0};
           end

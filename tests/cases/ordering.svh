@@ -1,3 +1,146 @@
+// a request pushed now is accepted in the next cycle, when the port is free
+task automatic request_at(int maker, int slot, int side, int price, int quantity, int accept_cycle);
+  while (cycle < accept_cycle - 1) @(stepped);
+  if (cycle != accept_cycle - 1) fail($sformatf("request planned for cycle %0d is late", accept_cycle));
+  send_request(maker, slot, side, price, quantity);
+endtask
+
+task automatic expect_accepted(int accept_cycle);
+  while (cycle < accept_cycle) @(stepped);
+  if (last_request_accept != accept_cycle) begin
+    fail($sformatf("request planned for cycle %0d was accepted in cycle %0d", accept_cycle, last_request_accept));
+  end
+endtask
+
+task automatic expect_grant_cycle(int count, int grant_cycle, string what);
+  while (model.grants < count) @(stepped);
+  if (cycle != grant_cycle) fail($sformatf("%s: granted in cycle %0d, expected %0d", what, cycle, grant_cycle));
+endtask
+
+// Two executions on one slot, the second accepted 1 to 5 cycles after the first. The
+// second waits for the first one's write-back and leaves in cycle k+11 in every case. At a
+// series limit of 1 only the execution on the other slot trips the maker.
+task automatic same_slot_twice(int maker, int spacing);
+  entry_t list[$];
+  int first;
+  int other;
+  int start;
+  int grants_before;
+  first = slot_of(70 + spacing, 4);
+  other = slot_of(70 + spacing, 8);
+  enable_maker(maker, FULL_LIMIT, FULL_LIMIT, 1);
+  wait_idle();
+  list = {make_entry(first, 20, 100, 21, 100), make_entry(other, 20, 100, 21, 100)};
+  quote(maker, list);
+  wait_idle();
+  wait_cycles(10);
+  grants_before = model.grants;
+  start = cycle + 2;
+  request_at(maker, first, 0, 20, 1, start);
+  request_at(maker, first, 0, 20, 1, start + spacing);
+  expect_accepted(start + spacing);
+  send_request(maker, other, 0, 20, 1);
+  expect_grant_cycle(grants_before + 1, start + 6, "first execution on the slot");
+  expect_grant_cycle(grants_before + 2, start + 11, $sformatf("second execution on the slot, %0d cycles later", spacing));
+  wait_idle();
+  expect_tripped(maker, 1, "second series after one series hit twice");
+endtask
+
+// a read that would meet a granted write-back in its bank waits one cycle, a refused one frees it
+task automatic bank_hold(int spacing, int first_price);
+  int start;
+  int grants_before;
+  wait_cycles(10);
+  grants_before = model.grants;
+  start = cycle + 2;
+  request_at(1, slot_of(90, 6), 0, first_price, 1, start);
+  request_at(3, slot_of(91, 6), 0, 30, 1, start + spacing);
+  expect_accepted(start + spacing);
+  expect_grant_cycle(grants_before + 2, start + spacing + ((spacing == 4 && first_price == 30) ? 7 : 6),
+                     $sformatf("execution %0d cycles behind another on its bank", spacing));
+  wait_idle();
+endtask
+
+// contracts limit 1, the second execution at 1 to 4 cycles trips, the next one is refused
+task automatic forwarded_trip(int maker, int spacing, bit between);
+  entry_t list[$];
+  int first;
+  int second;
+  int start;
+  first = slot_of(80 + maker - 20, 2);
+  second = slot_of(80 + maker - 20, 10);
+  enable_maker(maker, 1, FULL_LIMIT, 511);
+  wait_idle();
+  list = {make_entry(first, 40, 100, 41, 100), make_entry(second, 40, 100, 41, 100)};
+  quote(maker, list);
+  wait_idle();
+  wait_cycles(10);
+  start = cycle + 2;
+  request_at(maker, first, 0, 40, 1, start);
+  if (between) request_at(1, slot_of(92, 6), 0, 30, 1, start + 1);
+  request_at(maker, second, 1, 41, 1, start + spacing);
+  request_at(maker, first, 0, 40, 1, start + spacing + 1);
+  expect_accepted(start + spacing + 1);
+  wait_idle();
+  if (model.last_status != 1) fail($sformatf("execution behind a trip at distance %0d: status %0d, not 1", spacing, model.last_status));
+  expect_tripped(maker, 1, $sformatf("contracts forwarded at distance %0d", spacing));
+endtask
+
+task automatic run_pipeline_cases();
+  entry_t list[$];
+  int slot;
+  int other;
+
+  // two adjacent entries of one message on one slot
+  slot = slot_of(93, 5);
+  list = {make_entry(slot, 130, 10, 131, 10), make_entry(slot, 140, 10, 141, 10)};
+  quote(1, list);
+  wait_idle();
+  send_request(1, slot, 0, 130, 1);
+  wait_idle();
+  if (model.last_status != 3) fail("price of the earlier entry on one slot not refused");
+  send_request(1, slot, 0, 140, 1);
+  wait_idle();
+  if (model.last_status != 0) fail("price of the later entry on one slot refused");
+
+  // a new owner starts with no record of the old owner's execution
+  enable_maker(4, FULL_LIMIT, FULL_LIMIT, 511);
+  enable_maker(5, FULL_LIMIT, FULL_LIMIT, 1);
+  wait_idle();
+  slot = slot_of(94, 3);
+  other = slot_of(94, 11);
+  list = {make_entry(slot, 50, 100, 51, 100)};
+  quote(4, list);
+  wait_idle();
+  send_request(4, slot, 0, 50, 1);
+  wait_idle();
+  list = {make_entry(slot, 52, 100, 53, 100), make_entry(other, 52, 100, 53, 100)};
+  quote(5, list);
+  wait_idle();
+  send_request(5, other, 0, 52, 1);
+  wait_idle();
+  expect_tripped(5, 0, "one series at a series limit of 1");
+  send_request(5, slot, 0, 52, 1);
+  wait_idle();
+  expect_tripped(5, 1, "slot taken over from another maker counts as a second series");
+
+  // same slot at each spacing
+  for (int spacing = 1; spacing <= 5; spacing++) same_slot_twice(16 + spacing, spacing);
+
+  // bank hold, after a granted and after a refused execution
+  list = {make_entry(slot_of(90, 6), 30, 1000, 31, 1000), make_entry(slot_of(92, 6), 30, 1000, 31, 1000)};
+  quote(1, list);
+  list = {make_entry(slot_of(91, 6), 30, 1000, 31, 1000)};
+  quote(3, list);
+  wait_idle();
+  for (int spacing = 3; spacing <= 5; spacing++) bank_hold(spacing, 30);
+  bank_hold(4, 29);
+
+  // forwarding at each distance, alone and with another maker's request between
+  for (int spacing = 1; spacing <= 4; spacing++) forwarded_trip(21 + spacing, spacing, 0);
+  for (int spacing = 2; spacing <= 4; spacing++) forwarded_trip(25 + spacing, spacing, 1);
+endtask
+
 // a message of eight entries in one bank, with requests for them arriving during its commit
 task automatic commit_behind(int bank);
   entry_t list[$];
@@ -215,4 +358,6 @@ task automatic run_ordering();
   // Requests to the bank of a commit wait in the port until its last write is done. Each
   // message puts all its entries in one bank, on rows that held nothing before.
   for (int bank = 0; bank < NUM_BANKS; bank++) commit_behind(bank);
+
+  run_pipeline_cases();
 endtask

@@ -1,3 +1,98 @@
+// Maker 60 trips on one slot while an enabling configuration of it arrives between 5
+// cycles before and 10 cycles after the tripping grant, with a mass quote of its own right
+// behind the configuration. Odd rounds slow the walk with book_tready.
+task automatic enable_against_trip(int round, int offset);
+  entry_t list[$];
+  int slot;
+  int start;
+  int accepted;
+  int config_id;
+  int id;
+  slot = slot_of(160 + round, round % NUM_BANKS);
+  book_ready_percent = (round % 2 == 1) ? 30 : 100;
+  start = last_request_accept;
+  send_request(60, slot, 0, 160, 1);
+  while (last_request_accept == start) @(stepped);
+  accepted = last_request_accept;
+  while (cycle < accepted + 5 + offset) @(stepped);
+  send_config(60, 1, 0, FULL_LIMIT, 511, config_id);
+  list = {make_entry(slot_of(161 + round, (round + 1) % NUM_BANKS), 160, 10, 161, 10),
+          make_entry(slot_of(161 + round, (round + 9) % NUM_BANKS), 160, 10, 161, 10)};
+  send_quote(60, list, id);
+  wait_idle();
+  book_ready_percent = 100;
+  expect_outcome(config_id, OUTCOME_APPLIED, 0, $sformatf("enabling %0d cycles from the tripping grant", offset));
+  expect_outcome(id, OUTCOME_COMMITTED, 0, $sformatf("mass quote behind enabling %0d cycles from the tripping grant", offset));
+  expect_tripped(60, 0, "enabled again after its walk");
+  send_request(60, slot, 0, 160, 1);
+  wait_idle();
+  if (model.last_status != 2) fail($sformatf("swept slot after enabling at offset %0d: status %0d, not 2", offset, model.last_status));
+endtask
+
+task automatic run_walk_cases();
+  entry_t list[$];
+  entry_t last_bank[$];
+
+  // enabling against the trip-to-sweep gap
+  enable_maker(60, 0, FULL_LIMIT, 511);
+  wait_idle();
+  list = {make_entry(slot_of(160, 0), 160, 10, 161, 10), make_entry(slot_of(160, 8), 160, 10, 161, 10)};
+  quote(60, list);
+  wait_idle();
+  for (int offset = -5; offset <= 10; offset++) enable_against_trip(offset + 5, offset);
+
+  // A mass quote of maker 53 on every slot of maker 52 while the deletes of 52 wait for
+  // book_tready. Each slot's delete must leave ahead of its new update record.
+  enable_maker(52, 0, FULL_LIMIT, 511);
+  enable_maker(53, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle();
+  fill_block(52, 192, 16, 170);
+  wait_idle();
+  book_ready_percent = 0;
+  send_request(52, slot_of(192, 0), 0, 170, 1);
+  wait_cycles(60);
+  fill_block(53, 192, 16, 175);
+  wait_cycles(200);
+  book_ready_percent = 100;
+  wait_idle();
+  for (int row = 192; row < 208; row++) send_request(53, slot_of(row, row % NUM_BANKS), 1, 176, 100);
+  wait_idle();
+
+  // Maker 61 holds 15 banks of every row and trips, so its walk stops in its first row on
+  // the held deletes. Maker 62, with the last bank, trips while that row is in progress.
+  enable_maker(61, 0, FULL_LIMIT, 511);
+  enable_maker(62, 0, FULL_LIMIT, 511);
+  wait_idle();
+  list = {};
+  for (int row = 0; row < 256; row++) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (bank == NUM_BANKS - 1) last_bank.push_back(make_entry(slot_of(row, bank), 180, 10, 181, 10));
+      else list.push_back(make_entry(slot_of(row, bank), 180, 10, 181, 10));
+      if (list.size() == 64) begin
+        quote(61, list);
+        list = {};
+      end
+      if (last_bank.size() == 64) begin
+        quote(62, last_bank);
+        last_bank = {};
+      end
+    end
+  end
+  if (list.size() != 0) quote(61, list);
+  wait_idle();
+  book_ready_percent = 0;
+  send_request(61, slot_of(0, 0), 0, 180, 1);
+  wait_cycles(150);
+  send_request(62, slot_of(0, NUM_BANKS - 1), 0, 180, 1);
+  wait_cycles(100);
+  book_ready_percent = 100;
+  wait_idle();
+  if (model.deletes_seen[61] != 256 * (NUM_BANKS - 1) || model.deletes_seen[62] != 256) begin
+    fail($sformatf("deletes: maker 61 %0d, maker 62 %0d, expected %0d and 256", model.deletes_seen[61],
+                   model.deletes_seen[62], 256 * (NUM_BANKS - 1)));
+  end
+endtask
+
 // every slot of a maker in one row per bank, in messages of 64 entries
 task automatic fill_rows(int maker, int first_row, int rows, int bank_offset, int price);
   entry_t list[$];
@@ -255,4 +350,6 @@ task automatic run_sweep();
     fail($sformatf("walk against executions deleted %0d slots, %0d expected", model.deletes_seen[57] - deletes_before,
                    64 * NUM_BANKS));
   end
+
+  run_walk_cases();
 endtask

@@ -3,6 +3,13 @@ task automatic hit_rows(int maker, int bank_offset, int price);
   for (int row = 0; row < 256; row++) send_request(maker, slot_of(row, (row + bank_offset) % NUM_BANKS), 0, price, 1);
 endtask
 
+// executions of maker 28 on the bank of its slot in one row, every third one on that slot
+task automatic bank_stream(int row, int count);
+  int bank;
+  bank = (row + 3) % NUM_BANKS;
+  for (int i = 0; i < count; i++) send_request(28, slot_of((row + 16 * (i % 3)) % 256, bank), 1, 281, 1);
+endtask
+
 task automatic run_window();
   entry_t list[$];
   int accepted;
@@ -15,6 +22,8 @@ task automatic run_window();
   enable_maker(24, FULL_LIMIT, FULL_LIMIT, 511);
   enable_maker(25, FULL_LIMIT, FULL_LIMIT, 511);
   enable_maker(26, 100, FULL_LIMIT, 511);
+  enable_maker(27, 0, FULL_LIMIT, 511);
+  enable_maker(28, FULL_LIMIT, FULL_LIMIT, 511);
   wait_idle();
   list = {make_entry(slot_of(1, 10), 10, 1000, 11, 1000), make_entry(slot_of(1, 11), 10, 1000, 11, 1000),
           make_entry(slot_of(1, 12), 10, 1000, 11, 1000), make_entry(slot_of(1, 13), 10, 1000, 11, 1000)};
@@ -29,6 +38,8 @@ task automatic run_window();
   quote(26, list);
   fill_rows(24, 0, 256, 0, 240);
   fill_rows(25, 0, 256, 7, 250);
+  fill_rows(27, 0, 256, 13, 270);
+  fill_rows(28, 0, 256, 3, 280);
   wait_idle();
 
   // bucket 0: series A, B and C, series E1, and a record in every row
@@ -53,6 +64,8 @@ task automatic run_window();
     fail($sformatf("request planned for the tick cycle %0d was accepted in cycle %0d", tick_cycle, accepted));
   end
   send_request(23, slot_of(3, 13), 0, 10, 30);
+  wait_idle();
+  hit_rows(28, 3, 280);
   wait_idle();
 
   // Ticks 2 to 10, then series A, B and C again. Before tick 4 every row is hit again,
@@ -86,8 +99,10 @@ task automatic run_window();
   expect_tripped(22, 0, "contracts of bucket 0 left the window");
   expect_tripped(23, 1, "contracts of bucket 1 still in the window");
 
-  // scrub rows against executions right after the tick
+  // Scrub rows against executions right after the tick. The records of maker 28 date
+  // from tick 1, so the scrub row finds them expired and must merge with the executions.
   pulse_tick();
+  bank_stream((model.tick_count - 1) % 256, 12);
   hit_rows(25, 7, 250);
   hit_rows(24, 0, 240);
   wait_idle();
@@ -99,6 +114,19 @@ task automatic run_window();
     slot = slot_of(row, (row + 7) % NUM_BANKS);
     send_at_price(slot, 0, remaining_of(slot, 0));
     send_at_price(slot, 0, 1);
+  end
+  wait_idle();
+
+  // The walk of maker 27 clears the expired records of maker 28 while it executes on the
+  // rows just ahead of the latest delete of maker 27, which trails the walk by about a row.
+  send_request(27, slot_of(0, 13), 0, 270, 1);
+  while (model.pending_deletes_of(27) == 0) @(stepped);
+  while (model.pending_deletes_of(27) != 0) begin
+    if (request_queue.size() == 0) begin
+      bank_stream(((model.last_delete_slot >> 4) + 2) % 256, 3);
+      bank_stream(((model.last_delete_slot >> 4) + 3) % 256, 3);
+    end
+    @(stepped);
   end
   wait_idle();
 
