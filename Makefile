@@ -225,14 +225,21 @@ final-picture: $(FINISH_DONE)
 
 # checks of the project that the sign-off command does not make
 # CHECK_NETLIST is the netlist under test, the placed one until a routed netlist exists.
-.PHONY: own-checks scan-check reset-check vt-check
+.PHONY: own-checks pin-order scan-check reset-check vt-check
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_NETLIST ?= $(BUILD)/flow/place.v
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 
 own-checks:
-	$(MAKE) -k check-floorplan scan-check reset-check vt-check
+	$(MAKE) -k check-floorplan pin-order scan-check reset-check vt-check
+
+# pin order, held from RTL freeze on
+PIN_ORDER_DEF ?= $(BUILD)/flow/place.def
+
+pin-order: $(PLACE_DONE)
+	python3 scripts/pin_order.py $(PIN_ORDER_DEF) --check doc/pin_order.rst
+	! python3 scripts/pin_order.py $(PIN_ORDER_DEF) --check tests/cases/pin_order_swapped.rst > /dev/null 2>&1
 
 $(CHECK_DIR)/cells.v: scripts/clock_gate_models.py
 	mkdir -p $(CHECK_DIR)

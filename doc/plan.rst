@@ -221,22 +221,21 @@ height to 0.54 um, so that the width stays on the 0.054 um site grid.
    * - quantity
      - value
    * - standard cells in the netlist
-     - 7,947.0 um²
+     - 9,200.7 um²
    * - macros, 16 banks
      - 26,217.0 um²
    * - core target at 52%
-     - 65,700 um²
+     - 68,111 um²
    * - core margin m
      - 2.16 um (8 rows)
-   * - die
-     - 319.140 x 212.760 um (67,900 um²)
+   * - die (frozen)
+     - 324.810 x 216.540 um (70,334 um²)
    * - core
-     - 314.820 x 208.440 um (65,621 um²)
-   * - utilization at the floorplan, taps included
-     - 52.54%
+     - 320.490 x 212.220 um (68,014 um²)
 
-These are the figures of Pelmo-MMP floorplan, section Outline. The outline follows the
-netlist until RTL freeze, at which its width, height and area are entered here and held.
+The outline was frozen at RTL freeze from the synthesized netlist of the frozen RTL. The
+floorplan script still solves it from the netlist and stops when the result differs from
+the frozen width and height.
 
 Sustained rate
 --------------
@@ -514,8 +513,9 @@ The data interfaces are placed on the north edge on M5 by interface, from west t
 the quote stream, the execution request and grant centred on the hub, the book update,
 and the trip event at the east end. The 683 north pins lie 0.288 to 0.480 um apart, six to
 ten M5 tracks. Within an interface the control bits come first and the data bits follow in
-ascending order from west to east. The book's bit order is written at RTL freeze as a
-generated table with its generator and held from then on.
+ascending order from west to east. The pin order was written at RTL freeze as Pelmo-MMP
+pin order, a table generated from the floorplan by ``scripts/pin_order.py``, and ``make
+pin-order`` fails on any layout whose pins differ from it.
 
 ``clk`` is at the centre of the south edge, with ``rst_n``, ``tick`` and ``scan_en`` beside
 it. ``scan_in[i]`` and ``scan_out[i]`` stand on the south edge at the middle of the i-th
@@ -681,8 +681,9 @@ they cover, and all of them pass in ``signoff run --only lock,design,bench``.
 Status
 ------
 
-RTL freeze is not yet declared. At RTL freeze the outline's width, height and area and the
-pin order are entered here and held from then on.
+RTL freeze is declared. The frozen outline is 324.810 x 216.540 um (70,334 um²), 3:2 with
+its long edge north, and the pin order is that of Pelmo-MMP pin order. Later changes to
+the RTL or the tests go in as patches of an ECO.
 
 The bank count, the rate and the latency are measured (Bank count, Sustained rate,
 Execution latency). The outline and the placed slacks come from the 16-bank netlist, with

@@ -41,6 +41,12 @@ set tap_master TAPCELL_ASAP7_75t_R
 set utilization 0.52
 set aspect 1.5
 set die_step 0.54
+
+# The outline was frozen at RTL freeze from the synthesized area at 52%. The floorplan still
+# solves it from the netlist and stops if the two disagree, so an RTL change that moves the
+# area shows at once.
+set frozen_die_width 324.810
+set frozen_die_height 216.540
 set core_margin 2.16
 # Macro corners snap to 0.432 um in x (site and M5 track grid) and to 2.16 um in y (row and M4
 # track grid), except where a macro stacks on another one.
