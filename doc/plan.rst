@@ -567,6 +567,32 @@ branch holds flops with a reset has ``rst`` in its enable, so that those flops s
 reset edge. The port registers, the execution pipeline, the crossbar and the scheduler are
 on free branches.
 
+.. list-table:: Built tree of the third layout, slow corner, wires estimated from placement
+   :header-rows: 1
+
+   * - figure
+     - result
+     - against the target
+   * - insertion delay to the flops, mean
+     - 316.7 ps (fast corner 190.4 ps)
+     - 17 ps over
+   * - flop arrivals, earliest to latest
+     - 307.9 to 332.0 ps (24.1 ps)
+     - met
+   * - port registers against the mean
+     - within 12.1 ps (fast corner 11.0 ps)
+     - met
+   * - macro clock pins against the flop mean
+     - 51.0 to 56.6 ps early (fast corner 22.9 to 31.3 ps)
+     - met
+   * - leaf cluster span
+     - 40 um at most
+     - keeps the clock pin slew of a spread leaf under 60 ps at TT
+
+The insertion stays over its target because the deepest branch, behind a clock gate, has
+eleven levels from the south-centre pin to the corner banks. The extra 17 ps cost about 2 ps of derate on the paths that do not
+share the tree.
+
 The tree uses LVT buffers (BUFx4f to BUFx12f, BUFx16f at the root) and no SLVT, so that the
 SLVT share stays with the data paths. Clock nets are routed on M5 and M6, and their
 parasitics before routing are estimated with M5's 19 ohm/um rather than the platform's

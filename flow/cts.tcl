@@ -53,8 +53,8 @@ while {$removed > 0} {
 buffer_ports
 
 # macro clock pins
-# The macros leave the flop tree and get an early branch of their own after it is built. Left
-# on the tree, they were balanced with the flops and every macro input needed hold buffers.
+# The macros leave the flop tree, which would balance them with the flops, and get an early
+# tree of their own once the flop tree is built.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -80,6 +80,7 @@ set clock_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f
 set clock_skew 40
 set clock_slew 60
 set clock_tree_options {}
+set repair_design_options {}
 if {[info exists ::env(PELMO_LAYOUT_OPTIONS)]} {
   source $::env(PELMO_LAYOUT_OPTIONS)
 }
@@ -94,7 +95,8 @@ estimate_parasitics -placement
 # macro tree
 # The macro clock pins hang on a tree of their own, fed from the clock port beside the flop
 # tree's root. Delay cells ahead of its root then put the pins the planned offset ahead of the
-# flop mean at the slow corner.
+# flop mean at the slow corner, one more while the mean lies over half a cell's delay (9 ps)
+# beyond the offset.
 set macro_clock_offset 60
 set macro_delay_cell BUFx4f_ASAP7_75t_L
 set database [$block getDataBase]
@@ -162,12 +164,16 @@ estimate_parasitics -placement
 puts "tree cells joined to fences: [join_fences $block $placed_cells]"
 detailed_placement
 estimate_parasitics -placement
-repair_design
+# The timer gives a net under case analysis no real slew (109 ps at the slow corner on a scan
+# enable pin that reads 486 ps without it), so scan_en is freed for design repair alone.
+unset_case_analysis [get_ports scan_en]
+repair_design {*}$repair_design_options
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set cts_setup_margin 10
 set hold_margin 5
-# The last steps of setup repair may move clock leaves for skew on purpose, which left three
-# flop clock pins over the slew limit; they are left out.
-repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "repair cells joined to fences: [join_fences $block $placed_cells]"
 detailed_placement

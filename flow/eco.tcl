@@ -15,6 +15,7 @@ set routed_cells [cell_names $block]
 
 # extracted parasitics
 set extract_options {}
+set repair_design_options {}
 if {[info exists ::env(PELMO_LAYOUT_OPTIONS)]} {
   source $::env(PELMO_LAYOUT_OPTIONS)
 }
@@ -37,7 +38,13 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_design
+# The timer gives a net under case analysis no real slew (109 ps at the slow corner on a scan
+# enable pin that reads 486 ps without it), so scan_en is freed for design repair alone.
+unset_case_analysis [get_ports scan_en]
+repair_design {*}$repair_design_options
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+read_spef $build_dir/routed.spef
 repair_timing -hold -hold_margin $hold_margin
 puts "repair cells joined to fences: [join_fences $block $routed_cells]"
 detailed_placement

@@ -172,5 +172,57 @@ The record of these runs is "Placement at the slow corner".
      - 0
      - 0
      - 38,809 (57%)
-     - seam-1 with the stacked snapshot macros 2.16 um apart. Floorplan change not yet made
-       in the floorplan script.
+     - seam-1 with the stacked snapshot macros 2.16 um apart.
+   * - route-2
+     - routed, mended, filled and streamed
+     - +24.3
+     - 0
+     - +3.8
+     - 0
+     - 1,781
+     - 38,986 (57%)
+     - route-0 with the dead tie buffers removed, every port buffered, leaf clusters held to
+       40 um, and slew and hold repaired on the extracted layout before fill. Slacks from the
+       extracted layout (setup slow, hold fast). The layout of the second full sign-off run.
+   * - signoff-1
+     - full sign-off of route-0
+     - +5.4
+     - 0
+     - +4.1
+     - 0
+     - 3,971
+     - 12,400 of cells, 57.2% with macros
+     - SIGNOFF FAIL: timing met in both modes; the final netlist broken by the scan outputs'
+       tie buffers; routing, LVS and DRC by congestion and the grid's via stacks. Its record
+       is "First full sign-off run".
+   * - route-3
+     - routed, mended, filled and streamed
+     - +27.2
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 39,000 (57%)
+     - route-2 on the floorplan of seam-2, with ``scan_en`` buffered by design repair.
+       Slacks from the extracted layout (setup slow, hold fast).
+   * - signoff-2
+     - full sign-off of route-2
+     - +35.6
+     - 0
+     - +1.6
+     - 0
+     - 2,113
+     - 12,461 of cells, 57.3% with macros
+     - SIGNOFF FAIL: final netlist equal to the RTL and the synthesized netlist, power
+       188.8 mW, IR drop 3.48%, routing and DRC as before. Its record is "Second sign-off
+       run and the routed seam".
+   * - signoff-3
+     - partial sign-off of route-3
+     - passed
+     - 0
+     - passed
+     - 0
+     - see record
+     - 39,000 (57%)
+     - ``--only slack,electrical,clocks,routing,drc,lvs``: slack and LVS pass, 83 scan
+       enable pins over their slew limit at SS.

@@ -6,7 +6,7 @@ and ``flow/finish.tcl`` with 6 threads (trials with 8 and 2). Timing was repaire
 slow corner (SS cells) and the fast corner (FF cells), which share the kit's one set of wire
 rules. Final slacks come from the router's own extraction of the routed layout. Every
 figure rests on the macros' typical-only views and is an estimate. The runs table lists the
-runs under ``cts-0`` to ``seam-2``.
+runs under ``cts-0`` to ``route-3``.
 
 Macro clock branch
 ------------------
@@ -67,8 +67,8 @@ upper macro's obstruction, and three markers stand at y = 126.24 um in every run
 Two floorplan trials were run from copies of the scripts. In seam-1 the upper bank row
 stands 8.64 um higher, which leaves a horizontal channel between the rows on M2, M4 and M6
 within the same outline (the north band keeps 31.8 um). In seam-2 the two snapshot macros of
-each column also stand 2.16 um apart. The floorplan change is in
-``build/flow_seam2/floorplan.patch`` and has not been made in ``flow/floorplan.tcl``.
+each column also stand 2.16 um apart. The third layout below
+takes both changes.
 
 .. list-table:: Routing trials on the 59,247-cell netlist
    :header-rows: 1
@@ -107,6 +107,58 @@ Hold at the fast corner
 Hold was repaired with a margin of 5 ps at the tree and again on the global routes. The
 extracted layout reads 5 to 7 ps worse, and route-0 misses by 1.2 ps at the fast corner
 (TNS -2.4 ps), seam-2 by 0.4 ps.
+
+Second layout
+-------------
+
+After the first full sign-off run (its record is "First full sign-off run") the clock tree
+script removes the scan outputs' dead tie buffers, buffers every port (337 inputs and 374
+outputs) and holds each leaf cluster of the tree to 40 um. Route-2 was also built with the
+last steps of setup repair at the tree left out, on the guess that they had moved the walk
+register's clock leaf; trials showed 352 and 357 ps on that leaf with and without them, so
+the option has since been taken out of the script. The mending stage
+(``flow/eco.tcl``) extracts the routed layout, repairs slew and hold on it and routes again.
+In its first form it repaired hold with a margin of 3 ps. No end missed hold, yet the
+repair padded 2,052 ends that met it narrowly with 1,375 buffers, and the router went from
+1,333 to over 2,300 violations around them. That run was stopped, and the margin is now just
+below zero, which ends such padding. The router's further rounds in the mending stage then
+took the violations from 2,207 to 1,781 (route-2).
+
+.. list-table:: Clock tree of route-2, estimated wires
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - flop insertion, mean
+     - 319.9 ps
+     - 193.3 ps
+   * - flop insertion, range
+     - 311.4 to 352.0 ps
+     - 181.1 to 218.6 ps
+   * - port registers against the mean
+     - within 9.5 ps
+     - within 11.7 ps
+   * - macro clock pins against the flop mean
+     - -56.3 to -43.3 ps
+     - -35.9 to -18.2 ps
+
+The delay cells ahead of the macro tree are added one at a time while the mean offset lies
+more than 9 ps beyond the planned 60 ps. In route-2 the tree alone stood 99 to 112 ps ahead,
+two cells left the mean just beyond -69 ps and a third took it to about -50 ps, so the pins
+closest to the flops stand 1.7 ps short of the planned window.
+
+Third layout
+------------
+
+The floorplan then took the seam of 8.64 um between the bank rows and the 2.16 um gap between
+the stacked snapshot macros of seam-2, and design repair at the tree and in the mending stage
+now buffers ``scan_en`` too, which it had passed over because the port is held by case
+analysis in both modes. Route-3 routed without a violation. The flop tree came out at 316.7
+ps mean insertion at the slow corner (307.9 to 332.0 ps), the port registers within 12.1 ps
+of the mean, and the macro pins 51.0 to 56.6 ps ahead of it (22.9 to 31.3 ps at the fast
+corner). On the extracted layout setup met by 27.2 ps at the slow corner and hold by 2.3 ps at
+the fast corner.
 
 Not run
 -------
