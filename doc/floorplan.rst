@@ -365,21 +365,46 @@ Power grid
    * - M5
      - vertical straps, joined to the macros' M4 supply bars
      - 0.12, 0.072, 5.4
+   * - M5 over the register files
+     - vertical straps in place of the core's
+     - 0.12, 0.072, 2.16
    * - M6
      - horizontal straps
      - 0.288, 0.096, 5.4
+   * - M7
+     - vertical straps, each centred under the M9 strap of its net
+     - 0.544, 2.256, 10.8
    * - M8
      - horizontal top straps
-     - 1.6, 1.2, 21.6
+     - 1.6, 1.2, 10.8
    * - M9
      - vertical top straps and the block's supply pins
-     - 1.6, 1.2, 21.6
+     - 1.6, 1.2, 10.8
 
-M6 and M8 both run horizontally, so M6 joins M9 by stacked vias through M7 and M8 where
-they cross. These stacks and the M8 to M9 vias use a cut pitch of 0.114 um. M7 carries no
-supply straps and stays free for signals. The kit gives M8 and M9 no resistance, so the
-placement script sets 8.4e-3 and 8.9e-3 ohm per square for them. Both supply nets pass the
-connectivity check of the grid after it is built.
+Each layer joins the next one up where their straps cross: the rails join M5 by stacked
+vias, M5 joins M6, M6 joins M7 with a cut pitch of 0.078 um, and M7 joins M8 and M8 joins
+M9 with 0.114 um. With 32 nm cuts, the pitch of 0.078 um leaves 46 nm between V6 cuts,
+which the deck's V6 spacing of 45 nm allows. Since each M7 strap lies under an M9 strap of
+the same net, M7, M8 and M9 stack at every M8 crossing, and no via pad on M7 is wider than
+the strap's 0.544 um, which stays below the deck's M7 width limit of 0.64 um. M6 never
+joins a top layer directly, because a stack from M6 to M9 would need M7 pads of the M9
+strap's full width.
+
+The straps on M7 take 1.09 um of every 10.8 um, 10% of its tracks, and signals use the
+rest. M8 and M9 carry only supply. The floorplan check holds the flow's signal layers to
+M7 and the supply pins to M8 and M9. It does not look at straps, so the supply on M7 is
+neither accepted nor refused by it.
+
+The specification allows a static drop of 3% a rail, 21 mV at 0.7 V. The block draws
+188.8 mW over 0.0703 mm2 (2.7 W/mm2), and a register file draws its 1.5 mW over 234 um2
+(6.4 W/mm2). The four register files stand together in the hub, so the largest drop
+appears there. Most of it is lost on M6 between the points where the straps reach the top
+layers, and in the few vias between an M5 strap and a register file's M4 bars. The top
+straps at 10.8 um leave at most 5.4 um of M6 between a cell and the nearest M7 strap, and
+the M5 straps at 2.16 um give each M4 bar of a register file four vias a net instead of
+one or two. The kit gives M8 and M9 no resistance, so the placement and corner scripts set
+8.4e-3 and 8.9e-3 ohm per square for them. Both supply nets pass the connectivity check of
+the grid after it is built.
 
 Scan chains
 -----------

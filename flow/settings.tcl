@@ -79,8 +79,15 @@ set south_pin_pitch 1.2
 set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m8 {width 1.6 spacing 1.2 pitch 21.6 offset 2.0}
-set strap_m9 {width 1.6 spacing 1.2 pitch 21.6 offset 2.0}
+# Each M7 strap lies centred under the M9 strap of its net, so M7, M8 and M9 stack at every
+# M8 crossing and no via pad on M7 grows beyond the strap's own width.
+set strap_m7 {width 0.544 spacing 2.256 pitch 10.8 offset 2.528}
+set strap_m8 {width 1.6 spacing 1.2 pitch 10.8 offset 2.0}
+set strap_m9 {width 1.6 spacing 1.2 pitch 10.8 offset 2.0}
+# The register files draw 6.4 W/mm2, over twice the core's mean, so their M4 bars get M5
+# straps at 2.16 um in place of the core's 5.4 um.
+set regfile_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
+set m6_cut_pitch 0.078
 set top_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
