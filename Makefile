@@ -296,7 +296,7 @@ ci: tools
 
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) own-checks
+	$(MAKE) own-checks CHECK_NETLIST=$(BUILD)/flow/pelmo_mmp.v PIN_ORDER_DEF=$(BUILD)/flow/final.def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/lint $(BUILD)/model $(BUILD)/checks

@@ -396,15 +396,17 @@ M7 and the supply pins to M8 and M9. It does not look at straps, so the supply o
 neither accepted nor refused by it.
 
 The specification allows a static drop of 3% a rail, 21 mV at 0.7 V. The block draws
-188.8 mW over 0.0703 mm2 (2.7 W/mm2), and a register file draws its 1.5 mW over 234 um2
+188 mW over 0.0703 mm2 (2.7 W/mm2), and a register file draws its 1.5 mW over 234 um2
 (6.4 W/mm2). The four register files stand together in the hub, so the largest drop
 appears there. Most of it is lost on M6 between the points where the straps reach the top
 layers, and in the few vias between an M5 strap and a register file's M4 bars. The top
 straps at 10.8 um leave at most 5.4 um of M6 between a cell and the nearest M7 strap, and
 the M5 straps at 2.16 um give each M4 bar of a register file four vias a net instead of
-one or two. The kit gives M8 and M9 no resistance, so the placement and corner scripts set
-8.4e-3 and 8.9e-3 ohm per square for them. Both supply nets pass the connectivity check of
-the grid after it is built.
+one or two. On the routed layout the drop peaks at the register files with 10.6 mV (1.51%)
+on VDD and 8.8 mV (1.25%) on VSS. These figures are estimates, because the macros' power is
+only what the specification counts for them. The kit gives M8 and M9 no resistance, so the
+placement and corner scripts set 8.4e-3 and 8.9e-3 ohm per square for them. Both supply
+nets pass the connectivity check of the grid after it is built.
 
 Scan chains
 -----------

@@ -226,3 +226,25 @@ The record of these runs is "Placement at the slow corner".
      - 39,000 (57%)
      - ``--only slack,electrical,clocks,routing,drc,lvs``: slack and LVS pass, 83 scan
        enable pins over their slew limit at SS.
+   * - route-4
+     - routed, mended, filled and streamed
+     - +24.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 38,973 (57%)
+     - route-3 with M7 straps under the M9 straps, M8 and M9 at a pitch of 10.8 um, M5 at
+       2.16 um over the register files, and ``scan_en`` freed for design repair. Slacks from
+       the extracted layout (setup slow, hold fast).
+   * - signoff-4
+     - full sign-off of route-4
+     - +32.6
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 12,446 of cells, 57.3% with macros
+     - SIGNOFF FAIL on pending rows alone: IR drop 1.51% and 1.25%, no router violation,
+       no judged DRC marker, no LVS short, no slew miss. Its record is "Power grid on M7 and
+       the third sign-off run".
