@@ -248,3 +248,14 @@ The record of these runs is "Placement at the slow corner".
      - SIGNOFF FAIL on pending rows alone: IR drop 1.51% and 1.25%, no router violation,
        no judged DRC marker, no LVS short, no slew miss. Its record is "Power grid on M7 and
        the third sign-off run".
+   * - signoff-5
+     - full sign-off of route-4
+     - +32.6
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 12,446 of cells, 57.3% with macros
+     - The same layout with the open items cleared, ``signoff run --record``, 33 minutes:
+       SIGNOFF PASS, 28 checks passed, six not applicable (frozen, antenna, rebuilt,
+       levels, faults, record). Figures in ``runs/signoff.csv``.

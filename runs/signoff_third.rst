@@ -135,3 +135,17 @@ is clean on a sample of a fifth of the die and not verified over all of it. The 
 black boxes with typical-only views, so the timing paths through them, their power and the
 drop are estimates. No run has yet been made without the pending list, so the verdict
 that it gives is still to be seen.
+
+Run with the open items cleared
+-------------------------------
+
+Every row of ``signoff/pending`` named an item under which nothing failed any more, so the
+list was removed and the same layout was judged again in full (``signoff run --record``,
+33 minutes, alone on the machine). It ended::
+
+   SIGNOFF PASS pelmo_mmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+The figures equal those of the run above. The DRC deck ran on the sign-off command's sample
+of the die's 10 um windows (146 of 726), the kit has no antenna rules, and every figure that
+rests on the typical-only SRAM views is an estimate.
