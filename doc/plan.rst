@@ -712,8 +712,7 @@ its long edge north, and the pin order is that of Pelmo-MMP pin order. Later cha
 the RTL or the tests go in as patches of an ECO.
 
 The bank count, the rate and the latency are measured (Bank count, Sustained rate,
-Execution latency). The outline and the placed slacks come from the 16-bank netlist, with
-ideal clocks and the typical-only macro views, and are estimates. The placed design meets
-setup at the slow corner with 53.4 ps to spare (Runs, run place-9). The stage budgets before
-placement, the IR split and the minimum reset length are derived. Clock tree, routing,
-hold and sign-off timing have no run record yet.
+Execution latency). The routed block passes the full sign-off (Runs, run signoff-5): setup
++32.6 ps at SS and hold +2.2 ps at FF in both modes, static IR drop 1.51%, and no router,
+DRC or LVS fault. Figures that rest on the typical-only macro views are estimates. The
+stage budgets before placement, the IR split and the minimum reset length are derived.
