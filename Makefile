@@ -288,7 +288,7 @@ tools:
 
 # continuous integration
 ci: tools
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early

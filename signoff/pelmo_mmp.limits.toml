@@ -73,3 +73,9 @@ min = 1.2
 [[goal]]
 figure = "bench_max_uncontended_grant_cycles"
 max = 7
+
+# outline frozen at rtl freeze: 324.810 x 216.540 um, 3:2 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 70334.0
+max = 70335.0
