@@ -46,6 +46,17 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $build_dir/routed.spef
 repair_timing -hold -hold_margin $hold_margin
+
+# port hold margin
+# Input ports meet hold at the fast corner by a few ps, and those ps rest on the neighbour's
+# driver and wire, so their paths are padded to a margin of their own. Paths that start at a
+# register or a macro are held out of this pass only, and the exception is taken back after it.
+set port_hold_margin 12
+set internal_starts [concat [all_registers] [get_cells -filter "ref_name =~ fake*"]]
+set_false_path -hold -from $internal_starts
+repair_timing -hold -hold_margin $port_hold_margin
+unset_path_exceptions -hold -from $internal_starts
+report_worst_slack -min
 puts "repair cells joined to fences: [join_fences $block $routed_cells]"
 detailed_placement
 foreach inst [$block getInsts] {
