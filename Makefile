@@ -219,9 +219,83 @@ $(VIEWS_DONE): $(FINISH_DONE)
 	done
 	touch $@
 
+# hand-off to chip integration
+# The manifest carries the verdict of the sign-off run named by SIGNOFF_OUT, which must have judged
+# exactly this GDS.
+.PHONY: handoff views-commit port-timing
+
+VIEW_FILES := pelmo_mmp.lef $(foreach corner,slow typical fast,pelmo_mmp_$(corner).lib)
+HANDOFF_DIR := $(BUILD)/handoff
+SIGNOFF_OUT ?= $(BUILD)/signoff/pelmo_mmp
+
+handoff: gds views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	test -f $(SIGNOFF_OUT)/report.json || { echo "no sign-off report in $(SIGNOFF_OUT)"; exit 1; }
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print("SIGNOFF " + report["verdict"]); \
+	  report["verdict"] == "PASS" or sys.exit(sys.argv[1] + " is not SIGNOFF PASS"); \
+	  sys.argv[2] in report["inputs"].values() or sys.exit(sys.argv[1] + " judged another GDS")' \
+	  $(SIGNOFF_OUT)/report.json $$(sha256sum $(GDS) | cut -d " " -f 1) > $(HANDOFF_DIR)/verdict.txt
+	cp $(GDS) $(BUILD)/flow/pelmo_mmp.v $(BUILD)/flow/pelmo_mmp.spef $(addprefix $(BUILD)/flow/views/,$(VIEW_FILES)) \
+	  doc/pin_order.rst $(HANDOFF_DIR)/
+	cp constraints/func.sdc $(HANDOFF_DIR)/pelmo_mmp_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/pelmo_mmp_shift.sdc
+	{ echo "commit $$(git rev-parse HEAD)"; \
+	  if [ -z "$$(git status --porcelain)" ]; then echo "work tree clean"; else echo "work tree modified"; fi; \
+	  echo "sign-off run $(SIGNOFF_OUT)"; \
+	  echo "sign-off verdict $$(cat $(HANDOFF_DIR)/verdict.txt)"; \
+	  cd $(HANDOFF_DIR) && sha256sum pelmo_mmp* pin_order.rst; } > $(HANDOFF_DIR)/manifest.txt
+	rm $(HANDOFF_DIR)/verdict.txt
+	cat $(HANDOFF_DIR)/manifest.txt
+
+# renew the committed views from this build
+views-commit: $(VIEWS_DONE)
+	mkdir -p views
+	cp $(addprefix $(BUILD)/flow/views/,$(VIEW_FILES)) views/
+
+# port timing of the committed slow view
+PORT_TIMING_DIR := $(BUILD)/port_timing
+PORT_TIMING = python3 scripts/port_timing.py --pins doc/pin_order.rst --config $(SIGNOFF_CONFIG) \
+  --limits signoff/pelmo_mmp.limits.toml
+
+port-timing: views/pelmo_mmp_slow.lib
+	mkdir -p $(PORT_TIMING_DIR)
+	! $(PORT_TIMING) tests/cases/port_timing_truncated.lib -o $(PORT_TIMING_DIR)/truncated.rst \
+	  2> $(PORT_TIMING_DIR)/truncated.err
+	grep -q 'truncated' $(PORT_TIMING_DIR)/truncated.err
+	$(PORT_TIMING) views/pelmo_mmp_slow.lib -o doc/port_timing.rst
+
 final-picture: $(FINISH_DONE)
 	$(FLOW_ENV) PELMO_PICTURE_DEF=$(BUILD)/flow/final.def PELMO_PICTURE=$(BUILD)/flow/final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -exit flow/picture.tcl
+
+# bank paths and worst paths of the routed layout
+# BANK_RUN and BANK_COMMIT name the run and commit in doc/bank_paths.rst.
+.PHONY: bank-table
+
+BANK_DIR ?= $(BUILD)/flow
+BANK_RUN ?= local
+BANK_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+bank-table: $(FINISH_DONE)
+	mkdir -p $(BANK_DIR)/fault
+	for session in slow:func fast:func fast:shift; do \
+	  corner=$${session%:*}; mode=$${session#*:}; log=$(BANK_DIR)/bank_report_$${corner}_$$mode; \
+	  $(FLOW_ENV) PELMO_REPORT_DIR=$(BANK_DIR) PELMO_CORNER=$$corner PELMO_MODE=$$mode \
+	    PELMO_SDC=constraints/$$mode.sdc $(PNR) -log $$log.log flow/bank_report.tcl > $$log.out 2>&1 \
+	    || { tail -n 20 $$log.out; exit 1; }; \
+	done
+	python3 scripts/bank_table.py $(BANK_DIR)/bank_paths_slow.txt $(BANK_DIR)/bank_paths_fast.txt \
+	  --database $(BUILD)/flow/final.odb --run '$(BANK_RUN)' --commit '$(BANK_COMMIT)' \
+	  --output doc/bank_paths.rst
+	cat $(foreach list,func_slow func_fast shift_fast,$(BANK_DIR)/worst_paths_$(list).txt)
+	! $(FLOW_ENV) PELMO_REPORT_DIR=$(BANK_DIR)/fault PELMO_SDC=tests/cases/bank_paths_false.sdc \
+	  $(PNR) flow/bank_report.tcl > $(BANK_DIR)/fault/bank_report.out 2>&1
+	grep -q 'bank report incomplete: bank 5 request, bank 5 merge$$' $(BANK_DIR)/fault/bank_report.out
+	! python3 scripts/bank_table.py tests/cases/bank_paths_missing.txt $(BANK_DIR)/bank_paths_fast.txt \
+	  --database test --run test --commit test --output $(BANK_DIR)/fault/bank_paths.rst \
+	  > $(BANK_DIR)/fault/bank_table.out
+	grep -q 'unparsed line: 5 MY' $(BANK_DIR)/fault/bank_table.out
 
 # checks of the project that the sign-off command does not make
 # CHECK_NETLIST is the netlist under test, the placed one until a routed netlist exists.

@@ -6,6 +6,15 @@ synth = "build/synth/pelmo_mmp.v"
 def = "build/flow/final.def"
 gds = "build/flow/pelmo_mmp.gds"
 
+# committed hand-off views, renewed from a build by make views-commit
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
+
 # functional mode and scan shift
 [[mode]]
 name = "func"
