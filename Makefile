@@ -221,8 +221,10 @@ $(VIEWS_DONE): $(FINISH_DONE)
 
 # hand-off to chip integration
 # The manifest carries the verdict of the sign-off run named by SIGNOFF_OUT, which must have judged
-# exactly this GDS.
-.PHONY: handoff views-commit port-timing
+# exactly this GDS. The mode constraints place their port budgets through the sign-off's SDC helper,
+# so the functional constraints as the finish stage wrote them, with the reference pins resolved,
+# go along for a chip without that helper.
+.PHONY: handoff views-commit port-timing small-picture
 
 VIEW_FILES := pelmo_mmp.lef $(foreach corner,slow typical fast,pelmo_mmp_$(corner).lib)
 HANDOFF_DIR := $(BUILD)/handoff
@@ -240,6 +242,7 @@ handoff: gds views
 	  doc/pin_order.rst $(HANDOFF_DIR)/
 	cp constraints/func.sdc $(HANDOFF_DIR)/pelmo_mmp_func.sdc
 	cp constraints/shift.sdc $(HANDOFF_DIR)/pelmo_mmp_shift.sdc
+	cp $(BUILD)/flow/pelmo_mmp.sdc $(HANDOFF_DIR)/pelmo_mmp_func_written.sdc
 	{ echo "commit $$(git rev-parse HEAD)"; \
 	  if [ -z "$$(git status --porcelain)" ]; then echo "work tree clean"; else echo "work tree modified"; fi; \
 	  echo "sign-off run $(SIGNOFF_OUT)"; \
@@ -264,6 +267,12 @@ port-timing: views/pelmo_mmp_slow.lib
 	  2> $(PORT_TIMING_DIR)/truncated.err
 	grep -q 'truncated' $(PORT_TIMING_DIR)/truncated.err
 	$(PORT_TIMING) views/pelmo_mmp_slow.lib -o doc/port_timing.rst
+
+# small picture of the routed block, cells and pins only
+small-picture: $(FINISH_DONE)
+	$(FLOW_ENV) PELMO_PICTURE_DEF=$(BUILD)/flow/final.def PELMO_PICTURE=$(BUILD)/flow/final_small.png \
+	  PELMO_PICTURE_VIEW=cells PELMO_PICTURE_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -exit flow/picture.tcl
 
 final-picture: $(FINISH_DONE)
 	$(FLOW_ENV) PELMO_PICTURE_DEF=$(BUILD)/flow/final.def PELMO_PICTURE=$(BUILD)/flow/final.png \

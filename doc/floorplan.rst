@@ -19,7 +19,9 @@ Outline
 The outline follows from the synthesized netlist. The floorplan script adds the area of the
 standard cells and of the macros, divides by the starting utilization of 52%, and solves
 for a 3:2 die whose core lies one margin inside it. The die height is rounded to 0.54 um,
-so that the die width stays on the 0.054 um site grid.
+so that the die width stays on the 0.054 um site grid. The outline was frozen at RTL
+freeze from the netlist of the frozen RTL. The script still solves it and stops when the
+result differs from the frozen width and height in ``flow/settings.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -27,25 +29,28 @@ so that the die width stays on the 0.054 um site grid.
    * - quantity
      - value
    * - standard cells in the netlist
-     - 7,947.0 um2
+     - 9,200.7 um2
    * - macros (16 x 256x128, 4 x 256x64, 4 x 64x64)
      - 26,217.0 um2
    * - core target at 52%
-     - 65,700 um2
+     - 68,111 um2
    * - core margin
      - 2.16 um (8 rows) on every side
-   * - die
-     - 319.140 x 212.760 um (67,900 um2)
+   * - die (frozen)
+     - 324.810 x 216.540 um (70,334 um2)
    * - core
-     - 314.820 x 208.440 um (65,621 um2)
+     - 320.490 x 212.220 um (68,014 um2)
    * - utilization at the floorplan, taps included
-     - 52.54%
+     - 52.53%
 
 Height and width sums
 ~~~~~~~~~~~~~~~~~~~~~
 
-Banks stand directly on top of one another, and the lower row sits flush with the south
-edge of the core, so that no short rows are left below it.
+The lower bank row sits flush with the south edge of the core, so that no short rows are
+left below it. The upper row stands 8.64 um above it. This seam is a routing channel
+between the rows. Without it the router left 3,464 violations on M6 over the bank columns
+beside the hub (run route-0). With the seam, and the snapshot macros 2.16 um apart, it left
+none (runs seam-2 and route-3).
 
 .. list-table:: Height at 16 banks
    :header-rows: 1
@@ -56,14 +61,16 @@ edge of the core, so that no short rows are left below it.
      - 2.16
    * - lower bank row
      - 84.00
+   * - seam between the bank rows
+     - 8.64
    * - upper bank row
      - 84.00
    * - north band above the bank fields (at least 30)
-     - 40.44
+     - 35.58
    * - north margin
      - 2.16
    * - die height
-     - 212.76
+     - 216.54
 
 A bank pair is a mirrored bank (MY), a channel and an R0 bank. The R0 column starts at the
 first 0.432 um grid point (site and M5 track grid) at least 16 um past the mirrored bank,
@@ -80,21 +87,22 @@ width follows from the bank slices that it holds (see Bank slices).
    * - west field, two pairs of 16.72 + 16.112 + 16.72, 0.128 apart
      - 99.232
    * - hub
-     - 116.336
+     - 121.952
    * - east field, as the west one
      - 99.232
    * - gap to the east core edge
-     - 0.020
+     - 0.074
    * - east margin
      - 2.16
    * - die width
-     - 319.140
+     - 324.810
 
-At 12 banks the same derivation gives a die of about 280 x 187 um. The two bank rows then
-leave about 14 um above them, less than the 30 um that the script requires for the north
-band, so the script stops with an error. A 12-bank build needs that band and the pin
-field above the west field reviewed first. The script would place two pairs on the west
-side and one on the east side.
+At 12 banks the same derivation gives a die of about 280 x 187 um. The two bank rows and
+their seam then leave about 6 um above them, far less than the 30 um that the script
+requires for the north band, so the script stops with an error. The frozen outline stops
+it as well. A 12-bank build would need that band and the pin field above the west field
+designed again. The script would place two pairs on the west side and one on the east
+side.
 
 Banks
 -----
@@ -102,149 +110,16 @@ Banks
 Bank k is the macro of generate index k, found by master name and by the first bracketed
 index in its instance name. Pair p holds banks 4p to 4p+3. Pairs 0 and 1 form the west
 field (pair 0 at the west edge), and pairs 2 and 3 the east field (pair 3 at the east
-edge). In each pair the even column of banks is mirrored. The distance is measured from the
-hub point (159.6, 86.2 um), the centre of the hub on the seam between the bank rows, to the
-middle of the bank's pin edge, along x and y.
+edge). In each pair the west column (banks 4p and 4p+1) is mirrored, and the odd bank of
+each column stands above the even one.
 
-The slack columns come from the placed design at the slow corner (0.63 V, 100 C) with
-ideal clocks, wires estimated from placement, 5% OCV, 28 ps of setup uncertainty and the
-10% derate of the macros' typical-only views, so they are estimates. A request path starts
-at a register in the hub and ends in the bank's slice or at its macro. A return path starts
-at the bank's read data and ends in the hub. A merge path starts at the read data and ends
-in the same slice or at the macro's own inputs, as the read-merge-write of a commit or a
-walk row does.
+The table below is generated from the routed database of the signed-off layout. It gives
+each bank's distance from the return multiplexer and the worst setup and hold slack of its
+request paths (from a hub register to the bank's slice or macro), its return paths (from
+the bank's read data to the hub) and its merge paths (from the read data back into the
+same slice).
 
-.. list-table::
-   :header-rows: 1
-
-   * - bank
-     - orientation
-     - pin edge x, y (um)
-     - distance (um)
-     - request slack (ps)
-     - return slack (ps)
-     - merge slack (ps)
-   * - 0
-     - MY
-     - 18.9, 44.2
-     - 182.7
-     - 112.5
-     - 144.7
-     - 122.8
-   * - 1
-     - MY
-     - 18.9, 128.2
-     - 182.7
-     - 104.8
-     - 188.9
-     - 109.2
-   * - 2
-     - R0
-     - 35.0, 44.2
-     - 166.6
-     - 108.9
-     - 238.9
-     - 132.1
-   * - 3
-     - R0
-     - 35.0, 128.2
-     - 166.6
-     - 86.1
-     - 377.3
-     - 95.7
-   * - 4
-     - MY
-     - 68.6, 44.2
-     - 133.0
-     - 125.0
-     - 283.4
-     - 128.3
-   * - 5
-     - MY
-     - 68.6, 128.2
-     - 133.0
-     - 137.9
-     - 382.3
-     - 111.0
-   * - 6
-     - R0
-     - 84.7, 44.2
-     - 116.9
-     - 77.5
-     - 218.5
-     - 81.3
-   * - 7
-     - R0
-     - 84.7, 128.2
-     - 116.9
-     - 116.0
-     - 396.9
-     - 94.7
-   * - 8
-     - MY
-     - 234.4, 44.2
-     - 116.9
-     - 119.7
-     - 342.4
-     - 126.4
-   * - 9
-     - MY
-     - 234.4, 128.2
-     - 116.9
-     - 93.0
-     - 332.2
-     - 89.7
-   * - 10
-     - R0
-     - 250.6, 44.2
-     - 133.0
-     - 106.8
-     - 234.8
-     - 86.4
-   * - 11
-     - R0
-     - 250.6, 128.2
-     - 133.0
-     - 141.4
-     - 339.0
-     - 111.9
-   * - 12
-     - MY
-     - 284.1, 44.2
-     - 166.6
-     - 118.9
-     - 202.7
-     - 124.7
-   * - 13
-     - MY
-     - 284.1, 128.2
-     - 166.6
-     - 117.4
-     - 278.8
-     - 122.8
-   * - 14
-     - R0
-     - 300.2, 44.2
-     - 182.7
-     - 110.8
-     - 231.0
-     - 101.4
-   * - 15
-     - R0
-     - 300.2, 128.2
-     - 182.7
-     - 114.7
-     - 308.6
-     - 105.2
-
-Every bank meets setup, with at least 77 ps on its request paths, 144 ps on its return
-paths and 81 ps on its merge paths. The distance alone does not order the slacks, because
-each bank's paths run through its own fence and through buffer trees shared with the other
-banks. The tightest request paths end in the slices' commit queues (from ``port_a_reg`` and
-``port_b_reg``) and at the macros' inputs (from the execution pipeline's issue and
-write-back registers). The tightest merge paths run from the maker field of the read data, at the
-bottom of the pin edge, through the sweep-mask lookup to ``delete_maker`` and to the write
-data 40 to 75 um higher up the same edge.
+.. include:: bank_paths.rst
 
 Bank slices
 -----------
@@ -266,23 +141,25 @@ cell is placed outside the fences, in the strip between two fences or in the hub
 
    * - quantity
      - value
-   * - slice cells after the scan swap
-     - 253 to 261 um2, 1,443 to 1,523 cells
+   * - slice cells when the fences are sized
+     - 255 to 263 um2, 1,444 to 1,571 cells
    * - fence width at 50% over 84 um
-     - 6.05 to 6.21 um
-   * - two fences and two halos
-     - 14.58 um
+     - 6.10 to 6.26 um
+   * - two halos
+     - 2.16 um
    * - strip between the fences
-     - 1.53 um
+     - 1.42 to 1.64 um
    * - channel
      - 16.112 um
 
-The return multiplexer has a fence of its own, a square of 16.3 x 16.7 um on the hub point.
-It holds the gates between the bank macros and the execution pipeline's return register
-(``return_slot``), 896 cells and 132 um2 at 48%. The multiplexer selects by a register in
+The return multiplexer has a fence of its own, 16.36 x 16.74 um, on the hub point
+(162.4, 86.2 um), the middle of the hub at the top edge of the lower bank row. It holds
+the gates between the bank macros and the execution pipeline's return register
+(``return_slot``), 899 cells and 133.7 um2 at 49%. The multiplexer selects by a register in
 the hub (``read_bank``). Unfenced, its gates stood beside the banks, so that the select
 crossed the die and the selected word crossed it back within one cycle. With the fence the
-read data crosses once, which is the return stage of the execution pipeline.
+read data crosses once, which is the return stage of the execution pipeline. The sizes in
+this section are those of the layout of run signoff-5.
 
 While the timing-driven placer buffers and resizes, the gates that take a fence's inputs
 from outside it are held unchanged, and they are released before repair. Left free, the
@@ -293,11 +170,12 @@ Other macros
 ------------
 
 The four snapshot macros stand as one mirrored pair, two high, against the back of the east
-field, with a 10 um channel of their own, and their tops within 2.16 um of the top of
-the bank fields. The counter and limit files stand west of them, facing the hub centre (R0). The two
-staging files stand at the west side of the hub at the same height, mirrored so that their
-pins face the ingress logic. The staging files are told from the protection files by the
-pattern ``*stag*`` in their instance names.
+field, 2.16 um apart, with a 10 um channel of their own, and their tops within 2.16 um of
+the top of the bank fields. The counter and limit files stand west of them at the hub
+centre, one above the other and facing it (R0). The two staging files stand at the west
+side of the hub at the same height, mirrored so that their pins face the ingress logic.
+The staging files are told from the protection files by the pattern ``*stag*`` in their
+instance names.
 
 Keep-outs
 ---------
@@ -306,7 +184,8 @@ Rows are cut 1.08 um around every macro on all sides, and each remaining row seg
 a tap cell, so the short rows beside and between macros stay within the 30 um tap distance.
 Taps stand every 25 um in longer rows. The slivers between back-to-back banks (0.128 um)
 hold no rows. Macro corners lie on the 0.432 um grid in x and on the 0.048 um M4 track grid
-in y, which keeps the bank pins on their tracks in R0 and MY. A partial placement blockage
+in y, which keeps the bank pins on their tracks in R0 and MY. The lowest macro of each
+column also lies on the 2.16 um grid of eight rows. A partial placement blockage
 of 70% over the bank channels was tried and left the channels empty, so none is used.
 
 Pins
@@ -326,29 +205,32 @@ east.
      - pitch (um)
    * - quote stream
      - ``quote_tvalid``, ``quote_tlast``, ``quote_tready``, ``quote_tdata[0]`` to ``[255]``
-     - 4.9 to 128.7
+     - 6.300 to 130.140
      - 0.480
    * - execution request and grant, centred on the hub
      - ``exec_req_valid``, ``exec_req_ready``, ``exec_req_data[0]`` to ``[63]``,
        ``exec_grant_valid``, ``exec_grant_data[0]`` to ``[31]``
-     - 138.4 to 180.7
-     - 0.432 to 0.480
+     - 141.180 to 183.516
+     - 0.432
    * - book update
      - ``book_tvalid``, ``book_tlast``, ``book_tready``, ``book_tdata[0]`` to ``[255]``
-     - 189.5 to 288.6
+     - 193.788 to 292.860
      - 0.384
    * - trip event
      - ``trip_valid``, ``trip_ready``, ``trip_data[0]`` to ``[63]``
-     - 296.6 to 315.3
+     - 302.220 to 320.940
      - 0.288
    * - south centre
-     - ``rst_n``, ``tick``, ``clk`` (at the centre, 159.56), ``scan_en``
-     - 157.2 to 160.8
+     - ``rst_n``, ``tick``, ``clk`` (at the centre, 162.396), ``scan_en``
+     - 159.996 to 163.596
      - 1.2
    * - scan
      - ``scan_in[i]`` and ``scan_out[i]`` at the middle of the i-th sixteenth of the core
-     - 11.4 to 307.7
+     - 11.580 to 313.212
      - 1.2 within a pair
+
+Every pin is 0.024 um wide and reaches 0.5 um into the die. The pin order is held in
+Pelmo-MMP pin order, and ``make pin-order`` fails on a layout whose pins differ from it.
 
 Power grid
 ----------
@@ -372,7 +254,7 @@ Power grid
      - horizontal straps
      - 0.288, 0.096, 5.4
    * - M7
-     - vertical straps, each centred under the M9 strap of its net
+     - vertical straps, each under the east edge of the M9 strap of its net
      - 0.544, 2.256, 10.8
    * - M8
      - horizontal top straps
@@ -395,18 +277,23 @@ rest. M8 and M9 carry only supply. The floorplan check holds the flow's signal l
 M7 and the supply pins to M8 and M9. It does not look at straps, so the supply on M7 is
 neither accepted nor refused by it.
 
-The specification allows a static drop of 3% a rail, 21 mV at 0.7 V. The block draws
-188 mW over 0.0703 mm2 (2.7 W/mm2), and a register file draws its 1.5 mW over 234 um2
-(6.4 W/mm2). The four register files stand together in the hub, so the largest drop
-appears there. Most of it is lost on M6 between the points where the straps reach the top
-layers, and in the few vias between an M5 strap and a register file's M4 bars. The top
-straps at 10.8 um leave at most 5.4 um of M6 between a cell and the nearest M7 strap, and
-the M5 straps at 2.16 um give each M4 bar of a register file four vias a net instead of
-one or two. On the routed layout the drop peaks at the register files with 10.6 mV (1.51%)
-on VDD and 8.8 mV (1.25%) on VSS. These figures are estimates, because the macros' power is
-only what the specification counts for them. The kit gives M8 and M9 no resistance, so the
-placement and corner scripts set 8.4e-3 and 8.9e-3 ohm per square for them. Both supply
-nets pass the connectivity check of the grid after it is built.
+The specification allows a static drop of 3% a rail, 21 mV at 0.7 V. The sign-off
+analysis of run signoff-5 counts 188.2 mW on the workload at the typical corner, 2.7 W/mm2
+over the die. It takes every macro at the power of its Liberty view with the
+specification's figure added, so a bank draws 7.0 mW over 1,404 um2 (5.0 W/mm2) and a
+register file 7.5 mW over 234 um2 (32 W/mm2). The register files are the densest loads of
+the block, and the largest drop appears at them. Most of it is lost on M6 between the
+points where the straps reach the top layers, and in the vias between an M5 strap and a
+register file's M4 bars. The top straps at 10.8 um leave at most 5.4 um of M6 between a
+cell and the nearest M7 strap, and the M5 straps at 2.16 um give each M4 bar of a register
+file four vias a net instead of one or two.
+
+With each net fed at its 30 pin shapes on M9, the drop peaks at the staging files with
+10.6 mV (1.51%) on VDD and 8.8 mV (1.25%) on VSS (run signoff-5). These figures are
+estimates, because the macros' power rests on their typical-only views. The kit gives M8
+and M9 no resistance, so the placement and corner scripts set 8.4e-3 and 8.9e-3 ohm per
+square for them. Both supply nets pass the connectivity check of the grid after it is
+built.
 
 Scan chains
 -----------
@@ -416,20 +303,23 @@ except the two synchronizer stages of ``reset_sync`` (``sync_first`` and ``sync_
 which stay plain flip-flops. Scan enable goes to every scan flop. After global placement
 the scan flops are sorted by x and cut into 16 strips of equal count. Chain i runs from
 ``scan_in[i]`` up the west half of strip i and down its east half to ``scan_out[i]``, so
-both ends lie near their pins. The chains invert, since SDFH has only QN. The tie cell that
-the synthesized netlist puts on each scan output is removed.
+both ends lie near their pins. The tie cell that the synthesized netlist puts on each scan
+output is removed. SDFH has only an inverting output (QN), so the value inverts at every
+flop along a chain.
 
-.. list-table::
+.. list-table:: Chains of the routed netlist, run signoff-5
    :header-rows: 1
 
    * - figure
      - value
    * - scan flops
-     - 14,024
+     - 15,935
    * - flops kept out of the chains
      - 2
    * - chain length
-     - 876 to 877
+     - 995 (chain 0) and 996 (chains 1 to 15)
+   * - polarity from ``scan_in[i]`` to ``scan_out[i]``
+     - inverted on chain 0, true on chains 1 to 15
 
 Checks
 ------
@@ -462,16 +352,21 @@ these rules, and exits with an error on any failure:
      - 16 chains, each traced from ``scan_in[i]`` through buffers and inverters to
        ``scan_out[i]``, every scan flop on exactly one chain
 
-``tests/cases/floorplan_faults.tcl`` turns a bank by 90 degrees, swaps two data bits,
-moves a data pin to the south edge, moves a cell into a halo and breaks chain 3. With it
-the check must fail on the five items above it names. Routed wires are not traced by this
-check; their layers are judged at sign-off.
+The utilization item is judged only on the floorplan (``PELMO_CHECK_STAGE=floorplan``).
+``make check-floorplan`` reads the placed design, where the utilization is printed and not
+judged. ``tests/cases/floorplan_faults.tcl`` turns a bank by 90 degrees, swaps two data
+bits, moves a data pin to the south edge, moves a cell into a halo and breaks chain 3. With
+it the check must fail on the five items that it names. Routed wires are not traced by
+this check, and their layers are judged at sign-off.
 
 What was run
 ------------
 
-The floorplan, scan, grid and placement stages ran on the 16-bank synthesized netlist with
-the functional constraints, and the check passed on the floorplan and the placed design and
-failed on the fault file as intended. The placed design meets setup at the slow corner with
-53.4 ps to spare, under ideal clocks. Clock tree, routing, hold and the shift mode were not
-run. A trial global route of the placed design had no overflow.
+The frozen floorplan was taken from the synthesized netlist to GDS by ``make gds views``
+(run route-4), and run signoff-5 judged that layout, the layout of commit c42be1e, with
+SIGNOFF PASS. The check ran on the floorplan of that build, where every item passed with a
+utilization of 52.53%, and on its placed design, where every item passed and the fault
+file failed the five items that it names. The routed block has 79,651 cells at 57.3% of
+the core, no router violation, setup slack of +32.6 ps at the slow corner and hold slack of
++2.2 ps at the fast corner in both modes (run signoff-5). The per-bank slacks are those of
+the included table.

@@ -5,7 +5,8 @@ Pelmo-MMP is the mass-quote and market-maker protection engine of the options ex
 matching chip, one flat hard block, ``pelmo_mmp``, in ASAP7 at 941 ps. Its documents are
 listed below in reading order. The specification derives the design from its targets, the
 interface and units chapters are the contracts that the RTL and the testbench are written
-to, and the remaining chapters cover the layout, the timing constraints and the checks.
+to, the remaining chapters cover the layout, the timing constraints and the checks, and
+the integration notes give the chip what it needs to place the block.
 
 .. list-table::
    :header-rows: 1
@@ -27,15 +28,23 @@ to, and the remaining chapters cover the layout, the timing constraints and the 
      - faults found in the plan and by the models, their fixes and the runs that cover
        them
    * - Pelmo-MMP floorplan
-     - outline, bank fields and fences, macro placement, keep-outs, pins, power grid, scan
-       chains and the floorplan check
+     - outline, bank fields and fences, macro placement, per-bank distances and slacks,
+       keep-outs, pins, power grid, scan chains and the floorplan check
+   * - Pelmo-MMP pin order
+     - every pin in its order along the edges, held from RTL freeze on
    * - Pelmo-MMP timing constraints
      - clock, port drivers and loads, port budgets, reset and exceptions of each mode
    * - Pelmo-MMP project checks
      - the checks that the sign-off command does not make: scan shift, four-state reset,
        threshold mix and floorplan rules
+   * - Pelmo-MMP integration
+     - hand-off views, pins, supply and top layers, keep-out, clock insertion delay, port
+       budgets and timing, reset, tick, scan, power and static drop, and the figures that
+       are estimates
 
 The run records are kept apart from these chapters. Runs lists every run with its stage,
 slack, overflow and area, and each run that decided something has its own record: First
-synthesis and the bank count, Pin access of a mirrored bank, and Placement at the slow
-corner. The tools that run each step, and their versions, are given in Tools.
+synthesis and the bank count, Pin access of a mirrored bank, Placement at the slow corner,
+Clock tree and routing, First full sign-off run, Second sign-off run and the routed seam,
+and Power grid on M7 and the third sign-off run. The tools that run each step, and their
+versions, are given in Tools.

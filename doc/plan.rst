@@ -180,7 +180,8 @@ and the bank count). Sixteen banks give 58,673 cells, 15,934 of them registers,
 cells, about 1,951 fewer a bank, and come nearest to the estimate. The rate decides
 against them. The workload on the whole RTL sustains 1.207 entries a cycle at 12 banks,
 within 0.6% of the target, which leaves no room for the testbench's measurement window or
-for later changes to the commit path, against 1.238 at 16 banks.
+for later changes to the commit path, against 1.238 at 16 banks. The frozen RTL gives
+59,223 cells at 16 banks, 15,937 of them registers (run signoff-5).
 
 .. list-table::
    :header-rows: 1
@@ -389,12 +390,11 @@ before placement at SS, with about 0.6 ps/um for a repeated M5 or M6 wire (BUFx4
    * - slack at 941 ps (estimate)
      - 483
 
-The placed design, with ideal clocks, gives every bank at least 77 ps of slack on its
-request paths, 144 ps on its return paths and 81 ps on its merge paths (Pelmo-MMP
-floorplan, section Banks). These figures are far below the estimates, because the tightest
-request paths end in the slices' commit queues and the merge path from a bank's read data
-to its own write data is not in the budget above. The early macro clock is not yet in them.
-The spine stages meet setup without the spare cycle.
+The routed slacks of every bank's request, return and merge paths, with the early macro
+clock, are given in Pelmo-MMP floorplan, section Banks. They are far below these
+estimates, because the tightest request paths end in the slices' commit queues and the
+merge path from a bank's read data to its own write data is not in the budget above. The
+spine stages meet setup without the spare cycle.
 
 Floorplan
 ---------
@@ -431,19 +431,19 @@ its own on the hub point, so the read data crosses once, in the return stage.
 
    * - part
      - um
-   * - two fences, 6.05 to 6.21 um each for 1,443 to 1,523 cells at 50%, and two halos
-     - 14.58
+   * - two fences, 6.10 to 6.26 um each for 1,444 to 1,571 cells at 50%, and two halos
+     - 14.47 to 14.69
    * - strip between the fences
-     - 1.53
+     - 1.42 to 1.64
    * - channel
      - 16.112
 
 Width and height
 ~~~~~~~~~~~~~~~~
 
-The lower bank row sits on the south edge of the core and the upper row directly on it.
-The north band above the bank fields holds the port registers and must be at least 30 um
-high.
+The lower bank row sits on the south edge of the core, and the upper row 8.64 um above it,
+which leaves a routing channel between the rows. The north band above the bank fields
+holds the port registers and must be at least 30 um high.
 
 .. list-table:: Height at 16 banks
    :header-rows: 1
@@ -454,14 +454,16 @@ high.
      - 2.16
    * - lower bank row
      - 84.00
+   * - seam between the bank rows
+     - 8.64
    * - upper bank row
      - 84.00
    * - north band above the bank fields
-     - 40.44
+     - 35.58
    * - north margin
      - 2.16
    * - die height
-     - 212.76
+     - 216.54
 
 .. list-table:: Width at 16 banks
    :header-rows: 1
@@ -473,29 +475,28 @@ high.
    * - west field, two pairs of 16.72 + 16.112 + 16.72, 0.128 apart
      - 99.232
    * - hub
-     - 116.336
+     - 121.952
    * - east field
      - 99.232
    * - gap to the east core edge
-     - 0.020
+     - 0.074
    * - east margin
      - 2.16
    * - die width
-     - 319.140
+     - 324.810
 
-At 12 banks the same derivation gives a die of about 280 x 187 um, whose two bank rows
-leave about 14 um for the north band, less than its 30 um. A 12-bank outline would need
-the band and the pin field reviewed first.
+At 12 banks the same derivation gives a die of about 280 x 187 um, whose two bank rows and
+seam leave about 6 um for the north band, far less than its 30 um. A 12-bank outline would
+need the band and the pin field designed again.
 
 Bank positions
 ~~~~~~~~~~~~~~
 
 Pair p holds banks 4p to 4p+3, the mirrored column first. Pairs 0 and 1 form the west field,
 with pair 0 at the west edge, and pairs 2 and 3 the east field, with pair 3 at the east
-edge. Banks are found by master name and generate index. Measured along x and y from the
-hub point (159.6, 86.2 um) to the middle of each pin edge, the banks lie between 116.9 um
-(banks 6 to 9) and 182.7 um (banks 0, 1, 14 and 15) away. Pelmo-MMP floorplan, section Banks,
-gives each bank's distance and placed slacks.
+edge. Banks are found by master name and generate index. Banks 6 to 9 lie nearest the
+return multiplexer and banks 0, 1, 14 and 15 farthest from it. Pelmo-MMP floorplan, section
+Banks, gives each bank's distance and routed slacks.
 
 Other macros
 ~~~~~~~~~~~~
@@ -567,34 +568,39 @@ branch holds flops with a reset has ``rst`` in its enable, so that those flops s
 reset edge. The port registers, the execution pipeline, the crossbar and the scheduler are
 on free branches.
 
-.. list-table:: Built tree of the third layout, slow corner, wires estimated from placement
+.. list-table:: Built tree of the signed-off layout
    :header-rows: 1
 
    * - figure
      - result
      - against the target
-   * - insertion delay to the flops, mean
-     - 316.7 ps (fast corner 190.4 ps)
-     - 17 ps over
-   * - flop arrivals, earliest to latest
-     - 307.9 to 332.0 ps (24.1 ps)
+   * - insertion delay to the flops, mean (run signoff-5)
+     - 323.0 ps (fast corner 194.4 ps)
+     - 23 ps over
+   * - port registers against the mean (run signoff-5)
+     - within 22.8 ps (typical corner 24.6 ps, fast corner 25.9 ps)
+     - met at SS and TT, 0.9 ps over at FF, within the sign-off limit of 47 ps
+   * - slew at every clock pin, typical corner (run signoff-5)
+     - 28.9 ps at most
      - met
-   * - port registers against the mean
-     - within 12.1 ps (fast corner 11.0 ps)
+   * - flop arrivals, earliest to latest, wires estimated after the tree
+     - 313.4 to 337.6 ps (24.2 ps)
      - met
-   * - macro clock pins against the flop mean
-     - 51.0 to 56.6 ps early (fast corner 22.9 to 31.3 ps)
+   * - macro clock pins against the flop mean, wires estimated after the tree
+     - 54.9 to 63.3 ps early (fast corner 24.5 to 35.2 ps)
      - met
    * - leaf cluster span
      - 40 um at most
      - keeps the clock pin slew of a spread leaf under 60 ps at TT
 
-The insertion stays over its target because the deepest branch, behind a clock gate, has
-eleven levels from the south-centre pin to the corner banks. The extra 17 ps cost about 2 ps of derate on the paths that do not
-share the tree.
+The rows with estimated wires come from the clock tree stage of the same build, because
+the sign-off command reports the mean and the port registers but not the spread of the
+flops or the macro offsets. The insertion stays over its target because the gated branches
+carry a tree of their own below each clock gate. The extra 23 ps cost about 2 ps of derate
+on the paths that do not share the tree.
 
 The tree uses LVT buffers (BUFx4f to BUFx12f, BUFx16f at the root) and no SLVT, so that the
-SLVT share stays with the data paths. Clock nets are routed on M5 and M6, and their
+SLVT share stays with the data paths. Clock nets are routed on M4 to M7, and their
 parasitics before routing are estimated with M5's 19 ohm/um rather than the platform's
 clock default of 51 ohm/um, which would make the tree builder over-buffer. The SDC is read
 again after the tree is built, so that the port budgets count from the propagated mean.
@@ -636,8 +642,8 @@ After release, two initialization walks run at once. The trip sequencer clears e
 256 rows in every bank in lockstep, and protection clears every counter, snapshot and limit
 word. Every maker starts disabled and the tick number at 0. The ready outputs rise together
 when both walks end. The four-state reset simulation sees them rise 265 cycles after
-``rst_n`` rises, on the RTL and on the placed netlist (Pelmo-MMP project checks), against
-the interface's bound of 400.
+``rst_n`` rises, on the RTL and on the routed netlist of run signoff-5 (Pelmo-MMP project
+checks), against the interface's bound of 400.
 
 Scan
 ----
@@ -649,33 +655,37 @@ and leaves the reset under the control of ``rst_n`` during test.
 
 The flops are swapped for scan flops after the floorplan and stitched into 16 chains by
 location after global placement: sorted by x, cut into 16 strips of equal count, and run
-up the west half and down the east half of each strip. The placed netlist has 15,932 scan
-flops in chains of 995 and 996. ``scan_en`` fans out to every scan flop and clock gate, so
-it gets its own buffer tree. The chains shift at 100 MHz, and hold must be met at the fast
-corner in shift mode. The shift simulation through every chain passes on the placed
-netlist (Pelmo-MMP project checks).
+up the west half and down the east half of each strip. The routed netlist of run signoff-5
+has 15,935 scan flops, in chain 0 of 995 and chains 1 to 15 of 996. ``scan_en`` fans out to
+every scan flop and clock gate, so it gets its own buffer tree. The chains shift at
+100 MHz, and hold must be met at the fast corner in shift mode. The shift simulation
+through every chain passes on the routed netlist (Pelmo-MMP project checks).
 
 Power grid
 ----------
 
 The standard cells take the rails on M1 and M2. Straps on M5 (vertical, 5.4 um pitch) and
 M6 (horizontal, 5.4 um pitch) run over the whole core and over the macros, where M5 joins
-the macros' M4 supply bars. M8 (horizontal) and M9 (vertical), at a pitch of 21.6 um, carry
-the block's supply, and the block's supply pins are on M9. M7 carries no supply and stays
-free for signals, so signals use M1 to M7.
+the macros' M4 supply bars. Over the register files the M5 straps stand at 2.16 um. M7
+carries a vertical strap under each M9 strap, 0.544 um wide, which takes 10% of its tracks.
+M8 (horizontal) and M9 (vertical), at a pitch of 10.8 um for each net, carry only supply,
+and the block's supply pins are on M9. Signals use M1 to M7. Pelmo-MMP floorplan, section
+Power grid, gives every strap and via.
 
 The static IR drop must stay within 3% per rail, which is 21 mV at the typical 0.7 V on
 VDD and on VSS. The feed points of the analysis are the block's supply pins on M9. The
-macros count at the specification's powers:
+specification counts each macro at a fixed power:
 
 .. math::
 
    P_{macro} = 16 \times 4.0 + 4 \times 2.5 + 4 \times 1.5 = 80\ \mathrm{mW}
 
-which is 114 mA at 0.7 V. The standard cells add the power of the workload run's activity
-on the final netlist. A bank draws 2.85 uW/um² over its own area, more than twice the
-block's average macro density of 1.23 uW/um², so the straps over the bank fields carry the
-densest current.
+which is 114 mA at 0.7 V. The sign-off adds these figures to the power of each macro's
+Liberty view, and the standard cells add the power of the workload run's activity on the
+final netlist. At the specification's figures alone a bank draws 2.85 uW/um² over its own
+area and a register file 6.4 uW/um², against the block's average macro density of
+1.23 uW/um². With the Liberty power added a register file draws 7.5 mW (32 uW/um²), so
+the largest drop appears at the register files.
 
 .. list-table::
    :header-rows: 1
@@ -689,7 +699,10 @@ densest current.
    * - M1 and M2 rails and the macros' M4 pins
      - 7
 
-This split is an estimate. The sign-off power grid check measures the drop.
+This split is an estimate. The sign-off power grid check measured 188.2 mW on the
+workload and a drop of 10.6 mV (1.51%) on VDD and 8.8 mV (1.25%) on VSS, both at the
+staging files (run signoff-5). These figures rest on the macros' typical-only views and
+are estimates.
 
 Verification
 ------------

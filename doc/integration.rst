@@ -1,0 +1,425 @@
+Pelmo-MMP integration
+=====================
+
+``pelmo_mmp`` is one flat hard block of 324.810 x 216.540 um, and the chip places eight
+instances of it, one per group of underlyings. Each instance has one clock, ``clk``, at
+941 ps. Every data interface leaves through the north edge, toward the order book, and
+the clock, reset, tick and scan pins stand on the south edge. Signals use M1 to M7, and
+the supply pins are on M9. The figures in this chapter come from run signoff-5, the full
+sign-off of the layout of commit c42be1e, which gave SIGNOFF PASS, unless another run is
+named.
+
+Views
+-----
+
+``make gds views handoff`` builds the views from the routed database and collects them,
+with the constraints and the pin order, in ``build/handoff``. The hand-off stops unless the
+sign-off report named by ``SIGNOFF_OUT`` is SIGNOFF PASS and judged the same GDS, and its
+manifest gives the commit, the state of the work tree and the checksum of every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - source
+   * - layout
+     - ``pelmo_mmp.gds``
+     - the final DEF streamed with the kit's cell layouts
+   * - netlist
+     - ``pelmo_mmp.v``
+     - the routed netlist, without tap and filler cells
+   * - parasitics
+     - ``pelmo_mmp.spef``
+     - extraction of the routed database with the kit's RC rules
+   * - abstract
+     - ``pelmo_mmp.lef``
+     - the routed database, pins on their layers and every layer obstructed over the
+       outline
+   * - timing
+     - ``pelmo_mmp_slow.lib``, ``pelmo_mmp_typical.lib``, ``pelmo_mmp_fast.lib``
+     - the routed database with its SPEF and the functional constraints, one corner a
+       session
+   * - constraints
+     - ``pelmo_mmp_func.sdc``, ``pelmo_mmp_shift.sdc``
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+   * - pin order
+     - ``pin_order.rst``
+     - Pelmo-MMP pin order
+
+Each Liberty view is written in a session of its own, because with several corners loaded
+every view takes the slow corner's clock-to-output. The session reads the corner's cell
+libraries and a copy of ``constraints/func.sdc`` without its ``set_driving_cell`` line,
+since the neighbour's driving cell would otherwise count into every input arc. The views
+hold the functional mode only, so ``scan_en`` is held at 0 and has no arc. Times are in ps
+and capacitances in fF.
+
+The SRAM macros have no layout in the kit. They stand in the GDS as empty cells of their
+master names (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_64x64``), and the
+block's DRC and LVS took them as their LEF pins. The chip's merge must supply their
+layouts.
+
+The LEF and the three Liberty views are also committed in ``views/`` and renewed from a
+build by ``make views-commit``. The sign-off's rebuilt check holds the committed copies to
+the views of the build that it judges, the Liberty figures within 1%. Run signoff-5 had no
+committed view to compare, so that check did not apply there.
+
+Pins
+----
+
+Every signal pin is a rectangle on M5, 0.024 um wide and 0.5 um deep from the die edge, on
+an M5 track (offset 0.012 um, pitch 0.048 um). M5 runs vertically, so the chip's wires
+reach the pins straight from the north or the south. Pelmo-MMP pin order gives every pin
+in its order from west to east, and ``make pin-order`` fails on a layout that differs from
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+     - x (um)
+     - pitch (um)
+   * - north
+     - quote stream
+     - 259
+     - 6.300 to 130.140
+     - 0.480
+   * - north
+     - execution request
+     - 66
+     - 141.180 to 169.260
+     - 0.432
+   * - north
+     - grant
+     - 33
+     - 169.692 to 183.516
+     - 0.432
+   * - north
+     - book update
+     - 259
+     - 193.788 to 292.860
+     - 0.384
+   * - north
+     - trip event
+     - 66
+     - 302.220 to 320.940
+     - 0.288
+   * - south
+     - scan chains 0 to 7
+     - 16
+     - 11.580 to 152.988
+     - 1.2 within a pair
+   * - south
+     - ``rst_n``, ``tick``, ``clk``
+     - 3
+     - 159.996 to 162.396
+     - 1.2
+   * - south
+     - ``scan_en``, scan chains 8 to 15
+     - 17
+     - 163.596 to 313.212
+     - 1.2 within a pair
+
+Within each interface the control bits come first and the data bits follow in ascending
+order. ``clk`` lies at 162.396 um, on the M5 track nearest the middle of the south edge.
+
+Supply and top layers
+---------------------
+
+The supply pins are the block's M9 straps, 30 for ``VDD`` and 30 for ``VSS``. Each is
+1.6 um wide and runs from 2.151 um to 214.389 um in y. The straps alternate at a pitch of
+10.8 um for each net, ``VSS`` centred at 4.16 um plus a multiple of 10.8 um and ``VDD``
+2.8 um east of it. Below them the block's own grid takes M8 and part of M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch for each net (um)
+     - extent
+   * - M9, supply pins
+     - vertical
+     - 1.6
+     - 10.8
+     - x 3.36 to 320.96, y 2.151 to 214.389
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - x 3.36 to 320.96, y 3.36 to 212.96
+   * - M7
+     - vertical, under the M9 strap of the same net
+     - 0.544
+     - 10.8
+     - the core
+
+The LEF obstructs every layer from M1 to M9 over the whole outline, so the chip routes no
+signal and draws no strap across the block. It feeds the block through the M9 pin shapes,
+from above through V9 or with M9 straps of its own that continue the block's straps at
+the same x positions. The block's M8 and M9 shapes stay at least 2.15 um inside the
+outline, so a chip strap beside the block needs only the deck's ordinary spacing.
+
+Keep-out
+--------
+
+The floorplan designs no halo outside the outline. Every cell of the block lies inside its
+core, 2.16 um from the die edge, and nothing of the block lies outside the die. The chip
+must keep these clear:
+
+- the M5 tracks in front of each pin field, from the pin outward, for the 683 north wires
+  at 0.288 to 0.480 um and the 36 south wires
+- M8 and M9 over the block, which its grid takes whole
+- every other layer over the block, which the LEF obstructs
+
+The output loads of the port budgets assume 40 um of M5 from a pin to the neighbour's first
+cell (see Port budgets). The channel in front of the north edge therefore holds the
+neighbour's port cells within that distance.
+
+Clock
+-----
+
+``clk`` drives one tree for the 15,937 registers and a second, earlier tree for the 28 clock
+pins of the 24 macros. The port budgets count from the mean clock arrival at the block's
+registers. The chip's tree should therefore deliver ``clk`` to the block's pin one mean
+insertion delay ahead of the clock at the neighbours' registers.
+
+.. list-table:: Insertion delay from the ``clk`` pin
+   :header-rows: 1
+
+   * - figure
+     - SS (0.63 V, 100 C)
+     - TT
+     - FF
+   * - mean arrival at the registers
+     - 323.0 ps
+     - 240.4 ps
+     - 194.4 ps
+   * - port registers, most distant from that mean
+     - 22.8 ps
+     - 24.6 ps
+     - 25.9 ps
+   * - earliest and latest arrival in the Liberty view, both edges, 20 ps input slew
+     - 234.4 to 348.5 ps
+     - 179.5 to 274.6 ps
+     - 146.7 to 231.6 ps
+
+The sign-off clocks check allows the 1,302 port registers 47.05 ps (5% of the period) from
+the mean, and every port register is within that at every corner. The range of the Liberty
+views spans every clock pin, those of the clock gates and of the macros included. The
+macros' own tree clocks them about 60 ps ahead of the register mean at SS. The slew at
+every clock pin is at most 28.9 ps at TT, against the limit of 60 ps. The ``clk`` pin's
+input capacitance is 3.71 fF.
+
+Port budgets
+------------
+
+Each port delay of the specification is the neighbour's share of the cycle, counted from
+the mean clock arrival at the block's registers. Minimum delays are 0, so the neighbour's
+data must not change before that mean clock arrival. The budgets assume the neighbour's
+driver and load that ``signoff/pelmo_mmp.toml`` gives every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - direction
+     - outside (ps)
+   * - quote stream
+     - ``quote_tvalid``, ``quote_tdata``, ``quote_tlast``, and ``quote_tready`` out
+     - in
+     - 470
+   * - execution request
+     - ``exec_req_valid``, ``exec_req_data``, and ``exec_req_ready`` out
+     - in
+     - 380
+   * - grant
+     - ``exec_grant_valid``, ``exec_grant_data``
+     - out
+     - 420
+   * - book update
+     - ``book_tvalid``, ``book_tdata``, ``book_tlast``, and ``book_tready`` in
+     - out
+     - 380
+   * - trip event
+     - ``trip_valid``, ``trip_data``, and ``trip_ready`` in
+     - out
+     - 470
+   * - window tick
+     - ``tick``
+     - in
+     - 470
+   * - scan chains, functional mode
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 470
+   * - scan chains, shift mode
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 4,000
+
+.. list-table:: Neighbour at every port
+   :header-rows: 1
+
+   * - item
+     - value
+   * - driver of every input, ``clk`` included
+     - ``BUFx4_ASAP7_75t_R``
+   * - load on every output
+     - 7.4 fF, the input of a ``BUFx4_ASAP7_75t_R`` and 40 um of M5 (derived in Pelmo-MMP
+       timing constraints)
+
+The worst setup slack at an output is +110.35 ps at SS (``book_tdata[172]``). The worst
+hold slack of the block is that of an input, +2.2 ps at FF from ``quote_tdata[9]``, where
+the minimum delay of 0 applies. The functional ports keep their budgets in shift mode, and
+``rst_n`` has none (see Reset).
+
+Port timing
+-----------
+
+.. include:: port_timing.rst
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It passes a two-stage synchronizer on both edges,
+so the chip can assert and release it at any time without timing it to ``clk``. It must
+stay low for at least 8 cycles of ``clk``, and ``clk`` must run meanwhile, because every
+reset of the block acts at a clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - during reset
+     - after ``rst_n`` rises
+   * - ``quote_tready``, ``exec_req_ready``
+     - low from the third or fourth rising edge after ``rst_n`` falls
+     - low until both initialization walks end, then high together, within 400 cycles
+   * - ``exec_grant_valid``, ``book_tvalid``, ``trip_valid``
+     - low from the third or fourth rising edge after ``rst_n`` falls
+     - low until there is traffic
+   * - ``book_tlast``
+     - low from the same edge
+     - meaningful only with ``book_tvalid``
+   * - data outputs (``exec_grant_data``, ``book_tdata``, ``trip_data``)
+     - not defined
+     - meaningful only with their valid output
+
+The rest of the logic resets one cycle after the ready and valid outputs fall. A reset
+drops every accepted request whose grant has not been transferred, every uncommitted quote
+packet, and every book record, trip event and grant not yet transferred. Every maker starts
+disabled and the tick number at 0. A transfer in the first cycle after the readys rise is
+served normally. The four-state reset simulation on the routed netlist of run signoff-5
+saw the readys rise 265 cycles after ``rst_n`` rose, and no control output unknown from the
+fourth edge on.
+
+Window tick
+-----------
+
+``tick`` is a one-cycle pulse synchronous to ``clk``, registered at its pin, with the
+outside budget of 470 ps. Ticks must be at least 2,048 cycles apart. A tick in cycle t
+closes the window's current bucket for every request accepted after cycle t, and
+``exec_req_ready`` is low from cycle t+1 until the tick's walk ends, at most 400 cycles
+later. No clock is derived from ``tick``.
+
+Scan
+----
+
+Every flip-flop except the two stages of the reset synchronizer is an SDFH scan flop, and
+every clock gate's test enable is ``scan_en``, so every scan flop shifts. The chains shift
+at 100 MHz with ``scan_en`` high, from ``scan_in[i]`` to ``scan_out[i]``. SDFH has only an
+inverting output (QN), so the value inverts at every flop along a chain.
+
+.. list-table:: Chains of the routed netlist
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - from ``scan_in[i]`` to ``scan_out[i]``
+   * - 0
+     - 995
+     - inverted
+   * - 1 to 15
+     - 996 each
+     - true
+
+The shift mode (``constraints/shift.sdc``) clocks ``clk`` at 10,000 ps and gives the
+tester and the chip's scan routing 4,000 ps of ``scan_in`` and ``scan_out`` each way. Its
+setup slack is +890.9 ps at SS, and hold equals that of the functional mode at every
+corner. ``scan_en`` is held by case analysis in both modes and has no timing arc in the
+views, so it is not timed. It reaches the scan enable pins through a buffer tree that
+design repair builds, so the chip should switch it with ``clk`` stopped, or at least one
+shift period (10,000 ps) before the first shift edge and after the last one.
+
+The shift simulation through all 16 chains passed on the routed netlist with ``rst_n``
+high. Capture cycles, test patterns and shifting with ``rst_n`` low were not simulated.
+
+Power
+-----
+
+The sign-off power of the workload run, at TT with the activity of the final netlist, is
+188.2 mW, 269 mA for each rail at 0.7 V. The macros count at the power of their Liberty
+views with the specification's figure added for each (4.0 mW a 256x128, 2.5 mW a 256x64
+and 1.5 mW a 64x64).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - clock tree
+     - 5.4
+   * - registers
+     - 9.5
+   * - combinational cells
+     - 9.4
+   * - macros, Liberty views
+     - 83.9
+   * - macros, specification's figures
+     - 80.0
+   * - total
+     - 188.2
+
+The specification allows a static drop of 3% a rail. The drops of the chip and the block
+add, so the block's own share is given here.
+
+.. list-table:: Static drop, fed at the 30 M9 pins of each net
+   :header-rows: 1
+
+   * - rail
+     - block's worst drop
+     - at
+     - left to the chip's grid
+   * - ``VDD``
+     - 10.6 mV (1.51%)
+     - ``u_message_stage.u_even.ram``
+     - 10.4 mV (1.49%)
+   * - ``VSS``
+     - 8.8 mV (1.25%)
+     - ``u_message_stage.u_odd.ram``
+     - 12.2 mV (1.75%)
+
+The chip's grid must keep its own drop down to the block's M9 pins within the share in the
+last column, at every pin, because the block's figure assumes an ideal supply on all 30
+pins of each net.
+Current density in the block's grid was not judged.
+
+Estimates
+---------
+
+The SRAM macros have one Liberty view, characterized at 0.7 V and 25 C, which serves every
+corner with a derate of 10%. The figures that rest on it are estimates:
+
+- every timing path that starts or ends at a macro, among them the bank paths of Pelmo-MMP
+  floorplan;
+- the macros' power, and with it the total power and both static drops above.
+
+The extraction uses one set of RC rules at every corner, so the wire parasitics are the
+same at SS, TT and FF, and the corners differ in their cells alone. The port registers
+are flip-flops and the clock tree has no macro on it, so the port timing, the insertion
+delays and the port-register skew do not rest on the macro views.
