@@ -144,8 +144,16 @@ equivalence: $(BUILD)/flow/place.v
 	cd $(EQ_DIR) && $(EQ) job.yaml > equivalence.out 2>&1 || { tail -n 5 equivalence.out; exit 1; }
 	tail -n 1 $(EQ_DIR)/equivalence.out
 
+# Utilization is judged on the floorplan, the rest on the placed design, and the planted faults
+# must fail exactly the five items that they break.
 check-floorplan: $(PLACE_DONE)
+	$(FLOW_ENV) PELMO_CHECK_STAGE=floorplan $(PNR) flow/checks.tcl | grep -E '^(FAIL|PASS) +utilization|^floorplan check'
 	$(FLOW_ENV) PELMO_CHECK_STAGE=place $(PNR) flow/checks.tcl
+	! $(FLOW_ENV) PELMO_CHECK_STAGE=place PELMO_CHECK_EDIT=tests/cases/floorplan_faults.tcl $(PNR) flow/checks.tcl \
+	  > $(BUILD)/flow/check_faults.out 2>&1
+	[ "$$(grep -c '^FAIL' $(BUILD)/flow/check_faults.out)" -eq 5 ] \
+	  || { grep '^FAIL' $(BUILD)/flow/check_faults.out; echo "planted floorplan faults not caught as expected"; exit 1; }
+	grep '^FAIL' $(BUILD)/flow/check_faults.out | sed 's/^/planted: /'
 
 picture: $(PLACE_DONE)
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl

@@ -352,11 +352,11 @@ these rules, and exits with an error on any failure:
      - 16 chains, each traced from ``scan_in[i]`` through buffers and inverters to
        ``scan_out[i]``, every scan flop on exactly one chain
 
-The utilization item is judged only on the floorplan (``PELMO_CHECK_STAGE=floorplan``).
-``make check-floorplan`` reads the placed design, where the utilization is printed and not
-judged. ``tests/cases/floorplan_faults.tcl`` turns a bank by 90 degrees, swaps two data
-bits, moves a data pin to the south edge, moves a cell into a halo and breaks chain 3. With
-it the check must fail on the five items that it names. Routed wires are not traced by
+The utilization item is judged on the floorplan, and the other items on the placed design.
+``make check-floorplan`` runs both, and then runs the check once more on the placed design
+with ``tests/cases/floorplan_faults.tcl``, which turns a bank by 90 degrees, swaps two data
+bits, moves a data pin to the south edge, moves a cell into a halo and breaks chain 3. The
+target fails unless exactly those five items fail. Routed wires are not traced by
 this check, and their layers are judged at sign-off.
 
 What was run
