@@ -15,7 +15,8 @@ The four worst nodes of each rail were the four register files in the hub. The w
 standard cell beside them read 12.8 mV on VDD and 12.9 mV on VSS, and the mean drop was
 2.1 mV, so about half of the peak was lost inside the hub between the register files and
 the grid. A register file draws
-1.5 mW over 234 um2 (6.4 W/mm2, against 2.7 W/mm2 for the block), and the core's M5 straps
+6.0 mW over 234 um2 in the sign-off's power of the workload (25.6 W/mm2, against
+2.7 W/mm2 for the block), and the core's M5 straps
 at 5.4 um gave each of its M4 supply bars only one or two vias. Above M5, the current ran
 up to 10.8 um along M6 to the next M9 strap.
 
