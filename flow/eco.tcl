@@ -28,10 +28,11 @@ report_worst_slack -min
 # slew and hold on extracted wires
 # Wires that the router led round the full M6 beside the hub can come out longer than on the
 # global routes, and hold was repaired there with a small margin. Misses of either are mended
-# here, and only the new and resized cells move. The hold margin is just below zero because a
-# margin of 3 ps padded 2,052 ends that already met hold with 1,375 buffers, and the router
-# could not place their wires in the crowded columns.
-set hold_margin -0.1
+# here, and only the new and resized cells move. A margin of 3 ps pads mostly the scan hops from
+# QN straight into the next SI, which are the worst hold paths at the fast corner. It adds about
+# 900 buffers that route clean since the seam between the bank rows; a margin of 8 ps took
+# 2,967 buffers for the same worst slack.
+set hold_margin 3
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
