@@ -57,7 +57,8 @@
       "+test=reset",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=mix +seed=1 +cycles=100000",
-      "+test=mix +seed=2 +cycles=100000"
+      "+test=mix +seed=2 +cycles=100000",
+      "+test=slots +cycles=120000"
     ]
   },
   "spec": "doc/interface.rst",

@@ -187,6 +187,210 @@ too many SLVT cells. A fault is written and checked by two commands, for example
      - ``vt-check``
      - fails at 40.00%, which would read 33% if the tap and filler were counted
 
+Grant latency by bank
+---------------------
+
+The latency run of the testbench (``+test=latency``) quotes two slots in every bank, rows
+3b+1 and 255-b of bank b, and sends one request at a time on each side of each slot, each
+after the port and the pipeline are idle. It prints one line a bank with the longest of its
+four latencies (``LATENCY bank 5 cycles 6``), counted from the cycle in which the request
+is accepted to the cycle in which its grant is on the port. The run fails when a bank
+exceeds the specification's 7 cycles, and also when any uncontended grant takes other than
+the 6 cycles that the interface states.
+
+.. list-table:: Uncontended grant latency, cycles
+   :header-rows: 1
+
+   * - bank
+     - RTL, run tb_mut/final
+     - routed netlist, run signoff-5
+   * - 0
+     - 6
+     - 6
+   * - 1
+     - 6
+     - 6
+   * - 2
+     - 6
+     - 6
+   * - 3
+     - 6
+     - 6
+   * - 4
+     - 6
+     - 6
+   * - 5
+     - 6
+     - 6
+   * - 6
+     - 6
+     - 6
+   * - 7
+     - 6
+     - 6
+   * - 8
+     - 6
+     - 6
+   * - 9
+     - 6
+     - 6
+   * - 10
+     - 6
+     - 6
+   * - 11
+     - 6
+     - 6
+   * - 12
+     - 6
+     - 6
+   * - 13
+     - 6
+     - 6
+   * - 14
+     - 6
+     - 6
+   * - 15
+     - 6
+     - 6
+
+The RTL column is the output of ``+test=latency`` in ``signoff run
+signoff/pelmo_mmp.toml --only lock,design,bench,mutants,coverage --out build/tb_mut/final``.
+The routed netlist column comes from the netlist runs of run signoff-5 (``gatesim``,
+``final/test=latency`` from three random starts and from all ones). That bench printed no
+line per bank, but it failed when any of its 64 uncontended grants, on the same 32 slots,
+took other than 6 cycles, and every start passed. The per-bank lines on the routed netlist come with the next
+netlist run of the sign-off command.
+
+Testbench mutants
+-----------------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 in control
+logic, and the testbench must catch 26 and 14 of them. Draws 11 and 12 were taken to find
+where the bench was weak, and their survivors were answered with cases and bench rules
+written from the interface and the units chapter. Draw 13 was held out, and no test
+was written against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - run
+     - role
+   * - 11, before
+     - 19 of 30 (63%)
+     - 13 of 20 (65%)
+     - ``build/tb_mut/seed11``
+     - tests written against it
+   * - 11
+     - 24 of 30 (80%)
+     - 15 of 20 (75%)
+     - ``build/tb_mut/seed11``
+     - tests written against it
+   * - 12, before
+     - 23 of 30 (77%)
+     - 15 of 20 (75%)
+     - ``build/tb_mut/seed12``
+     - tests written against it
+   * - 12
+     - 24 of 30 (80%)
+     - 15 of 20 (75%)
+     - ``build/tb_mut/seed12``
+     - tests written against it
+   * - 13
+     - 24 of 30 (80%)
+     - 17 of 20 (85%)
+     - ``build/tb_mut/seed13``
+     - held out
+   * - default
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - ``build/tb_mut/final``
+     - its survivors answered before these cases
+
+Each run is ``signoff run signoff/pelmo_mmp.toml -j 4 --only lock,design,bench,mutants``
+with ``--seed N`` and ``--out build/tb_mut/seedN``, and the default draw adds ``coverage``
+with ``--out build/tb_mut/final``. The rows marked before were run on the bench as it
+stood before these cases, with the same command and folder, which the later run then
+emptied.
+
+The cases added for the survivors are these:
+
+- every header type one bit away from 1 or 2, and every reserved bit of both headers and of
+  both entry lanes set alone, each rejected with its reason (``validation``)
+- two configurations back to back with a mass quote and requests of the second maker
+  behind them, and configurations that meet a tick (``ordering``, ``window``)
+- a request sent with the tick that moves bucket 0 out of the window (``window``)
+- makers one bit apart that take over each other's slots in every bank, makers whose
+  percentage limit lies one below and at the exact planned total, entries of one message
+  that meet in one bank, and every slot of the block held by nine makers at their series
+  limits across ticks, a walk, scrub rows and two rounds of quotes by the same owner
+  (``slots``)
+- walk writes of emptied slots held by executions on every bank, with the rows read
+  back afterwards (``slots``)
+- most delete beats of the sweep run must carry two records, and the workload run must
+  reach the sustained rate of 1.2 entries a cycle (``sweep``, ``workload``)
+
+Some survivors change no output, and the bench cannot catch them. They still count against
+the bars, since the command did not try them for unused differences on a design of this
+size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no output changes
+   * - read condition of ``fakeram_256x128`` stuck at 1 (draw 11, banks 0 and 5)
+     - The macro then also loads its read data on write and idle cycles. Every bank slice
+       uses the read data only in the cycle after a read, for an execution, a commit or a
+       walk row.
+   * - ``ce_in`` stuck at 1 in the write condition of ``fakeram_256x64`` (draw 11)
+     - Protection raises a snapshot macro's write enable only together with its chip
+       enable.
+   * - load enable of the staging address and data registers of ``quote_ingress`` stuck at
+       1 (draw 11)
+     - The registers then change while the staging write enable, registered from the same
+       condition, is low, so every write still takes the values of its own beat.
+   * - test enable of the size capture gate of ``commit_scheduler`` stuck at 1 (draw 11)
+     - The gate stays open, and the size registers are read only in the cycle after a
+       landing, when they hold the same value either way. The gated clock can be seen only
+       inside the design, which the sign-off rules keep the bench from reaching, so this
+       gate's activity is not judged.
+   * - chip enable of a bank macro stuck at 1 outside every operation (draw 12, bank 0)
+     - The macro then reads at idle cycles, and no unit uses read data after an idle
+       cycle.
+   * - valid bit of the write-back image stuck at 1 (draw 12)
+     - Only granted executions write back, and their slot is always valid.
+
+Draws 11, 12 and 13 stay two mutants short of the bar over all modules, while control
+logic passes in every draw. The survivors that the cases above do not yet catch are these:
+
+- draw 11: ``hold_delete`` stuck at 1 in bank 6, ``!cfg_done`` stuck at 1 in
+  ``config_accept``, and one window place that is never picked second. The last one lowers
+  the workload rate to 1.186 or 1.202 entries a cycle, depending on the start state,
+  against 1.240 without it, so the rate bound catches it only from some starts.
+- draw 12: ``even_bank == odd_bank`` stuck at 0, the test enable of the hold gate of bank 8
+  inverted, ``restart`` cut off in bank 9, and a bit of ``credit_one`` inverted.
+- draw 13, held out: the tick walk's step counter, the hold gate enable of bank 5 stuck at
+  0, the reset of ``slot_seen``, ``ready_enable`` without the trip sequencer's
+  ``init_done``, one window place's age row, and ``hold_done`` of bank 14.
+
+Draw 13's survivors have not been answered, and no draw 14 has been held out.
+
+The walk bound of the interface (a full walk ends within 2,100 cycles of the last join,
+plus its pauses for commits and for ``book_tready``) is judged by the bench only with
+``+walk_bound``, because the current RTL misses it. ``+test=sweep +walk_bound`` fails with
+1,074 deletes still to come 2,260 cycles after the last join, in the walk of maker 61,
+whose slots fill 15 banks of every row. Each row then needs eight beats of the
+book-update stream and about 12 cycles in all, against the 8 cycles a row that the bound
+assumes. ``+test=window +cycles=80000 +walk_bound`` fails with 41 deletes still to come
+2,165 cycles after the join, in a walk slowed by executions on the rows ahead of it, which
+the bound does not count as pauses. Both runs come from the final bench binary of
+``build/tb_mut/final``. The runs ``ordering``, ``mix`` (seed 1) and ``slots`` pass with
+``+walk_bound``. Until the specification or the RTL is changed, the check stays out of
+the design description's runs.
+
 Limits of the checks
 --------------------
 

@@ -6,13 +6,14 @@ reviewers worked concrete cases through it and reported only faults that they co
 Rows O, L and B come from the first review and cover ordinary operation, limits and mode
 changes, and budgets. Rows R come from a second review of the plan after those fixes. Rows
 M are the counterexamples of the protocol models (Protocol models, section Findings and
-decisions), one for each disproved reading of the documents. Each fix now stands in the
+decisions), one for each disproved reading of the documents. Row T1 comes from the mutant
+draws of the testbench, and its fix lies in the testbench. Every other fix now stands in the
 specification, Pelmo-MMP interface or Pelmo-MMP units.
 
 The covering runs are those of the top-level testbench, selected by ``+test=``, the model
 runs of ``make model``, and the project's own checks. Every testbench run that the design
 description lists (``workload``, ``latency``, ``ordering``, ``validation``, ``sweep``,
-``window``, ``reset``, ``reset`` from a random start, and ``mix`` with two seeds) passes in
+``window``, ``reset``, ``reset`` from a random start, ``mix`` with two seeds, and ``slots``) passes in
 ``signoff run --only lock,design,bench``. Every model run passes: the three proofs find no
 error, and each variant stops on its expected error. The status column says which covering
 runs have been run and passed, and which are still open.
@@ -306,3 +307,23 @@ runs have been run and passed, and which are still open.
      - - model runs ``messages`` and ``messages_v8``
        - ``+test=mix``, random changes of owner at series limits of 8 to 60
      - Model runs, ``+test=ordering`` and ``+test=mix`` passed.
+   * - T1
+     - The testbench passed the mutant bars of the default draw only because the survivors
+       of that draw had been answered one at a time. Draw 11 caught 19 of 30 mutants over
+       all modules (63%) and 13 of 20 in control logic (65%), below the bars of 26 and 14.
+       Most survivors sat in one bank or one window place that no directed case reached,
+       or in a rule of the interface that the bench did not judge.
+     - high
+     - The directed cases now reach every bank and both places of each bank's commit
+       FIFO, and the bench judges the rules that the survivors broke: every unknown type
+       one bit from a valid one, every reserved bit alone, two configurations back to
+       back, a request right behind a tick, exact percentage totals, records kept and
+       cleared by owner across every bank and maker bit, entry order within a bank, walk
+       writes held by executions, deletes two to a beat and the sustained rate. Draw 13 is
+       held out (Pelmo-MMP project checks, section Testbench mutants).
+     - ``signoff run --only lock,design,bench,mutants`` at seeds 11, 12 and 13 and at the
+       default draw with coverage
+     - Run. The default draw passes with 27 of 30 and 15 of 20. Draws 11, 12 and the
+       held-out 13 pass in control logic and reach 24 of 30 over all modules, two short of
+       the bar, so this row is open (Pelmo-MMP project checks, section Testbench
+       mutants).

@@ -11,9 +11,12 @@ module pelmo_mmp_tb;
 
   localparam int TICK_SPACING = 2048;
   localparam int GRANT_BOUND = 200;
+  localparam int LATENCY_BOUND = 7;
+  localparam real RATE_BOUND = 1.2;
   localparam int WALK_BOUND = 400;
   localparam int SWEEP_BOUND = 2100;
   localparam int COMMIT_PAUSE = 100;
+  localparam int EGRESS_MARGIN = 64;
   localparam int QUIET_LIMIT = 1000;
   localparam int FULL_LIMIT = (1 << 20) - 1;
 
@@ -126,6 +129,7 @@ module pelmo_mmp_tb;
   int next_tag;
   int max_latency;
   bit bound_check;
+  bit walk_deadline_check;
   bit trace;
 
   // clock
@@ -219,6 +223,11 @@ module pelmo_mmp_tb;
         fail("trip_valid fell before the transfer");
       end
       track_sweep();
+      if (walk_deadline_check && model.pending_delete.size() != 0 && seen_join != 0 &&
+          cycle > sweep_deadline + EGRESS_MARGIN) begin
+        fail($sformatf("%0d delete records still to come %0d cycles after the last join, over the walk's bound",
+                       model.pending_delete.size(), cycle - seen_join));
+      end
       if (tick_cycle != 0 && cycle == tick_cycle + 1 && exec_req_ready) begin
         fail("exec_req_ready high in the cycle after a tick");
       end
@@ -542,6 +551,7 @@ module pelmo_mmp_tb;
   `include "window.svh"
   `include "reset.svh"
   `include "mix.svh"
+  `include "slots.svh"
 
   initial begin
     int limit_cycles;
@@ -591,6 +601,7 @@ module pelmo_mmp_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace = $test$plusargs("trace");
+    walk_deadline_check = $test$plusargs("walk_bound");
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -618,6 +629,7 @@ module pelmo_mmp_tb;
       "window": run_window();
       "reset": run_reset();
       "mix": run_mix();
+      "slots": run_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

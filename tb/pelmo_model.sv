@@ -179,6 +179,8 @@ package pelmo_model_pkg;
     int trips;
     int entries_committed;
     int deletes_seen[MAKERS];
+    int delete_beats;
+    int delete_pairs;
     int last_delete_slot;
     int records_seen;
     int updates_seen;
@@ -604,6 +606,10 @@ package pelmo_model_pkg;
       end
       if (!last) fail($sformatf("book_tlast low on a beat outside a mass quote: %s", record_text(first)));
       if (first[2:0] == 0) fail("record 0 of a beat is empty");
+      if (first[2:0] == 2) begin
+        delete_beats++;
+        if (second[2:0] == 2) delete_pairs++;
+      end
       single_record(first);
       if (second[2:0] == 0) begin
         if (second != 0) fail($sformatf("empty record 1 carries data: %s", record_text(second)));

@@ -1,5 +1,7 @@
 task automatic run_latency();
   int slots[$];
+  int bank_latency[16];
+  int bank_fastest[16];
   entry_t entries[$];
   enable_maker(1, FULL_LIMIT, FULL_LIMIT, 511);
   wait_idle();
@@ -14,15 +16,30 @@ task automatic run_latency();
   // one request at a time, each after the port and pipeline are idle
   bound_check = 1;
   max_latency = 0;
+  for (int bank = 0; bank < 16; bank++) begin
+    bank_latency[bank] = 0;
+    bank_fastest[bank] = GRANT_BOUND;
+  end
   foreach (slots[i]) begin
     for (int side = 0; side < 2; side++) begin
       wait_cycles(10);
       send_at_price(slots[i], side, 1);
       wait_idle();
       if (model.last_status != 0) fail($sformatf("uncontended request on slot %0d refused", slots[i]));
-      if (model.last_latency != 6) begin
-        fail($sformatf("uncontended grant on bank %0d in %0d cycles, not 6", slots[i] & 15, model.last_latency));
-      end
+      if (model.last_latency > bank_latency[slots[i] & 15]) bank_latency[slots[i] & 15] = model.last_latency;
+      if (model.last_latency < bank_fastest[slots[i] & 15]) bank_fastest[slots[i] & 15] = model.last_latency;
+    end
+  end
+
+  for (int bank = 0; bank < NUM_BANKS; bank++) begin
+    $display("LATENCY bank %0d cycles %0d", bank, bank_latency[bank]);
+    if (bank_latency[bank] > LATENCY_BOUND) begin
+      fail($sformatf("grant from bank %0d in %0d cycles, over the bound of %0d", bank, bank_latency[bank], LATENCY_BOUND));
+    end
+  end
+  for (int bank = 0; bank < NUM_BANKS; bank++) begin
+    if (bank_fastest[bank] != 6 || bank_latency[bank] != 6) begin
+      fail($sformatf("uncontended grants on bank %0d in %0d to %0d cycles, not 6", bank, bank_fastest[bank], bank_latency[bank]));
     end
   end
 

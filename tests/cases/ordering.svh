@@ -156,6 +156,43 @@ task automatic commit_behind(int bank);
   end
 endtask
 
+// Two configurations back to back, then a mass quote of the second maker right behind
+// them, and requests of that maker from a few cycles after the second configuration
+// record. Every grant is judged against the state that the records mark.
+task automatic config_pair(int first_maker, bit first_enable, int second_maker, bit second_enable,
+                           int second_contracts, int row, int request_delay);
+  entry_t list[$];
+  int id;
+  int config_id;
+  int slot;
+  slot = slot_of(row, second_maker % NUM_BANKS);
+  enable_maker(second_maker, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle();
+  list = {make_entry(slot, 90, 1000, 91, 1000)};
+  quote(second_maker, list);
+  wait_idle();
+  send_config(first_maker, first_enable, FULL_LIMIT, FULL_LIMIT, 511, config_id);
+  send_config(second_maker, second_enable, second_contracts, FULL_LIMIT, 511, config_id);
+  list = {make_entry(slot_of(row + 1, (second_maker + 3) % NUM_BANKS), 92, 10, 93, 10)};
+  send_quote(second_maker, list, id);
+  while (model.message_outcome(config_id) != OUTCOME_APPLIED) @(stepped);
+  wait_cycles(request_delay);
+  for (int i = 0; i < 12; i++) begin
+    send_request(second_maker, slot, i % 2, 90 + i % 2, 1);
+    @(stepped);
+  end
+  wait_idle();
+endtask
+
+task automatic config_pairs();
+  for (int delay = 0; delay < 12; delay += 3) begin
+    config_pair(0, 1, 62, 1, 0, 230 + delay, delay);
+    config_pair(6, 1, 63, 0, FULL_LIMIT, 231 + delay, delay);
+    config_pair(8, 0, 9, 1, 2, 232 + delay, delay);
+    config_pair(62, 1, 0, 0, FULL_LIMIT, 233 + delay, delay);
+  end
+endtask
+
 task automatic run_ordering();
   entry_t list[$];
   int id;
@@ -360,4 +397,5 @@ task automatic run_ordering();
   for (int bank = 0; bank < NUM_BANKS; bank++) commit_behind(bank);
 
   run_pipeline_cases();
+  config_pairs();
 endtask

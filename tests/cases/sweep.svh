@@ -352,4 +352,7 @@ task automatic run_sweep();
   end
 
   run_walk_cases();
+  $display("sweep: %0d delete beats, %0d with two deletes", model.delete_beats, model.delete_pairs);
+  // the walks above find deletes in many banks of each row, so most beats must carry two
+  if (2 * model.delete_pairs < model.delete_beats) fail("delete records do not go two to a beat");
 endtask

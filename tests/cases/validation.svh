@@ -15,6 +15,58 @@ function automatic bit [255:0] lane_beat(entry_t low, entry_t high, bit upper);
   return beat;
 endfunction
 
+// Each packet carries one reserved bit. They are sent back to back and checked at the end.
+task automatic reserved_sweep(entry_t one);
+  bit [255:0] header;
+  bit [255:0] beat;
+  bit [31:0] ids[$];
+  string names[$];
+  for (int b = 14; b < 256; b++) begin
+    if (b < 16 || b >= 56) begin
+      header = quote_header(1, 1, next_id);
+      header[b] = 1;
+      ids.push_back(next_id++);
+      names.push_back($sformatf("mass quote header bit %0d", b));
+      push_beat(header, 0);
+      push_beat(lane_beat(one, one, 0), 1);
+    end
+  end
+  for (int b = 14; b < 256; b++) begin
+    if (b < 16 || (b >= 57 && b < 64) || (b >= 84 && b < 96) || (b >= 116 && b < 128) || b >= 137) begin
+      header = config_header(1, 1, FULL_LIMIT, FULL_LIMIT, 511, next_id);
+      header[b] = 1;
+      ids.push_back(next_id++);
+      names.push_back($sformatf("configuration bit %0d", b));
+      push_beat(header, 1);
+    end
+  end
+  for (int lane = 0; lane < 2; lane++) begin
+    for (int b = 12; b < 128; b++) begin
+      if (b < 16 || (b >= 42 && b < 48) || b >= 74) begin
+        header = quote_header(1, 2, next_id);
+        beat = lane_beat(one, one, 1);
+        beat[128 * lane + b] = 1;
+        ids.push_back(next_id++);
+        names.push_back($sformatf("entry lane %0d bit %0d", lane, b));
+        push_beat(header, 0);
+        push_beat(beat, 1);
+      end
+    end
+  end
+  for (int b = 0; b < 128; b++) begin
+    header = quote_header(1, 3, next_id);
+    beat = lane_beat(one, one, 0);
+    beat[128 + b] = 1;
+    ids.push_back(next_id++);
+    names.push_back($sformatf("unused upper lane bit %0d", b));
+    push_beat(header, 0);
+    push_beat(lane_beat(one, one, 1), 0);
+    push_beat(beat, 1);
+  end
+  wait_idle();
+  foreach (ids[i]) expect_outcome(ids[i], OUTCOME_REJECTED, 3, names[i]);
+endtask
+
 task automatic run_validation();
   bit [255:0] header;
   bit [255:0] beat;
@@ -110,6 +162,22 @@ task automatic run_validation();
   reject_case({header, lane_beat(one, one, 0)}, {1'b0, 1'b1}, 5, "maker not enabled");
   header = quote_header(3, 1, next_id++);
   reject_case({header, lane_beat(one, one, 0)}, {1'b0, 1'b1}, 6, "maker tripped");
+
+  // every type one bit away from a mass quote or a configuration
+  for (int i = 0; i < 8; i++) begin
+    for (int base = 1; base <= 2; base++) begin
+      int kind;
+      kind = base ^ (1 << i);
+      if (kind != 1 && kind != 2) begin
+        header = quote_header(1, 1, next_id++);
+        header[7:0] = kind;
+        reject_case({header, lane_beat(one, one, 0)}, {1'b0, 1'b1}, 1, $sformatf("type %0d", kind));
+      end
+    end
+  end
+
+  // every reserved bit alone, in the headers and in both entry lanes
+  reserved_sweep(one);
 
   // the stream is back in step
   list = {one, make_entry(slot_of(9, 4), 800, 0, 801, 40), make_entry(slot_of(9, 5), 900, 0, 901, 0),

@@ -10,6 +10,16 @@ task automatic bank_stream(int row, int count);
   for (int i = 0; i < count; i++) send_request(28, slot_of((row + 16 * (i % 3)) % 256, bank), 1, 281, 1);
 endtask
 
+// A configuration of maker 28 that changes nothing, with the tick a few cycles after its
+// beat, so that the tick meets the configuration while it is applied or just after
+task automatic tick_behind_config(int offset);
+  int id;
+  while (cycle - last_tick_cycle < TICK_SPACING + 4 - offset) @(stepped);
+  send_config(28, 1, FULL_LIMIT, FULL_LIMIT, 511, id);
+  wait_cycles(offset);
+  pulse_tick();
+endtask
+
 task automatic run_window();
   entry_t list[$];
   int accepted;
@@ -24,6 +34,7 @@ task automatic run_window();
   enable_maker(26, 100, FULL_LIMIT, 511);
   enable_maker(27, 0, FULL_LIMIT, 511);
   enable_maker(28, FULL_LIMIT, FULL_LIMIT, 511);
+  enable_maker(29, 100, FULL_LIMIT, 511);
   wait_idle();
   list = {make_entry(slot_of(1, 10), 10, 1000, 11, 1000), make_entry(slot_of(1, 11), 10, 1000, 11, 1000),
           make_entry(slot_of(1, 12), 10, 1000, 11, 1000), make_entry(slot_of(1, 13), 10, 1000, 11, 1000)};
@@ -36,6 +47,8 @@ task automatic run_window();
   quote(23, list);
   list = {make_entry(slot_of(4, 14), 10, 1000, 11, 1000)};
   quote(26, list);
+  list = {make_entry(slot_of(6, 1), 10, 1000, 11, 1000)};
+  quote(29, list);
   fill_rows(24, 0, 256, 0, 240);
   fill_rows(25, 0, 256, 7, 250);
   fill_rows(27, 0, 256, 13, 270);
@@ -46,6 +59,7 @@ task automatic run_window();
   for (int bank = 10; bank <= 12; bank++) send_request(20, slot_of(1, bank), 0, 10, 1);
   send_request(21, slot_of(2, 10), 0, 10, 1);
   send_request(26, slot_of(4, 14), 0, 10, 60);
+  send_request(29, slot_of(6, 1), 0, 10, 60);
   hit_rows(24, 0, 240);
   hit_rows(25, 7, 250);
   wait_idle();
@@ -75,15 +89,19 @@ task automatic run_window();
       while (cycle - last_tick_cycle < TICK_SPACING + 4 - 200) @(stepped);
       hit_rows(24, 0, 240);
     end
-    pulse_tick();
+    tick_behind_config(2 * t);
   end
   wait_idle();
   for (int bank = 10; bank <= 12; bank++) send_request(20, slot_of(1, bank), 0, 10, 1);
   wait_idle();
   expect_tripped(20, 0, "three series moved to bucket 10");
 
-  // at tick 16 bucket 0 leaves the window
-  for (int t = 11; t <= 16; t++) pulse_tick();
+  // At tick 16 bucket 0 leaves the window. The request sent with the tick waits for its
+  // walk and no longer sees the 60 contracts of bucket 0.
+  for (int t = 11; t <= 16; t++) tick_behind_config(2 * t);
+  send_request(29, slot_of(6, 1), 0, 10, 41);
+  wait_idle();
+  expect_tripped(29, 0, "request right behind tick 16 after bucket 0 left the window");
   hit_rows(24, 0, 240);
   wait_idle();
   send_request(20, slot_of(1, 13), 0, 10, 1);

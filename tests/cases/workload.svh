@@ -50,5 +50,6 @@ task automatic run_workload();
   $display("workload: %0d requests offered, %0d entries in %0d cycles", requests_offered,
            updates_end - updates_start, window_end - window_start);
   $display("FIGURE quote_entries_per_cycle %0.3f", rate);
+  if (rate < RATE_BOUND) fail($sformatf("%0.3f quote entries per cycle, below the sustained rate of %0.1f", rate, RATE_BOUND));
   if (requests_offered < (window_end - start) / 5) fail("too few execution requests offered");
 endtask
