@@ -7,7 +7,8 @@ Rows O, L and B come from the first review and cover ordinary operation, limits 
 changes, and budgets. Rows R come from a second review of the plan after those fixes. Rows
 M are the counterexamples of the protocol models (Protocol models, section Findings and
 decisions), one for each disproved reading of the documents. Row T1 comes from the mutant
-draws of the testbench, and its fix lies in the testbench. Every other fix now stands in the
+draws of the testbench, and its fix lies in the testbench. Row T2 is a bound of the
+specification that the testbench showed to be wrong. Every other fix now stands in the
 specification, Pelmo-MMP interface or Pelmo-MMP units.
 
 The covering runs are those of the top-level testbench, selected by ``+test=``, the model
@@ -327,3 +328,15 @@ runs have been run and passed, and which are still open.
        held-out 13 pass in control logic and reach 24 of 30 over all modules, two short of
        the bar, so this row is open (Pelmo-MMP project checks, section Testbench
        mutants).
+   * - T2
+     - The interface bounded a full walk at 2,100 cycles from the last join, at 8 cycles a
+       row. A walk of maker 61, whose slots fill 15 banks of every row, needs eight beats
+       of the book-update stream a row and ended 2,260 cycles after its join with 1,074
+       deletes still to come.
+     - medium
+     - The bound is derived from the stream's two records a beat: 16 cycles a row and
+       4,200 cycles a walk, plus pauses for commits, executions and ``book_tready``
+       (Pelmo-MMP interface, section Sweep). The RTL is unchanged.
+     - ``+test=sweep`` and ``+test=window``, whose deadline check now runs in every bench
+       run
+     - Fixed in the specification. All eleven runs pass with the new bound.

@@ -346,8 +346,10 @@ A sweep walks all rows and deletes every slot of each maker being swept, in all 
 A maker that trips or is disabled while a walk is under way joins it, and the walk goes
 round until it has covered every row for every maker that joined. A delete record (kind 2)
 goes out on the book-update stream for every valid slot deleted. A sweep pauses while a
-mass quote commits. A walk takes at most 8 cycles a row, so a full walk of 256 rows ends
-within 2,100 cycles of the last join, plus its pauses for commits and for
+mass quote commits. A row takes 8 cycles when it holds no delete. Its deletes leave on the
+book-update stream at two records a beat, so a row whose 16 slots are all deleted holds
+the walk for 8 more beats. A full walk of 256 rows at 16 cycles a row therefore ends
+within 4,200 cycles of the last join, plus its pauses for commits, executions and
 ``book_tready``.
 
 Trip event

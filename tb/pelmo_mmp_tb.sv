@@ -14,7 +14,7 @@ module pelmo_mmp_tb;
   localparam int LATENCY_BOUND = 7;
   localparam real RATE_BOUND = 1.2;
   localparam int WALK_BOUND = 400;
-  localparam int SWEEP_BOUND = 2100;
+  localparam int SWEEP_BOUND = 4200;
   localparam int COMMIT_PAUSE = 100;
   localparam int EGRESS_MARGIN = 64;
   localparam int QUIET_LIMIT = 1000;
@@ -601,7 +601,7 @@ module pelmo_mmp_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace = $test$plusargs("trace");
-    walk_deadline_check = $test$plusargs("walk_bound");
+    walk_deadline_check = 1;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
