@@ -121,7 +121,8 @@ layout.
 Results
 -------
 
-The checks were run on the placed netlist of the 16-bank block (69,818 standard cells).
+The checks were run by ``make own-checks`` on the routed netlist of route-6
+(``build/flow/pelmo_mmp.v``, 80,773 standard cells and 24 macros) and its final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -129,28 +130,27 @@ The checks were run on the placed netlist of the 16-bank block (69,818 standard 
    * - check
      - result
      - figures
+   * - ``check-floorplan``
+     - pass
+     - utilization 52.53% on the floorplan, every item of the placed design, and the five
+       planted faults each fail their item
+   * - ``pin-order``
+     - pass
+     - the final DEF matches Pelmo-MMP pin order, and the swapped copy fails
    * - ``scan-check``
      - pass
-     - 16 chains of 995 and 996 flops, 15,932 scan flops, 111 clock gates, 12 chains true
-       and 4 inverted, about 2,060 bits compared on each
+     - 16 chains of 995 and 996 flops, 15,935 scan flops, 111 clock gates, 15 chains true
+       and chain 0 inverted
    * - ``reset-check``, RTL
-     - fail
-     - ``book_tlast`` unknown in all 286 checked cycles, readys up 265 cycles after
-       ``rst_n`` rose
+     - pass
+     - control outputs checked in 286 cycles, readys up 265 cycles after ``rst_n`` rose,
+       2 cycles with an unknown output before the fourth edge
    * - ``reset-check``, netlist
-     - fail
+     - pass
      - as on the RTL
    * - ``vt-check``
      - pass
-     - SLVT 8.99%, LVT 15.14%, RVT 75.88%, 24 macros not counted
-   * - ``check-floorplan``
-     - pass
-     - every item
-
-``book_tlast`` comes from a register of ``book_egress`` that has no reset, so it stays
-unknown until the first book record. The failure stands in the pending list of sign-off.
-The threshold share must be measured again on the routed netlist, because the clock tree
-and timing repair add cells.
+     - SLVT 8.03%, LVT 13.71%, RVT 78.26% of 80,773 cells, 24 macros not counted
 
 Faults
 ------

@@ -1,16 +1,16 @@
 name,figure,value
 pelmo_mmp,bench_quote_entries_per_cycle,1.24
 pelmo_mmp,bench_uncontended_grant_cycles,6
-pelmo_mmp,cell_area_um2,12445.9
+pelmo_mmp,cell_area_um2,12531.4
 pelmo_mmp,core_area_um2,68014.4
 pelmo_mmp,die_area_um2,70334.4
 pelmo_mmp,excepted_endpoints,4
 pelmo_mmp,exceptions,6
-pelmo_mmp,hold_slack_ns,0.002218
+pelmo_mmp,hold_slack_ns,0.007723
 pelmo_mmp,max_delays_ns,0.941
 pelmo_mmp,period_ns,0.941
-pelmo_mmp,power_mw,188.211
-pelmo_mmp,setup_slack_ns,0.032603
+pelmo_mmp,power_mw,188.299
+pelmo_mmp,setup_slack_ns,0.032604
 pelmo_mmp,synth_cells,59223
 pelmo_mmp,timed_endpoints,70306
-pelmo_mmp,wire_length_um,1.322e+06
+pelmo_mmp,wire_length_um,1.3234e+06

@@ -1,0 +1,109 @@
+Hold margin, DRC draws and the clean-checkout sign-off
+======================================================
+
+Hold margin in the ECO stage
+----------------------------
+
+Run signoff-5 signed off route-4 with hold at +2.2 ps at FF. Its five worst hold paths at
+FF, in both modes, ran from ``quote_tdata`` into the ingress beat registers::
+
+   Startpoint: quote_tdata[9] (input port clocked by clk)
+   Endpoint: u_quote_ingress.beat_data[0][9]$_DFFE_PP_
+                                           0.0022   slack (MET)
+
+These paths hold by the neighbour's driver, the port wire and at most one buffer, since
+the input budgets count from the port register's own clock pin. Of the 732 hold endpoints
+behind a port, 49 had less than 10 ps at FF in signoff-5, against 40 of the 34,420
+register-to-register endpoints.
+
+The ECO stage got a second hold pass that pads only the paths from the input ports, to a
+margin of 12 ps. Paths that start at a register or a macro are cut out of that pass by a
+hold-only false path, which is taken back right after it. On the routed database of
+route-4 the pass inserted 508 buffers and resized 126 cells in 26 seconds, and the router
+placed their wires with 0 violations (route-5). The full sign-off of route-5 (signoff-6)
+passed, with hold at FF rising from +2.2 to +6.9 ps.
+
+The worst hold path at FF was then a scan hop, a flop's QN wired straight to the next SI.
+Sign-off times the SI pin in the functional mode as well, since the cell's hold check on
+SI does not depend on ``scan_en``::
+
+   Startpoint: u_bank_crossbar.walk_reg[39]$_DFF_P_
+   Endpoint: u_bank_crossbar.walk_reg[15]$_DFF_P_
+     ^ u_bank_crossbar.walk_reg[39]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)   0.1820
+     v u_bank_crossbar.walk_reg[39]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)    0.2051
+     v u_bank_crossbar.walk_reg[15]$_DFF_P_/SI (SDFHx4_ASAP7_75t_SL)    0.2053
+                                           0.0069   slack (MET)
+
+The general hold margin, just below zero since route-0 because a 3 ps margin had then
+padded 2,052 ends that the crowded columns beside the hub could not route, was tried again
+on the floorplan with the seam between the bank rows. Two trials on the route-4 database
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - general margin
+     - hold buffers
+     - router violations after the ECO
+     - the flow's worst hold at FF
+   * - -0.1 ps (route-5)
+     - 508 (port pass only)
+     - 0
+     - 6.89 ps
+   * - 3 ps (route-6)
+     - 906, and 216 in the port pass
+     - 0
+     - 8.29 ps
+   * - 8 ps (trial only)
+     - 2,967, and 170 in the port pass
+     - 0
+     - 8.38 ps
+
+A margin of 8 ps tripled the buffers for 0.1 ps, so the flow keeps 3 ps (route-6).
+
+DRC draws
+---------
+
+On ASAP7 the sign-off judges a draw of 146 of the die's 726 windows of 9.84 um. Besides
+the default draw of every full run, four further draws judged the GDS of route-6, each
+with ``signoff run signoff/pelmo_mmp.toml --only drc --seed N`` and its own out folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - judged markers
+     - stock-class markers, not judged
+     - minutes
+   * - default (full run)
+     - 146
+     - 0
+     - 105,722
+     - 16
+   * - seed 1
+     - 146
+     - 0
+     - 101,785
+     - 20
+   * - seed 2
+     - 146
+     - 0
+     - 100,793
+     - 20
+   * - seed 3
+     - 146
+     - 0
+     - 103,136
+     - 15
+   * - seed 4
+     - 146
+     - 0
+     - 100,813
+     - 14
+
+The five draws judged 334 distinct windows, 46% of the die, and found no marker of a
+judged rule. The windows were told apart by the tile of the die grid (33 by 22) that holds
+the centre of each window's clipped metal. Seeds 1 and 2 ran side by side, and the
+sign-off run that shared the machine with them was stopped by the kernel for lack of
+memory. It was run again alone.
