@@ -121,6 +121,17 @@ same slice).
 
 .. include:: bank_paths.rst
 
+Distance does not order the setup slacks. Every bank's worst request path starts at the
+crossbar's walk register, whose broadcast tree is shared by all banks, and its wire adds
+only 17 to 50 ps of 556 to 761 ps of data delay. The order comes from where the path is
+captured and from the slice logic behind it. Most banks capture at the macro's early clock
+(228 to 236 ps) and keep 73 to 88 ps. The worst banks end at the slice's hold gate, whose
+enable is captured at 178 ps (bank 6), at ``delete_maker`` through 20 to 25 gates (banks 10
+and 12), or reach the macro through 23 gates (bank 1). The merge paths are slice
+logic alone, from the macro's read data through 16 to 20 gates, and return paths depend on
+the depth of the return multiplexer for their bit, from 2 to 7 stages. Hold grows with
+distance, because a longer wire adds delay to the data and not to the clock.
+
 Bank slices
 -----------
 
@@ -159,7 +170,7 @@ the gates between the bank macros and the execution pipeline's return register
 the hub (``read_bank``). Unfenced, its gates stood beside the banks, so that the select
 crossed the die and the selected word crossed it back within one cycle. With the fence the
 read data crosses once, which is the return stage of the execution pipeline. The sizes in
-this section are those of the layout of run signoff-5.
+this section are those of the layout of run signoff-9.
 
 While the timing-driven placer buffers and resizes, the gates that take a fence's inputs
 from outside it are held unchanged, and they are released before repair. Left free, the
@@ -278,7 +289,7 @@ M7 and the supply pins to M8 and M9. It does not look at straps, so the supply o
 neither accepted nor refused by it.
 
 The specification allows a static drop of 3% a rail, 21 mV at 0.7 V. The sign-off
-analysis of run signoff-5 counts 188.2 mW on the workload at the typical corner, 2.7 W/mm2
+analysis of run signoff-9 counts 188.3 mW on the workload at the typical corner, 2.7 W/mm2
 over the die. It takes every macro at the power of its Liberty view with the
 specification's figure added, so a bank draws 7.0 mW over 1,404 um2 (5.0 W/mm2) and a
 register file 7.5 mW over 234 um2 (32 W/mm2). The register files are the densest loads of
@@ -289,7 +300,7 @@ cell and the nearest M7 strap, and the M5 straps at 2.16 um give each M4 bar of 
 file four vias a net instead of one or two.
 
 With each net fed at its 30 pin shapes on M9, the drop peaks at the staging files with
-10.6 mV (1.51%) on VDD and 8.8 mV (1.25%) on VSS (run signoff-5). These figures are
+10.6 mV (1.51%) on VDD and 8.8 mV (1.25%) on VSS (run signoff-9). These figures are
 estimates, because the macros' power rests on their typical-only views. The kit gives M8
 and M9 no resistance, so the placement and corner scripts set 8.4e-3 and 8.9e-3 ohm per
 square for them. Both supply nets pass the connectivity check of the grid after it is
@@ -307,7 +318,7 @@ both ends lie near their pins. The tie cell that the synthesized netlist puts on
 output is removed. SDFH has only an inverting output (QN), so the value inverts at every
 flop along a chain.
 
-.. list-table:: Chains of the routed netlist, run signoff-5
+.. list-table:: Chains of the routed netlist, run signoff-9
    :header-rows: 1
 
    * - figure
@@ -362,11 +373,11 @@ this check, and their layers are judged at sign-off.
 What was run
 ------------
 
-The frozen floorplan was taken from the synthesized netlist to GDS by ``make gds views``
-(run route-4), and run signoff-5 judged that layout, the layout of commit c42be1e, with
-SIGNOFF PASS. The check ran on the floorplan of that build, where every item passed with a
+The frozen floorplan was taken from the synthesized netlist to GDS by ``make signoff`` in
+a clean checkout of commit 1808fbd (run signoff-9, layout route-6), which gave SIGNOFF
+PASS. The check ran on the floorplan of that build, where every item passed with a
 utilization of 52.53%, and on its placed design, where every item passed and the fault
-file failed the five items that it names. The routed block has 79,651 cells at 57.3% of
+file failed the five items that it names. The routed block has 80,773 cells at 57.4% of
 the core, no router violation, setup slack of +32.6 ps at the slow corner and hold slack of
-+2.2 ps at the fast corner in both modes (run signoff-5). The per-bank slacks are those of
++7.7 ps at the fast corner in both modes (run signoff-9). The per-bank slacks are those of
 the included table.

@@ -46,5 +46,6 @@ The run records are kept apart from these chapters. Runs lists every run with it
 slack, overflow and area, and each run that decided something has its own record: First
 synthesis and the bank count, Pin access of a mirrored bank, Placement at the slow corner,
 Clock tree and routing, First full sign-off run, Second sign-off run and the routed seam,
-and Power grid on M7 and the third sign-off run. The tools that run each step, and their
+Power grid on M7 and the third sign-off run, and Hold margin, DRC draws and the
+clean-checkout sign-off. The tools that run each step, and their
 versions, are given in Tools.

@@ -5,9 +5,8 @@ Pelmo-MMP integration
 instances of it, one per group of underlyings. Each instance has one clock, ``clk``, at
 941 ps. Every data interface leaves through the north edge, toward the order book, and
 the clock, reset, tick and scan pins stand on the south edge. Signals use M1 to M7, and
-the supply pins are on M9. The figures in this chapter come from run signoff-5, the full
-sign-off of the layout of commit c42be1e, which gave SIGNOFF PASS, unless another run is
-named.
+the supply pins are on M9. The figures in this chapter come from run signoff-9, ``make signoff`` from a
+clean checkout of commit 1808fbd, which gave SIGNOFF PASS, unless another run is named.
 
 Views
 -----
@@ -42,7 +41,14 @@ manifest gives the commit, the state of the work tree and the checksum of every 
        session
    * - constraints
      - ``pelmo_mmp_func.sdc``, ``pelmo_mmp_shift.sdc``
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, which place the port
+       budgets at the mean clock arrival through the sign-off's SDC helper
+   * - constraints, resolved
+     - ``pelmo_mmp_func_written.sdc``
+     - the functional constraints as the finish stage wrote them, every budget's
+       reference pin named, for a chip flow without that helper. The layout tool takes
+       the macros into the mean arrival, so its reference register is not always the
+       sign-off's. The difference in budget was not measured.
    * - pin order
      - ``pin_order.rst``
      - Pelmo-MMP pin order
@@ -61,8 +67,7 @@ layouts.
 
 The LEF and the three Liberty views are also committed in ``views/`` and renewed from a
 build by ``make views-commit``. The sign-off's rebuilt check holds the committed copies to
-the views of the build that it judges, the Liberty figures within 1%. Run signoff-5 had no
-committed view to compare, so that check did not apply there.
+the views of the build that it judges, the Liberty figures within 1%. Run signoff-9 compared them and found them equal.
 
 Pins
 ----
@@ -273,9 +278,10 @@ driver and load that ``signoff/pelmo_mmp.toml`` gives every port.
      - 7.4 fF, the input of a ``BUFx4_ASAP7_75t_R`` and 40 um of M5 (derived in Pelmo-MMP
        timing constraints)
 
-The worst setup slack at an output is +110.35 ps at SS (``book_tdata[172]``). The worst
-hold slack of the block is that of an input, +2.2 ps at FF from ``quote_tdata[9]``, where
-the minimum delay of 0 applies. The functional ports keep their budgets in shift mode, and
+The worst setup slack at an output is +111.5 ps at SS (``book_tdata[172]``). The paths
+from the input ports are padded to a hold margin of 12 ps in the layout's ECO stage,
+because they hold by the neighbour's driver and wire alone, so the worst hold slack of the
+block, +7.7 ps at FF, lies on a scan hop inside it. The functional ports keep their budgets in shift mode, and
 ``rst_n`` has none (see Reset).
 
 Port timing
@@ -314,7 +320,7 @@ The rest of the logic resets one cycle after the ready and valid outputs fall. A
 drops every accepted request whose grant has not been transferred, every uncommitted quote
 packet, and every book record, trip event and grant not yet transferred. Every maker starts
 disabled and the tick number at 0. A transfer in the first cycle after the readys rise is
-served normally. The four-state reset simulation on the routed netlist of run signoff-5
+served normally. The four-state reset simulation on the routed netlist of run signoff-9
 saw the readys rise 265 cycles after ``rst_n`` rose, and no control output unknown from the
 fourth edge on.
 
@@ -363,7 +369,7 @@ Power
 -----
 
 The sign-off power of the workload run, at TT with the activity of the final netlist, is
-188.2 mW, 269 mA for each rail at 0.7 V. The macros count at the power of their Liberty
+188.3 mW, 269 mA for each rail at 0.7 V. The macros count at the power of their Liberty
 views with the specification's figure added for each (4.0 mW a 256x128, 2.5 mW a 256x64
 and 1.5 mW a 64x64).
 
@@ -377,13 +383,13 @@ and 1.5 mW a 64x64).
    * - registers
      - 9.5
    * - combinational cells
-     - 9.4
+     - 9.5
    * - macros, Liberty views
      - 83.9
    * - macros, specification's figures
      - 80.0
    * - total
-     - 188.2
+     - 188.3
 
 The specification allows a static drop of 3% a rail. The drops of the chip and the block
 add, so the block's own share is given here.

@@ -181,7 +181,7 @@ cells, about 1,951 fewer a bank, and come nearest to the estimate. The rate deci
 against them. The workload on the whole RTL sustains 1.207 entries a cycle at 12 banks,
 within 0.6% of the target, which leaves no room for the testbench's measurement window or
 for later changes to the commit path, against 1.238 at 16 banks. The frozen RTL gives
-59,223 cells at 16 banks, 15,937 of them registers (run signoff-5).
+59,223 cells at 16 banks, 15,937 of them registers (run signoff-9).
 
 .. list-table::
    :header-rows: 1
@@ -574,13 +574,13 @@ on free branches.
    * - figure
      - result
      - against the target
-   * - insertion delay to the flops, mean (run signoff-5)
+   * - insertion delay to the flops, mean (run signoff-9)
      - 323.0 ps (fast corner 194.4 ps)
      - 23 ps over
-   * - port registers against the mean (run signoff-5)
+   * - port registers against the mean (run signoff-9)
      - within 22.8 ps (typical corner 24.6 ps, fast corner 25.9 ps)
      - met at SS and TT, 0.9 ps over at FF, within the sign-off limit of 47 ps
-   * - slew at every clock pin, typical corner (run signoff-5)
+   * - slew at every clock pin, typical corner (run signoff-9)
      - 28.9 ps at most
      - met
    * - flop arrivals, earliest to latest, wires estimated after the tree
@@ -642,7 +642,7 @@ After release, two initialization walks run at once. The trip sequencer clears e
 256 rows in every bank in lockstep, and protection clears every counter, snapshot and limit
 word. Every maker starts disabled and the tick number at 0. The ready outputs rise together
 when both walks end. The four-state reset simulation sees them rise 265 cycles after
-``rst_n`` rises, on the RTL and on the routed netlist of run signoff-5 (Pelmo-MMP project
+``rst_n`` rises, on the RTL and on the routed netlist of run signoff-9 (Pelmo-MMP project
 checks), against the interface's bound of 400.
 
 Scan
@@ -655,7 +655,7 @@ and leaves the reset under the control of ``rst_n`` during test.
 
 The flops are swapped for scan flops after the floorplan and stitched into 16 chains by
 location after global placement: sorted by x, cut into 16 strips of equal count, and run
-up the west half and down the east half of each strip. The routed netlist of run signoff-5
+up the west half and down the east half of each strip. The routed netlist of run signoff-9
 has 15,935 scan flops, in chain 0 of 995 and chains 1 to 15 of 996. ``scan_en`` fans out to
 every scan flop and clock gate, so it gets its own buffer tree. The chains shift at
 100 MHz, and hold must be met at the fast corner in shift mode. The shift simulation
@@ -699,9 +699,9 @@ the largest drop appears at the register files.
    * - M1 and M2 rails and the macros' M4 pins
      - 7
 
-This split is an estimate. The sign-off power grid check measured 188.2 mW on the
+This split is an estimate. The sign-off power grid check measured 188.3 mW on the
 workload and a drop of 10.6 mV (1.51%) on VDD and 8.8 mV (1.25%) on VSS, both at the
-staging files (run signoff-5). These figures rest on the macros' typical-only views and
+staging files (run signoff-9). These figures rest on the macros' typical-only views and
 are estimates.
 
 Verification
@@ -725,7 +725,7 @@ its long edge north, and the pin order is that of Pelmo-MMP pin order. Later cha
 the RTL or the tests go in as patches of an ECO.
 
 The bank count, the rate and the latency are measured (Bank count, Sustained rate,
-Execution latency). The routed block passes the full sign-off (Runs, run signoff-5): setup
-+32.6 ps at SS and hold +2.2 ps at FF in both modes, static IR drop 1.51%, and no router,
+Execution latency). The routed block passes the full sign-off from a clean checkout (Runs, run signoff-9): setup
++32.6 ps at SS and hold +7.7 ps at FF in both modes, static IR drop 1.51%, and no router,
 DRC or LVS fault. Figures that rest on the typical-only macro views are estimates. The
 stage budgets before placement, the IR split and the minimum reset length are derived.

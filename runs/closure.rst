@@ -107,3 +107,78 @@ judged rule. The windows were told apart by the tile of the die grid (33 by 22) 
 the centre of each window's clipped metal. Seeds 1 and 2 ran side by side, and the
 sign-off run that shared the machine with them was stopped by the kernel for lack of
 memory. It was run again alone.
+
+Worst paths and margins of route-6
+----------------------------------
+
+The sign-off run signoff-8 of route-6 gave these five worst setup paths at SS in the
+functional mode, and these five worst hold paths at FF, which are the same in both modes.
+Classes follow the rules of ``make bank-table`` (port, macro, bank slice, return
+multiplexer, protection forwarding, scheduler, scan).
+
+.. list-table:: Setup at SS, functional mode
+   :header-rows: 1
+
+   * - start
+     - end
+     - slack (ps)
+     - class
+   * - ``u_commit_scheduler.g_place[14].place_entry[3]``
+     - ``u_commit_scheduler.pick_second[2]``
+     - +32.6
+     - scheduler
+   * - ``quote_tvalid``
+     - ``u_quote_ingress.beat_data[1][128]``
+     - +38.2
+     - port
+   * - ``trip_ready``
+     - ``u_trip_sequencer.queue_count[3]``
+     - +38.4
+     - port
+   * - ``u_commit_scheduler.g_place[3].place_entry[3]``
+     - ``u_commit_scheduler.pick_second[7]``
+     - +38.7
+     - scheduler
+   * - ``u_commit_scheduler.g_place[14].place_entry[3]``
+     - ``u_commit_scheduler.pick_second[10]``
+     - +39.0
+     - scheduler
+
+.. list-table:: Hold at FF, functional and shift modes
+   :header-rows: 1
+
+   * - start
+     - end
+     - slack (ps)
+     - class
+   * - ``u_bank_crossbar.g_bank[3].u_bank.g_entry[0].entry[97]``
+     - ``u_bank_crossbar.g_bank[3].u_bank.hold_data[55]`` (SI)
+     - +7.7
+     - scan
+   * - ``u_bank_crossbar.g_bank[3].u_bank.g_entry[0].entry[72]``
+     - ``u_bank_crossbar.g_bank[3].u_bank.hold_data[39]`` (SI)
+     - +7.9
+     - scan
+   * - ``u_bank_crossbar.walk_reg[55]``
+     - ``u_bank_crossbar.walk_reg[14]`` (SI)
+     - +8.0
+     - scan
+   * - ``u_book_egress.ready_seen``
+     - ``u_book_egress.queue[2][55]`` (SI)
+     - +8.1
+     - scan
+   * - ``u_bank_crossbar.g_bank[15].u_bank.hold_data[123]``
+     - ``u_bank_crossbar.g_bank[15].u_bank.g_entry[0].entry[50]`` (SI)
+     - +8.1
+     - scan
+
+Setup is limited by the commit scheduler's choice of a second message among the 16
+places of its dispatch window, a path of logic inside the hub with no long wire. The two
+port paths lost about 50 ps to the port hold pass: the beat register's D pin is shared by
+the data bit, whose hold path got three BUFx2 (about 75 ps at SS), and by the ``quote_tvalid``
+enable, whose setup path runs through them (``quote_tvalid`` had +87.9 ps in signoff-5).
+Hold is limited by scan hops, a QN wired to the next flop's SI with no cell between. The
+bank slices, the return multiplexer and the protection forwarding are not among the worst
+paths of either kind (per-bank figures in Pelmo-MMP floorplan). Since the hub-side bank
+columns limit neither setup nor hold, and the router leaves no violation, the trial that
+thins the M6 straps over the macros was not run.

@@ -259,3 +259,66 @@ The record of these runs is "Placement at the slow corner".
      - The same layout with the open items cleared, ``signoff run --record``, 33 minutes:
        SIGNOFF PASS, 28 checks passed, six not applicable (frozen, antenna, rebuilt,
        levels, faults, record). Figures in ``runs/signoff.csv``.
+   * - route-5
+     - routed, mended, filled and streamed
+     - +24.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,487 of cells (signoff-6)
+     - route-4 with a second hold pass in the ECO stage that pads only the paths from
+       the input ports, to 12 ps: 508 buffers, 126 resized cells. Slacks from the
+       extracted layout (setup slow, hold fast). Its record is "Hold margin, DRC draws
+       and the clean-checkout sign-off".
+   * - signoff-6
+     - full sign-off of route-5
+     - +32.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,487 of cells, 57.4% with macros
+     - ``signoff run --record`` in a clean clone, 33 minutes: SIGNOFF PASS, 27 checks
+       passed. The worst hold path at FF is now a scan hop.
+   * - route-6
+     - routed, mended, filled and streamed
+     - +24.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 12,531 of cells (signoff-8)
+     - route-5 with a general hold margin of 3 ps in the ECO stage: 906 more buffers.
+       Slacks from the extracted layout. A trial at 8 ps took 2,967 buffers for 8.4 ps.
+   * - signoff-7
+     - full sign-off of route-6
+     - not reached
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - Stopped by the kernel for lack of memory after coverage, with two DRC draws
+       running beside it. Run again alone as signoff-8.
+   * - drc-1 to drc-4
+     - DRC of route-6
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not measured
+     - ``--only drc --seed 1`` to ``4``, 14 to 20 minutes each: no judged marker. With the
+       default draw, 334 of the 726 windows judged.
+   * - signoff-8
+     - full sign-off of route-6
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - ``signoff run --record`` in a clean clone of commit f09b940,
+       31 minutes: SIGNOFF PASS, 28 checks passed with the committed views rebuilt.
+       Figures in ``runs/signoff.csv``.
