@@ -50,7 +50,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=ordering",
+      "+test=ordering +cycles=150000",
       "+test=validation",
       "+test=sweep",
       "+test=window +cycles=80000",

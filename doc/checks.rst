@@ -121,8 +121,9 @@ layout.
 Results
 -------
 
-The checks were run by ``make own-checks`` on the routed netlist of route-6
-(``build/flow/pelmo_mmp.v``, 80,773 standard cells and 24 macros) and its final DEF.
+The checks were run by ``make signoff`` from a clean checkout of commit 1808fbd (run
+signoff-9) on the routed netlist of route-6 (``build/flow/pelmo_mmp.v``, 80,773 standard
+cells and 24 macros) and its final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +204,7 @@ the 6 cycles that the interface states.
 
    * - bank
      - RTL, run tb_mut/final
-     - routed netlist, run signoff-5
+     - routed netlist, run signoff-9
    * - 0
      - 6
      - 6
@@ -255,20 +256,18 @@ the 6 cycles that the interface states.
 
 The RTL column is the output of ``+test=latency`` in ``signoff run
 signoff/pelmo_mmp.toml --only lock,design,bench,mutants,coverage --out build/tb_mut/final``.
-The routed netlist column comes from the netlist runs of run signoff-5 (``gatesim``,
-``final/test=latency`` from three random starts and from all ones). That bench printed no
-line per bank, but it failed when any of its 64 uncontended grants, on the same 32 slots,
-took other than 6 cycles, and every start passed. The per-bank lines on the routed netlist come with the next
-netlist run of the sign-off command.
+The routed netlist column comes from the netlist runs of run signoff-9 (``gatesim``,
+``final/test=latency``), the clean-checkout sign-off of route-6. Each of its four starts (three
+random and all ones) printed 6 cycles for every bank and passed.
 
 Testbench mutants
 -----------------
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20 in control
-logic, and the testbench must catch 26 and 14 of them. Draws 11 and 12 were taken to find
-where the bench was weak, and their survivors were answered with cases and bench rules
-written from the interface and the units chapter. Draw 13 was held out, and no test
-was written against it.
+logic, and the testbench must catch 26 and 14 of them. Draws 11 and 12, and then draw 13,
+were taken to find where the bench was weak, and their survivors were answered with cases
+and bench rules written from the interface and the units chapter. Draw 14 is held out, and
+no test was written against it.
 
 .. list-table::
    :header-rows: 1
@@ -279,43 +278,56 @@ was written against it.
      - run
      - role
    * - 11, before
-     - 19 of 30 (63%)
-     - 13 of 20 (65%)
-     - ``build/tb_mut/seed11``
+     - 24 of 30 (80%)
+     - 15 of 20 (75%)
+     - ``build/tb_mut2/seed11``
      - tests written against it
    * - 11
-     - 24 of 30 (80%)
+     - 26 of 30 (87%)
      - 15 of 20 (75%)
-     - ``build/tb_mut/seed11``
+     - ``build/tb_mut2/seed11``
      - tests written against it
    * - 12, before
-     - 23 of 30 (77%)
-     - 15 of 20 (75%)
-     - ``build/tb_mut/seed12``
-     - tests written against it
-   * - 12
      - 24 of 30 (80%)
      - 15 of 20 (75%)
-     - ``build/tb_mut/seed12``
+     - ``build/tb_mut2/seed12``
      - tests written against it
-   * - 13
+   * - 12
+     - 25 of 30 (83%)
+     - 15 of 20 (75%)
+     - ``build/tb_mut2/seed12``
+     - tests written against it
+   * - 13, before
      - 24 of 30 (80%)
      - 17 of 20 (85%)
      - ``build/tb_mut/seed13``
+     - held out then, tests written against it since
+   * - 13
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - ``build/tb_mut2/seed13``
+     - tests written against it
+   * - 14
+     - 25 of 30 (83%)
+     - 15 of 20 (75%)
+     - ``build/tb_mut2/seed14``
      - held out
    * - default
      - 27 of 30 (90%)
      - 15 of 20 (75%)
-     - ``build/tb_mut/final``
-     - its survivors answered before these cases
+     - ``build/tb_mut2/final``
+     - its survivors answered before draw 11
 
 Each run is ``signoff run signoff/pelmo_mmp.toml -j 4 --only lock,design,bench,mutants``
-with ``--seed N`` and ``--out build/tb_mut/seedN``, and the default draw adds ``coverage``
-with ``--out build/tb_mut/final``. The rows marked before were run on the bench as it
-stood before these cases, with the same command and folder, which the later run then
-emptied.
+with ``--seed N`` and ``--out build/tb_mut2/seedN``, and the default draw adds ``coverage``
+with ``--out build/tb_mut2/final``. The rows marked before were run on the bench as it
+stood before the cases below, with the same command and folder, which the later run then
+emptied. The row of draw 13 before comes from the earlier pass, in
+``build/tb_mut/seed13``. The run of the default draw also gives coverage of 1,204 of 1,204 lines and 472 of
+472 branches (100%). The command reports 2.85 seconds of simulation for the eleven bench runs together
+(figure ``rtl_simulation_s``), against the 40 seconds allowed.
 
-The cases added for the survivors are these:
+Earlier cases added for the survivors of draws 11 and 12 are these:
 
 - every header type one bit away from 1 or 2, and every reserved bit of both headers and of
   both entry lanes set alone, each rejected with its reason (``validation``)
@@ -327,14 +339,27 @@ The cases added for the survivors are these:
   that meet in one bank, and every slot of the block held by nine makers at their series
   limits across ticks, a walk, scrub rows and two rounds of quotes by the same owner
   (``slots``)
-- walk writes of emptied slots held by executions on every bank, with the rows read
-  back afterwards (``slots``)
-- most delete beats of the sweep run must carry two records, and the workload run must
-  reach the sustained rate of 1.2 entries a cycle (``sweep``, ``workload``)
+- most delete beats of the sweep run must carry two records (``sweep``)
+
+The cases of this pass are these:
+
+- the sustained rate of 1.2 entries a cycle must hold in each of three windows of 4,000
+  cycles (about 80 messages each), not only over the whole run (``workload``)
+- two ticks with no configuration between them, with executions of maker 63 between
+  them that must still count after the second tick walk (``latency``)
+- beats whose two entries go to one bank, a share of them on one hot bank so that blocked
+  entries fill most places of the commit window, with every slot executed afterwards
+  (``slots``)
+- the walk of a disabled maker whose emptied slots hold records, against bursts of
+  executions on one bank at random. This case had tripped its maker at the series limit
+  before the walk, so the walk wrote nothing. It now executes 480 slots, under the limit
+  of 511, and checks that neither maker trips (``slots``)
+- the configuration pairs with the requests at every delay from 0 to 11 cycles after the
+  second record, and one more request after the walk of a tripped maker (``ordering``)
 
 Some survivors change no output, and the bench cannot catch them. They still count against
 the bars, since the command did not try them for unused differences on a design of this
-size.
+size. The reasons below come from reading the RTL, and none was proved.
 
 .. list-table::
    :header-rows: 1
@@ -354,29 +379,50 @@ size.
        condition, is low, so every write still takes the values of its own beat.
    * - test enable of the size capture gate of ``commit_scheduler`` stuck at 1 (draw 11)
      - The gate stays open, and the size registers are read only in the cycle after a
-       landing, when they hold the same value either way. The gated clock can be seen only
-       inside the design, which the sign-off rules keep the bench from reaching, so this
-       gate's activity is not judged.
+       landing, when they hold the same value either way.
    * - chip enable of a bank macro stuck at 1 outside every operation (draw 12, bank 0)
      - The macro then reads at idle cycles, and no unit uses read data after an idle
        cycle.
    * - valid bit of the write-back image stuck at 1 (draw 12)
      - Only granted executions write back, and their slot is always valid.
+   * - reset of ``slot_seen`` in ``quote_ingress`` inverted (draw 13)
+     - The flag only remembers reason 4 from an earlier beat, and with 16 banks every bank
+       field names a bank, so reason 4 never applies. The bench cannot build the block
+       with fewer banks.
+   * - ``ready_enable`` without the trip sequencer's ``init_done`` (draw 13)
+     - The readys may rise a few cycles before the initialization walk ends. Every maker is
+       then disabled, so every request is refused with status 1 before its slot counts,
+       and a commit waits for ``sweep_quiet`` in any case.
+   * - ``hold_load`` cut off in bank 4 (draw 11, control)
+     - A merge write that meets an access is then neither written nor held, and the bank
+       slice starts the same operation again from its read.
 
-Draws 11, 12 and 13 stay two mutants short of the bar over all modules, while control
-logic passes in every draw. The survivors that the cases above do not yet catch are these:
+The survivors that can change an output and that the bench does not catch yet are these:
 
-- draw 11: ``hold_delete`` stuck at 1 in bank 6, ``!cfg_done`` stuck at 1 in
-  ``config_accept``, and one window place that is never picked second. The last one lowers
-  the workload rate to 1.186 or 1.202 entries a cycle, depending on the start state,
-  against 1.240 without it, so the rate bound catches it only from some starts.
-- draw 12: ``even_bank == odd_bank`` stuck at 0, the test enable of the hold gate of bank 8
-  inverted, ``restart`` cut off in bank 9, and a bit of ``credit_one`` inverted.
-- draw 13, held out: the tick walk's step counter, the hold gate enable of bank 5 stuck at
-  0, the reset of ``slot_seen``, ``ready_enable`` without the trip sequencer's
-  ``init_done``, one window place's age row, and ``hold_done`` of bank 14.
+- draw 11: ``!cfg_done`` stuck at 1 in ``config_accept``. Protection then takes the same
+  configuration again in its own done cycle and applies it a second time about nine
+  cycles later. This changes the state only if the maker trips before the second
+  application ends, and issue resumes only after the configuration record has left the
+  pins. The configuration pairs of ``ordering``, with requests at every delay from 0 to 11
+  cycles, did not reach that window.
+- draw 12: the test enable of the hold gate of bank 8 inverted, ``restart`` cut off in bank
+  9, and bit 0 of ``credit[bank]`` inverted in ``credit_one``. The first loads the held
+  write's registers in every cycle, which matters only when a walk write waits two cycles
+  or more behind an execution read. The second needs an execution's write-back to the slot
+  that a walk row is merging, which only a scrub of an expired record can meet, and no case
+  aims at it in every bank. The third lets a bank with no credit take a third operation,
+  and no case fills that bank's FIFO before the third one arrives.
+- draw 13: ``hold_done`` stuck at 0 in ``walk_done`` of bank 14. A walk row of bank 14 that
+  is held behind an execution then never completes, but no case held a walk write in that
+  bank.
+- draw 14, held out: ``ce_in`` stuck at 1 in the write condition of a snapshot macro (the
+  reason given above for draw 11 applies), ``first_found`` in ``book_egress``, one bit of
+  the same-bank row of a window place stuck at 1, the settle count compare of the
+  scheduler's ``cfg_valid``, and bit 19 of the forwarded contracts total. These have not
+  been examined.
 
-Draw 13's survivors have not been answered, and no draw 14 has been held out.
+Draws 11 and 13 and the default draw pass both bars. Draw 12 and the held-out draw 14
+reach 25 of 30 over all modules, one short of the bar, and pass in control logic.
 
 The bench first held walks to a bound of 2,100 cycles from the last join, which counted
 8 cycles a row and left out the book-update stream. It failed on ``+test=sweep`` with

@@ -319,15 +319,18 @@ runs have been run and passed, and which are still open.
        FIFO, and the bench judges the rules that the survivors broke: every unknown type
        one bit from a valid one, every reserved bit alone, two configurations back to
        back, a request right behind a tick, exact percentage totals, records kept and
-       cleared by owner across every bank and maker bit, entry order within a bank, walk
-       writes held by executions, deletes two to a beat and the sustained rate. Draw 13 is
-       held out (Pelmo-MMP project checks, section Testbench mutants).
-     - ``signoff run --only lock,design,bench,mutants`` at seeds 11, 12 and 13 and at the
-       default draw with coverage
-     - Run. The default draw passes with 27 of 30 and 15 of 20. Draws 11, 12 and the
-       held-out 13 pass in control logic and reach 24 of 30 over all modules, two short of
-       the bar, so this row is open (Pelmo-MMP project checks, section Testbench
-       mutants).
+       cleared by owner across every bank and maker bit, entry order within a bank, a
+       commit window filled by blocked entries, walk writes of a maker under its series
+       limit against bursts of executions, two ticks with no configuration between them,
+       deletes two to a beat and the sustained rate in each window of 4,000 cycles. Draws
+       11, 12 and 13 were answered, and draw 14 is held out (Pelmo-MMP project checks,
+       section Testbench mutants).
+     - ``signoff run --only lock,design,bench,mutants`` at seeds 11, 12, 13 and 14 and at
+       the default draw with coverage
+     - Run. The default draw passes with 27 of 30 and 15 of 20, and coverage is 100%. Draws 11
+       and 13 pass with 26 and 27 of 30. Draw 12 and the held-out draw 14 reach 25 of 30,
+       one short of the bar, and pass in control logic, so this row is open (Pelmo-MMP
+       project checks, section Testbench mutants).
    * - T2
      - The interface bounded a full walk at 2,100 cycles from the last join, at 8 cycles a
        row. A walk of maker 61, whose slots fill 15 banks of every row, needs eight beats

@@ -53,4 +53,24 @@ task automatic run_latency();
   wait_idle();
   if (model.last_latency != 6) fail("uncontended refusal not granted in 6 cycles");
   $display("FIGURE uncontended_grant_cycles %0d", max_latency);
+
+  // Two ticks with no configuration between them. The contracts of maker 63 executed
+  // between the ticks must still count after the second tick walk.
+  enable_maker(63, 50, FULL_LIMIT, 511);
+  wait_idle();
+  entries = {make_entry(slot_of(7, 9), 30, 500, 31, 500)};
+  quote(63, entries);
+  wait_idle();
+  pulse_tick();
+  wait_idle();
+  send_request(63, slot_of(7, 9), 0, 30, 30);
+  wait_idle();
+  pulse_tick();
+  wait_idle();
+  send_request(63, slot_of(7, 9), 1, 31, 20);
+  wait_idle();
+  expect_tripped(63, 0, "50 contracts across two ticks at a limit of 50");
+  send_request(63, slot_of(7, 9), 1, 31, 1);
+  wait_idle();
+  expect_tripped(63, 1, "51 contracts across two ticks at a limit of 50");
 endtask

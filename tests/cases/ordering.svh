@@ -182,10 +182,14 @@ task automatic config_pair(int first_maker, bit first_enable, int second_maker, 
     @(stepped);
   end
   wait_idle();
+
+  // a trip right behind the record must leave the maker tripped once its walk is over
+  send_request(second_maker, slot, 0, 90, 1);
+  wait_idle();
 endtask
 
 task automatic config_pairs();
-  for (int delay = 0; delay < 12; delay += 3) begin
+  for (int delay = 0; delay < 12; delay++) begin
     config_pair(0, 1, 62, 1, 0, 230 + delay, delay);
     config_pair(6, 1, 63, 0, FULL_LIMIT, 231 + delay, delay);
     config_pair(8, 0, 9, 1, 2, 232 + delay, delay);

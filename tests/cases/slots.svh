@@ -164,8 +164,8 @@ task automatic series_stability();
 endtask
 
 // A disabled maker's emptied slots still hold their records, so its walk writes them
-// without a delete. Executions of another maker on every bank meet those writes, and the
-// rows must still read empty afterwards.
+// without a delete. Executions of another maker run on every bank during the walk, and
+// the rows must still read empty afterwards.
 task automatic held_walk_writes(int maker, int other);
   entry_t list[$];
   int id;
@@ -175,13 +175,14 @@ task automatic held_walk_writes(int maker, int other);
   fill_block(maker, 0, 128, 170);
   fill_block(other, 128, 128, 180);
   wait_idle();
-  for (int row = 0; row < 128; row++) begin
+  for (int row = 0; row < 30; row++) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       while (request_queue.size() > 8) @(stepped);
       send_request(maker, slot_of(row, bank), row % 2, 170 + row % 2, 1);
     end
   end
   wait_idle();
+  expect_tripped(maker, 0, "480 series at a series limit of 511");
   for (int row = 0; row < 128; row++) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       list.push_back(make_entry(slot_of(row, bank), 170, 0, 171, 0));
@@ -193,16 +194,60 @@ task automatic held_walk_writes(int maker, int other);
   end
   wait_idle();
   send_config(maker, 0, FULL_LIMIT, FULL_LIMIT, 511, id);
-  for (int i = 0; i < 1600; i++) begin
-    if (request_queue.size() < 2) send_request(other, slot_of(128 + (i / 16) % 128, i % 16), i % 2, 180 + i % 2, 1);
+
+  // bursts of up to six requests to one bank at random, on 30 rows so that the other
+  // maker stays under its series limit
+  for (int i = 0; i < 3000; i++) begin
+    if (request_queue.size() < 2) begin
+      int bank;
+      int burst;
+      bank = $urandom_range(0, NUM_BANKS - 1);
+      burst = $urandom_range(1, 6);
+      for (int k = 0; k < burst; k++) send_request(other, slot_of($urandom_range(128, 157), bank), k % 2, 180 + k % 2, 1);
+    end
     @(stepped);
   end
   wait_idle();
+  expect_tripped(other, 0, "480 series at a series limit of 511");
   for (int row = 0; row < 128; row++) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       while (request_queue.size() > 8) @(stepped);
       send_request(other, slot_of(row, bank), 0, 180, 1);
     end
+  end
+  wait_idle();
+endtask
+
+// Beats whose two entries go to one bank, with a share of them on one hot bank, so that
+// blocked entries hold most places of the commit window while pairs land beside them.
+// Every slot written is then executed at its quoted price.
+task automatic window_pressure(int first_maker, int makers, int messages);
+  int written[int];
+  for (int m = 0; m < makers; m++) enable_maker(first_maker + m, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle();
+  for (int message = 0; message < messages; message++) begin
+    entry_t list[$];
+    int hot;
+    int share;
+    hot = $urandom_range(0, NUM_BANKS - 1);
+    share = $urandom_range(20, 80);
+    for (int beat = 0; beat < 32; beat++) begin
+      int bank;
+      bank = chance(share) ? hot : $urandom_range(0, NUM_BANKS - 1);
+      for (int lane = 0; lane < 2; lane++) begin
+        int slot;
+        slot = slot_of($urandom_range(0, 39), bank);
+        list.push_back(make_entry(slot, 600 + message, $urandom_range(1, 1023), 700 + message, $urandom_range(1, 1023)));
+        written[slot] = 1;
+      end
+    end
+    quote(first_maker + message % makers, list);
+  end
+  wait_idle();
+  foreach (written[slot]) begin
+    while (request_queue.size() > 8) @(stepped);
+    send_at_price(slot, 0, 1);
+    send_at_price(slot, 1, remaining_of(slot, 1));
   end
   wait_idle();
 endtask
@@ -213,4 +258,5 @@ task automatic run_slots();
   bank_order(44);
   held_walk_writes(45, 46);
   series_stability();
+  window_pressure(8, 4, 32);
 endtask

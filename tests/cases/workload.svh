@@ -3,18 +3,20 @@ task automatic run_workload();
   int start;
   int window_start;
   int window_end;
-  int updates_start;
-  int updates_end;
+  int window_cycles;
+  int updates[4];
   int requests_offered;
   real rate;
+  real lowest;
   makers = 16;
   for (int m = 0; m < makers; m++) enable_maker(m, FULL_LIMIT, FULL_LIMIT, 511);
   wait_idle();
 
   bound_check = 1;
   start = cycle;
+  window_cycles = 4000;
   window_start = start + 1500;
-  window_end = start + 6500;
+  window_end = window_start + 3 * window_cycles;
   requests_offered = 0;
   fork
     while (cycle < window_end) begin
@@ -37,19 +39,28 @@ task automatic run_workload();
       end
       wait_cycles(4);
     end
-    begin
-      while (cycle < window_start) @(stepped);
-      updates_start = model.updates_seen;
-      while (cycle < window_end) @(stepped);
-      updates_end = model.updates_seen;
+    for (int w = 0; w <= 3; w++) begin
+      while (cycle < window_start + w * window_cycles) @(stepped);
+      updates[w] = model.updates_seen;
     end
   join
   wait_idle();
 
-  rate = real'(updates_end - updates_start) / real'(window_end - window_start);
+  // the rate must hold in each window of about 80 messages, not only on average
+  rate = real'(updates[3] - updates[0]) / real'(window_end - window_start);
+  lowest = rate;
+  for (int w = 0; w < 3; w++) begin
+    real part;
+    part = real'(updates[w + 1] - updates[w]) / real'(window_cycles);
+    $display("workload: window %0d, %0.3f entries a cycle", w, part);
+    if (part < lowest) lowest = part;
+  end
   $display("workload: %0d requests offered, %0d entries in %0d cycles", requests_offered,
-           updates_end - updates_start, window_end - window_start);
+           updates[3] - updates[0], window_end - window_start);
   $display("FIGURE quote_entries_per_cycle %0.3f", rate);
-  if (rate < RATE_BOUND) fail($sformatf("%0.3f quote entries per cycle, below the sustained rate of %0.1f", rate, RATE_BOUND));
+  if (lowest < RATE_BOUND) begin
+    fail($sformatf("%0.3f quote entries per cycle in a window of %0d cycles, below the sustained rate of %0.1f", lowest,
+                   window_cycles, RATE_BOUND));
+  end
   if (requests_offered < (window_end - start) / 5) fail("too few execution requests offered");
 endtask
