@@ -292,10 +292,15 @@ no test was written against it.
      - 15 of 20 (75%)
      - ``build/tb_mut2/seed12``
      - tests written against it
-   * - 12
+   * - 12, second pass
      - 25 of 30 (83%)
      - 15 of 20 (75%)
      - ``build/tb_mut2/seed12``
+     - tests written against it
+   * - 12
+     - 26 of 30 (87%)
+     - 15 of 20 (75%)
+     - ``build/tb_mut3/seed12``
      - tests written against it
    * - 13, before
      - 24 of 30 (80%)
@@ -315,16 +320,17 @@ no test was written against it.
    * - default
      - 27 of 30 (90%)
      - 15 of 20 (75%)
-     - ``build/tb_mut2/final``
+     - ``build/tb_mut3/final``
      - its survivors answered before draw 11
 
 Each run is ``signoff run signoff/pelmo_mmp.toml -j 4 --only lock,design,bench,mutants``
 with ``--seed N`` and ``--out build/tb_mut2/seedN``, and the default draw adds ``coverage``
-with ``--out build/tb_mut2/final``. The rows marked before were run on the bench as it
+with ``--out build/tb_mut2/final``. The last case below was added afterwards, and draw 12
+and the default draw were run again with it into ``build/tb_mut3``. The rows marked before were run on the bench as it
 stood before the cases below, with the same command and folder, which the later run then
 emptied. The row of draw 13 before comes from the earlier pass, in
 ``build/tb_mut/seed13``. The run of the default draw also gives coverage of 1,204 of 1,204 lines and 472 of
-472 branches (100%). The command reports 2.85 seconds of simulation for the eleven bench runs together
+472 branches (100%). The command reports 5.04 seconds of simulation for the eleven bench runs together
 (figure ``rtl_simulation_s``), against the 40 seconds allowed.
 
 Earlier cases added for the survivors of draws 11 and 12 are these:
@@ -356,6 +362,9 @@ The cases of this pass are these:
   of 511, and checks that neither maker trips (``slots``)
 - the configuration pairs with the requests at every delay from 0 to 11 cycles after the
   second record, and one more request after the walk of a tripped maker (``ordering``)
+- the walk of a disabled maker against runs of two or three refused executions after a
+  free cycle, on each bank in turn, so that every bank holds a walk write for two cycles or
+  more (``slots``)
 
 Some survivors change no output, and the bench cannot catch them. They still count against
 the bars, since the command did not try them for unused differences on a design of this
@@ -405,12 +414,10 @@ The survivors that can change an output and that the bench does not catch yet ar
   application ends, and issue resumes only after the configuration record has left the
   pins. The configuration pairs of ``ordering``, with requests at every delay from 0 to 11
   cycles, did not reach that window.
-- draw 12: the test enable of the hold gate of bank 8 inverted, ``restart`` cut off in bank
-  9, and bit 0 of ``credit[bank]`` inverted in ``credit_one``. The first loads the held
-  write's registers in every cycle, which matters only when a walk write waits two cycles
-  or more behind an execution read. The second needs an execution's write-back to the slot
+- draw 12: ``restart`` cut off in bank 9, and bit 0 of ``credit[bank]`` inverted in
+  ``credit_one``. The first needs an execution's write-back to the slot
   that a walk row is merging, which only a scrub of an expired record can meet, and no case
-  aims at it in every bank. The third lets a bank with no credit take a third operation,
+  aims at it in every bank. The second lets a bank with no credit take a third operation,
   and no case fills that bank's FIFO before the third one arrives.
 - draw 13: ``hold_done`` stuck at 0 in ``walk_done`` of bank 14. A walk row of bank 14 that
   is held behind an execution then never completes, but no case held a walk write in that
@@ -421,8 +428,9 @@ The survivors that can change an output and that the bench does not catch yet ar
   scheduler's ``cfg_valid``, and bit 19 of the forwarded contracts total. These have not
   been examined.
 
-Draws 11 and 13 and the default draw pass both bars. Draw 12 and the held-out draw 14
-reach 25 of 30 over all modules, one short of the bar, and pass in control logic.
+Draws 11, 12 and 13 and the default draw pass both bars. The held-out draw 14 reached
+25 of 30 over all modules before the last case, one short of the bar, and passes in
+control logic.
 
 The bench first held walks to a bound of 2,100 cycles from the last join, which counted
 8 cycles a row and left out the book-update stream. It failed on ``+test=sweep`` with

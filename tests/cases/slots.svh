@@ -252,6 +252,45 @@ task automatic window_pressure(int first_maker, int makers, int messages);
   wait_idle();
 endtask
 
+// The walk of a disabled maker meets short runs of refused executions, two or three
+// reads in a row after a free cycle, so its row write is held for two cycles or more. The
+// runs stay on one bank for a few rows and then move on, so every bank sees held writes.
+task automatic held_walk_runs(int maker, int other);
+  int id;
+  int bank;
+  int row;
+  enable_maker(maker, FULL_LIMIT, FULL_LIMIT, 511);
+  enable_maker(other, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle();
+  fill_block(maker, 0, 128, 170);
+  fill_block(other, 128, 128, 180);
+  wait_idle();
+  send_config(maker, 0, FULL_LIMIT, FULL_LIMIT, 511, id);
+
+  bank = 0;
+  row = 128;
+  for (int run = 0; run < 640; run++) begin
+    int length;
+    length = $urandom_range(2, 3);
+    for (int k = 0; k < length; k++) begin
+      send_request(other, slot_of(row, bank), 0, 181, 1);
+      row = row == 255 ? 128 : row + 1;
+    end
+    while (request_queue.size() != 0) @(stepped);
+    wait_cycles($urandom_range(1, 3));
+    if (run % 4 == 3) bank = (bank + 1) % NUM_BANKS;
+  end
+  wait_idle();
+
+  for (int row = 0; row < 128; row++) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      while (request_queue.size() > 8) @(stepped);
+      send_request(other, slot_of(row, bank), 0, 180, 1);
+    end
+  end
+  wait_idle();
+endtask
+
 task automatic run_slots();
   owner_change_pairs('{0, 7, 14, 21, 35, 42, 49, 56, 63, 60, 44, 45, 46, 22, 23, 24, 25, 26, 27, 28, 29});
   percentage_pairs(22, 4, 100);
@@ -259,4 +298,5 @@ task automatic run_slots();
   held_walk_writes(45, 46);
   series_stability();
   window_pressure(8, 4, 32);
+  held_walk_runs(45, 46);
 endtask
