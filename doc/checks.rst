@@ -312,11 +312,16 @@ no test was written against it.
      - 17 of 20 (85%)
      - ``build/tb_mut2/seed13``
      - tests written against it
-   * - 14
+   * - 14, second pass
      - 25 of 30 (83%)
      - 15 of 20 (75%)
      - ``build/tb_mut2/seed14``
      - held out
+   * - 14
+     - 25 of 30 (83%)
+     - 15 of 20 (75%)
+     - ``build/lead_seed14``
+     - held out, run again on the final bench
    * - default
      - 27 of 30 (90%)
      - 15 of 20 (75%)
@@ -423,13 +428,15 @@ The survivors that can change an output and that the bench does not catch yet ar
   is held behind an execution then never completes, but no case held a walk write in that
   bank.
 - draw 14, held out: ``ce_in`` stuck at 1 in the write condition of a snapshot macro (the
-  reason given above for draw 11 applies), ``first_found`` in ``book_egress``, one bit of
-  the same-bank row of a window place stuck at 1, the settle count compare of the
-  scheduler's ``cfg_valid``, and bit 19 of the forwarded contracts total. These have not
-  been examined.
+  reason given above for draw 11 applies), the condition ``!first_found`` in
+  ``book_egress`` stuck at 0, bit 1 of ``occupied & same_as_odd`` stuck at 1 in the
+  scheduler's ``same_older``, bit 0 of the constant in ``settle_count != 2'd3`` of
+  ``cfg_valid`` inverted, and bit 105 of ``u_protection.base_totals`` stuck at 0. The
+  final bench still leaves these five, so draw 14 stays at 25 of 30. They have not been
+  answered, and no draw 15 has been held out.
 
-Draws 11, 12 and 13 and the default draw pass both bars. The held-out draw 14 reached
-25 of 30 over all modules before the last case, one short of the bar, and passes in
+Draws 11, 12 and 13 and the default draw pass both bars. The held-out draw 14 reaches
+25 of 30 over all modules on the final bench, one short of the bar, and passes in
 control logic.
 
 The bench first held walks to a bound of 2,100 cycles from the last join, which counted

@@ -328,7 +328,7 @@ runs have been run and passed, and which are still open.
      - ``signoff run --only lock,design,bench,mutants`` at seeds 11, 12, 13 and 14 and at
        the default draw with coverage
      - Run. The default draw passes with 27 of 30 and 15 of 20, and coverage is 100%. Draws 11,
-       12 and 13 pass with 26, 26 and 27 of 30. The held-out draw 14 reached 25 of 30,
+       12 and 13 pass with 26, 26 and 27 of 30. The held-out draw 14 reaches 25 of 30 on the final bench,
        one short of the bar, and passes in control logic, so this row is open (Pelmo-MMP
        project checks, section Testbench mutants).
    * - T2

@@ -66,7 +66,9 @@ DRC draws
 
 On ASAP7 the sign-off judges a draw of 146 of the die's 726 windows of 9.84 um. Besides
 the default draw of every full run, four further draws judged the GDS of route-6, each
-with ``signoff run signoff/pelmo_mmp.toml --only drc --seed N`` and its own out folder:
+with ``signoff run signoff/pelmo_mmp.toml --only drc --seed N`` and its own out folder.
+They ran in the clone of signoff-8, whose final DEF is the same file as that of the
+clean-checkout run signoff-9:
 
 .. list-table::
    :header-rows: 1
@@ -76,11 +78,11 @@ with ``signoff run signoff/pelmo_mmp.toml --only drc --seed N`` and its own out 
      - judged markers
      - stock-class markers, not judged
      - minutes
-   * - default (full run)
+   * - default (signoff-9)
      - 146
      - 0
-     - 105,722
-     - 16
+     - 105,714
+     - 17
    * - seed 1
      - 146
      - 0
@@ -182,3 +184,120 @@ bank slices, the return multiplexer and the protection forwarding are not among 
 paths of either kind (per-bank figures in Pelmo-MMP floorplan). Since the hub-side bank
 columns limit neither setup nor hold, and the router leaves no violation, the trial that
 thins the M6 straps over the macros was not run.
+
+Sign-off from a clean checkout
+------------------------------
+
+Commit 1808fbd was cloned into a new folder beside the project, with ``build/`` linked to
+an empty cache folder, and ``make signoff THREADS=8`` ran once from synthesis to the
+project's own checks (run signoff-9). It took 36 minutes 46 seconds: about 5 minutes from
+synthesis to the streamed GDS and the views, 30 minutes of sign-off and the own checks.
+The report ended::
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pelmo_mmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Against signoff-5 it adds the lock check (the clone stands beside the locked limits), the
+rebuilt check of the committed views, and the record check against ``runs/signoff.csv``
+as renewed by signoff-8 of the same layout. The own checks that followed all passed:
+floorplan check with utilization 52.53% and the five planted faults caught, pin order,
+scan shift of all 16 chains, four-state reset on the RTL and the routed netlist, and SLVT
+at 8.03%. ``make bank-table`` and ``make handoff`` then ran on the same build, the latter
+with its manifest naming commit 1808fbd, a clean work tree and the SIGNOFF PASS of this
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-5 (route-4)
+     - signoff-9 (route-6)
+   * - setup at SS, functional
+     - +32.6 ps
+     - +32.6 ps
+   * - hold at FF, both modes
+     - +2.2 ps
+     - +7.7 ps
+   * - hold at TT
+     - +7.1 ps
+     - +14.7 ps
+   * - placed cells
+     - 79,651
+     - 80,773
+   * - cell area
+     - 12,446 um2
+     - 12,531 um2
+   * - utilization after routing
+     - 57.3%
+     - 57.4%
+   * - power on the workload
+     - 188.2 mW
+     - 188.3 mW
+   * - static drop, VDD and VSS
+     - 1.51%, 1.25%
+     - 1.51%, 1.25%
+   * - router violations, judged DRC markers
+     - 0, 0
+     - 0, 0
+   * - clock latency at SS, skew, port skew
+     - 323, 42.2, 25.9 ps
+     - 323, 42.1, 25.9 ps
+
+The release bars
+----------------
+
+``signoff run signoff/pelmo_mmp.toml --release`` then ran on the same build and checkout
+(run signoff-10, 35 minutes). At a release only the design's own bench counts, and the
+project has no other. It ended::
+
+   PASS  routing      6 of 6 items passed, 2064 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pelmo_mmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its notes, which are not failures, say what the command left out: the survivors of the
+mutant draw were not tried for differences that no output uses, since the design is too
+large; its comparison of the RTL with the netlists (check rtl) rests on 20,000 random
+cycles for 20 of its 51,269 compare points (bits of ``u_exec_pipeline.check_percentage``
+among them), so it is not a full proof there, while the equivalence run of CI proves the
+placed netlist equal to the RTL; ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the
+cells' pins with no device extracted; and the SRAMs are black boxes taken as their LEF
+pins.
+
+Not run in these records: the DRC of the 392 windows that no draw reached, antenna checks
+(the kit has none), and any timing with macro views other than the typical one.
+
+The release commit
+------------------
+
+Commits after 1808fbd changed only the testbench (the last mutant cases), the documents
+and the tools' notes, so commit a54cae1 was taken through the same two runs in a fresh
+clone. ``make signoff THREADS=8`` (run signoff-11) took 42 minutes 31 seconds beside the
+CI run and gave the same final DEF, byte for byte, as signoff-9::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pelmo_mmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed again. The layout figures equal those of signoff-9. The bench
+figures moved with the new cases: the workload gives 1.242 entries a cycle and, with its
+activity, 189.0 mW (188.3 mW in signoff-9) and 1.51% of static drop on VDD, all within the
+record's 2% of ``runs/signoff.csv``. ``signoff run --release`` on the same build and
+checkout (run signoff-12, 41 minutes) ended::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pelmo_mmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Commit a54cae1 is Release 1.0.
+
+CI
+--
+
+``.ci/run`` ran in a fresh clone of commit a54cae1 with an empty HOME and 8 threads, beside
+a full sign-off run, in 14 minutes: the sign-off command's lock, design, bench, mutants
+(27 of 30 and 15 of 20) and coverage (100%) checks, synthesis to placement, the proof of
+the placed netlist against the RTL (EQUIVALENT), the early checks on the placed DEF, and
+the floorplan check with its planted faults. The lock check did not apply there, since the
+clone did not stand beside the locked limits; the clean-checkout runs above compared it.

@@ -322,3 +322,43 @@ The record of these runs is "Placement at the slow corner".
      - ``signoff run --record`` in a clean clone of commit f09b940,
        31 minutes: SIGNOFF PASS, 28 checks passed with the committed views rebuilt.
        Figures in ``runs/signoff.csv``.
+   * - signoff-9
+     - ``make signoff`` from a clean checkout
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - Commit 1808fbd, 8 threads, 37 minutes from synthesis to the own checks: SIGNOFF
+       PASS, 30 checks passed with lock, rebuilt and record; every own check passed. Its
+       record is "Hold margin, DRC draws and the clean-checkout sign-off".
+   * - signoff-10
+     - ``signoff run --release`` on the build of signoff-9
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - 35 minutes: SIGNOFF PASS, 30 checks passed.
+   * - signoff-11
+     - ``make signoff`` from a clean checkout
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - Release commit a54cae1, 8 threads, 43 minutes: SIGNOFF PASS, 30 checks passed, the
+       same final DEF as signoff-9, every own check passed; 189.0 mW with the new
+       workload case.
+   * - signoff-12
+     - ``signoff run --release`` on the build of signoff-11
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - 41 minutes: SIGNOFF PASS, 30 checks passed. Commit a54cae1 is Release 1.0.
