@@ -52,13 +52,14 @@
       "+test=latency",
       "+test=ordering +cycles=150000",
       "+test=validation",
-      "+test=sweep",
-      "+test=window +cycles=80000",
+      "+test=sweep +cycles=100000",
+      "+test=window +cycles=180000",
       "+test=reset",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=mix +seed=1 +cycles=100000",
       "+test=mix +seed=2 +cycles=100000",
-      "+test=slots +cycles=120000"
+      "+test=slots +cycles=120000",
+      "+test=hot_bank"
     ]
   },
   "spec": "doc/interface.rst",

@@ -236,7 +236,9 @@ and a book record of kind 4 marks the point at which it takes effect.
      - writes the limits, disables the maker and sweeps all its slots
 
 No execution is granted while a configuration is applied. Mass quotes behind a
-configuration in the stream wait for it, including its wait for a sweep.
+configuration in the stream wait for it, including its wait for a sweep. An enabling that
+waits for a sweep does not hold issue. Requests go on issuing and being granted while the
+walk runs, and only the application that follows the walk holds issue.
 
 Execution request and grant
 ---------------------------
@@ -470,8 +472,16 @@ write-back in its bank, while an earlier execution on the same slot is still in 
 pipeline, while nine or more series moves wait to be applied to the window snapshots, and
 while the trip event queue is full. Up to two waiting mass quotes commit
 back to back. Waiting requests are then served until the request port is idle for a
-cycle, or for 32 cycles at most, before the next message. With ``book_tready`` and ``trip_ready`` high and no tick
-or enabling in progress, every request is granted within 200 cycles of its acceptance.
+cycle, or for 32 cycles at most, before the next message.
+
+With ``book_tready`` and ``trip_ready`` high, no tick in progress and no enabling being
+applied, every request is granted within 200 cycles of its acceptance, plus the bank
+excess of each mass quote that commits after the acceptance or is committing at it. A
+commit sends two entries a cycle, and one bank takes an entry every 3 cycles. A message
+that puts m of its n entries on one bank, and no more on any other, therefore has a bank
+excess of 3m - ceil(n/2) cycles where that is positive, and 0 otherwise. Messages on
+random slots have little or none. An enabling that still waits for a sweep is not being
+applied, so requests accepted during that wait are granted within the same bound.
 
 The sustained rate is at least 1.2 quote entries per cycle over 64-entry messages on
 random slots, with one execution request every four cycles.

@@ -15,6 +15,7 @@ module pelmo_mmp_tb;
   localparam real RATE_BOUND = 1.2;
   localparam int WALK_BOUND = 400;
   localparam int SWEEP_BOUND = 4200;
+  localparam int WALK_MIN_CYCLES = 256 * 8;
   localparam int COMMIT_PAUSE = 100;
   localparam int EGRESS_MARGIN = 64;
   localparam int QUIET_LIMIT = 1000;
@@ -128,7 +129,8 @@ module pelmo_mmp_tb;
   int next_id;
   int next_tag;
   int max_latency;
-  bit bound_check;
+  int max_wait;
+  int excused_cycle;
   bit walk_deadline_check;
   bit trace;
 
@@ -204,10 +206,16 @@ module pelmo_mmp_tb;
         model.grant(exec_grant_data, cycle);
         check_model();
         progress_cycle = cycle;
-        if (bound_check && model.last_latency > GRANT_BOUND) begin
-          fail($sformatf("grant %0d cycles after acceptance, over the bound of %0d", model.last_latency, GRANT_BOUND));
-        end
         if (model.last_latency > max_latency) max_latency = model.last_latency;
+        if (model.last_wait > max_wait) max_wait = model.last_wait;
+      end
+      if (model.requests.size() != 0 && model.requests[0].cycle > excused_cycle) begin
+        int allowed;
+        allowed = GRANT_BOUND + model.commit_excess_total - model.requests[0].excess_base;
+        if (cycle - model.requests[0].cycle > allowed) begin
+          fail($sformatf("request (%s) accepted in cycle %0d not granted within %0d cycles",
+                         request_text(model.requests[0].data), model.requests[0].cycle, allowed));
+        end
       end
       if (trip_valid) begin
         if (trip_waiting) begin
@@ -285,6 +293,12 @@ module pelmo_mmp_tb;
         tick_cycle = cycle;
         ready_after_tick = 0;
       end
+    end
+
+    // the grant bound holds only with both readys high, no tick and no enabling applied
+    if (!book_tready || !trip_ready || tick || reset_state != 0 || (tick_cycle != 0 && !ready_after_tick) ||
+        model.enabling_applied(WALK_MIN_CYCLES)) begin
+      excused_cycle = cycle;
     end
     -> stepped;
   endtask
@@ -552,6 +566,7 @@ module pelmo_mmp_tb;
   `include "reset.svh"
   `include "mix.svh"
   `include "slots.svh"
+  `include "hot_bank.svh"
 
   initial begin
     int limit_cycles;
@@ -590,7 +605,8 @@ module pelmo_mmp_tb;
     next_id = 1;
     next_tag = 0;
     max_latency = 0;
-    bound_check = 0;
+    max_wait = 0;
+    excused_cycle = 0;
     last_quote_accept = 0;
     last_request_accept = 0;
     progress_cycle = 0;
@@ -630,6 +646,7 @@ module pelmo_mmp_tb;
       "reset": run_reset();
       "mix": run_mix();
       "slots": run_slots();
+      "hot_bank": run_hot_bank();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -638,8 +655,8 @@ module pelmo_mmp_tb;
     if (book_tvalid || trip_valid || exec_grant_valid) fail("output valid after the drain");
     model.finish();
     check_model();
-    $display("run %s: %0d grants (%0d granted), %0d trips, %0d entries committed, longest grant %0d cycles",
-             test_name, model.grants, model.granted, model.trips, model.entries_committed, max_latency);
+    $display("run %s: %0d grants (%0d granted), %0d trips, %0d entries committed, longest grant %0d cycles, %0d without bank excess",
+             test_name, model.grants, model.granted, model.trips, model.entries_committed, max_latency, max_wait);
     if (!finished) begin
       finished = 1;
       $display("BENCH PASS");

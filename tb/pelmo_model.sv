@@ -4,6 +4,8 @@ package pelmo_model_pkg;
   localparam int MAKERS = 64;
   localparam int BUCKETS = 16;
   localparam int NO_TICK = -1000;
+  localparam int NO_JOIN = -1;
+  localparam int BANK_ENTRY_CYCLES = 3;
 
   typedef struct {
     bit valid;
@@ -30,6 +32,7 @@ package pelmo_model_pkg;
     bit [63:0] data;
     int cycle;
     int tick;
+    int excess_base;
   } request_t;
 
   // message outcomes, by identifier
@@ -166,22 +169,29 @@ package pelmo_model_pkg;
     // cycle of the current call, and of the latest maker to join a sweep walk
     int now;
     int last_join;
+    int join_cycle[MAKERS];
     int trip_cycle;
     int quotes_resolved;
 
     // results and counts
     string errors[$];
     int last_latency;
+    int last_wait;
     int last_status;
     bit last_trip;
     int grants;
     int granted;
     int trips;
     int entries_committed;
+    int commit_excess_total;
+    int commit_excess;
     int deletes_seen[MAKERS];
     int delete_beats;
     int delete_pairs;
     int last_delete_slot;
+    bit delete_order_check;
+    int order_row;
+    int order_bank;
     int records_seen;
     int updates_seen;
 
@@ -206,6 +216,7 @@ package pelmo_model_pkg;
         percentage_limit[m] = 0;
         series_limit[m] = 0;
         clear_window(m);
+        join_cycle[m] = NO_JOIN;
       end
       tick_count = 0;
       in_packet = 0;
@@ -218,6 +229,16 @@ package pelmo_model_pkg;
       trip_events.delete();
       commit_records.delete();
       commit_active = 0;
+      commit_excess_total = 0;
+      commit_excess = 0;
+      delete_order_check = 0;
+    endfunction
+
+    // deletes that egress holds together leave lowest-numbered bank first
+    function void judge_delete_order(bit on);
+      delete_order_check = on;
+      order_row = -1;
+      order_bank = -1;
     endfunction
 
     function void clear_window(int maker);
@@ -415,6 +436,7 @@ package pelmo_model_pkg;
       entry.data = data;
       entry.cycle = cycle;
       entry.tick = tick_count;
+      entry.excess_base = commit_excess_total - (commit_active ? commit_excess : 0);
       requests.push_back(entry);
     endfunction
 
@@ -542,6 +564,7 @@ package pelmo_model_pkg;
       expected = execute(entry);
       grants++;
       last_latency = cycle - entry.cycle;
+      last_wait = last_latency - (commit_excess_total - entry.excess_base);
       last_status = expected[18:16];
       last_trip = expected[19];
       if (expected[18:16] == 0) granted++;
@@ -555,6 +578,7 @@ package pelmo_model_pkg;
 
     function void sweep(int maker);
       last_join = now;
+      join_cycle[maker] = now;
       for (int s = 0; s < SLOTS; s++) begin
         if (slots[s].valid && slots[s].maker == maker) pending_delete[s] = maker;
       end
@@ -665,7 +689,26 @@ package pelmo_model_pkg;
         commit_records.push_back(update_record(message.maker, id, message.entries[i]));
       end
       entries_committed += message.entries.size();
+      commit_excess = bank_excess(message.entries);
+      commit_excess_total += commit_excess;
       commit_active = 1;
+    endfunction
+
+    // A commit sends two entries a cycle, and one bank takes an entry every
+    // BANK_ENTRY_CYCLES. The cycles by which a message's busiest bank outlasts
+    // that pace lengthen the wait of requests behind it.
+    function int bank_excess(entry_t entries[$]);
+      int count[16];
+      int busiest;
+      int excess;
+      busiest = 0;
+      foreach (count[b]) count[b] = 0;
+      foreach (entries[i]) begin
+        count[entries[i].slot & 15]++;
+        if (count[entries[i].slot & 15] > busiest) busiest = count[entries[i].slot & 15];
+      end
+      excess = BANK_ENTRY_CYCLES * busiest - (entries.size() + 1) / 2;
+      return excess > 0 ? excess : 0;
     endfunction
 
     function void apply_entry(int maker, entry_t entry);
@@ -721,6 +764,13 @@ package pelmo_model_pkg;
       end
       pending_delete.delete(slot);
       deletes_seen[maker]++;
+      if (delete_order_check) begin
+        if (slot / 16 == order_row && slot % 16 <= order_bank) begin
+          fail($sformatf("delete of row %0d bank %0d after bank %0d of the same row", slot / 16, slot % 16, order_bank));
+        end
+        order_row = slot / 16;
+        order_bank = slot % 16;
+      end
       last_delete_slot = slot;
       if (slots[slot].valid && slots[slot].maker == maker) slots[slot] = '{default: 0};
     endfunction
@@ -829,6 +879,18 @@ package pelmo_model_pkg;
         enabled[maker] = 0;
         sweep(maker);
       end
+    endfunction
+
+    // An enabling at the head of the stream is applied once no walk covers its maker. A
+    // walk covers a maker for 256 rows after it joins, at walk_cycles or more, so the
+    // application cannot start earlier than that.
+    function bit enabling_applied(int walk_cycles);
+      pelmo_message message;
+      if (stream_queue.size() == 0) return 0;
+      message = stream_queue[0];
+      if (!message.is_config || !message.enable) return 0;
+      if (enabled[message.maker] && !tripped[message.maker]) return 0;
+      return join_cycle[message.maker] == NO_JOIN || now >= join_cycle[message.maker] + walk_cycles;
     endfunction
 
     // queries for stimulus

@@ -14,7 +14,6 @@ task automatic run_latency();
   wait_idle();
 
   // one request at a time, each after the port and pipeline are idle
-  bound_check = 1;
   max_latency = 0;
   for (int bank = 0; bank < 16; bank++) begin
     bank_latency[bank] = 0;

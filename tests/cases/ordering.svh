@@ -197,6 +197,48 @@ task automatic config_pairs();
   end
 endtask
 
+localparam int SERVICE_GRANTS = 16;
+
+// Six messages of maker 2 wait while maker 3 offers a request in every cycle. At most two
+// messages commit back to back, and the waiting requests are then served before the next
+// one, so of any two gaps between the packets at least one holds a run of grants.
+task automatic service_between_messages();
+  entry_t slots[$];
+  int gaps[$];
+  int grants_after;
+  int sent;
+  bit was_active;
+  for (int i = 0; i < 64; i++) slots.push_back(make_entry(slot_of(246 + i / NUM_BANKS, i % NUM_BANKS), 250, 1023, 251, 1023));
+  quote(3, slots);
+  wait_idle();
+  for (int m = 0; m < 6; m++) begin
+    entry_t list[$];
+    for (int i = 0; i < 64; i++) list.push_back(make_entry(slot_of($urandom_range(160, 199), $urandom_range(0, NUM_BANKS - 1)), 260, 5, 261, 5));
+    quote(2, list);
+  end
+  was_active = 0;
+  grants_after = model.grants;
+  sent = 0;
+  while (gaps.size() < 6 || model.commit_active) begin
+    while (request_queue.size() < 4) begin
+      send_request(3, slots[sent % 64].slot, (sent / 64) % 2, 250 + (sent / 64) % 2, 1);
+      sent++;
+    end
+    @(stepped);
+    if (model.commit_active && !was_active) gaps.push_back(model.grants - grants_after);
+    if (!model.commit_active && was_active) grants_after = model.grants;
+    was_active = model.commit_active;
+  end
+  wait_idle();
+  for (int k = 1; k + 1 < gaps.size(); k++) begin
+    $display("service: gaps %0d and %0d", gaps[k], gaps[k + 1]);
+    if (gaps[k] < SERVICE_GRANTS && gaps[k + 1] < SERVICE_GRANTS) begin
+      fail($sformatf("%0d and %0d grants between three messages in a row, with a request offered in every cycle",
+                     gaps[k], gaps[k + 1]));
+    end
+  end
+endtask
+
 task automatic run_ordering();
   entry_t list[$];
   int id;
@@ -402,4 +444,5 @@ task automatic run_ordering();
 
   run_pipeline_cases();
   config_pairs();
+  service_between_messages();
 endtask

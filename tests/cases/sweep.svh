@@ -154,6 +154,74 @@ task automatic busy_rows(int maker, int first_row, int count, int price);
   end
 endtask
 
+// With no other traffic, every bank offers its delete of a row in the same cycle, and
+// egress takes the lowest-numbered banks first, so the deletes of each row leave in bank
+// order. One row leaves out every third bank.
+task automatic quiet_walk_order();
+  entry_t list[$];
+  int config_id;
+  enable_maker(15, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle();
+  for (int row = 120; row < 124; row++) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (row != 121 || bank % 3 != 2) list.push_back(make_entry(slot_of(row, bank), 140, 100, 141, 100));
+    end
+  end
+  quote(15, list);
+  wait_idle();
+  model.judge_delete_order(1);
+  send_config(15, 0, FULL_LIMIT, FULL_LIMIT, 511, config_id);
+  wait_idle();
+  model.judge_delete_order(0);
+  if (model.deletes_seen[15] != list.size()) begin
+    fail($sformatf("quiet walk deleted %0d slots, %0d expected", model.deletes_seen[15], list.size()));
+  end
+endtask
+
+// Maker 59 trips, and its enabling follows the tripping request by 0 to 12 cycles. The
+// enabling waits for the walk without holding issue, so the requests of maker 54 that
+// flow meanwhile are held to the grant bound while the deletes of maker 59 leave.
+task automatic enable_behind_trip(int delay);
+  entry_t list[$];
+  int start;
+  int accepted;
+  int config_id;
+  int during_walk;
+  for (int bank = 0; bank < NUM_BANKS; bank++) list.push_back(make_entry(slot_of(16 * bank + delay, bank), 190, 10, 191, 10));
+  quote(59, list);
+  wait_idle();
+  start = last_request_accept;
+  send_request(59, list[delay % NUM_BANKS].slot, 0, 190, 1);
+  if (delay == 0) send_config(59, 1, 0, FULL_LIMIT, 511, config_id);
+  while (last_request_accept == start) @(stepped);
+  accepted = last_request_accept;
+  while (cycle < accepted + delay - 1) @(stepped);
+  if (delay != 0) send_config(59, 1, 0, FULL_LIMIT, 511, config_id);
+
+  during_walk = 0;
+  for (int i = 0; model.message_outcome(config_id) != OUTCOME_APPLIED; i++) begin
+    if (i % 3 == 0) send_request(54, slot_of(254 + i % 2, (i / 2) % NUM_BANKS), (i / 32) % 2, 192 + (i / 32) % 2, 1);
+    @(stepped);
+    if (exec_grant_valid && model.pending_deletes_of(59) != 0) during_walk++;
+  end
+  wait_idle();
+  expect_tripped(59, 0, $sformatf("enabled %0d cycles behind the tripping request", delay));
+  $display("enable behind trip, delay %0d: %0d grants while the walk deleted", delay, during_walk);
+endtask
+
+task automatic enable_behind_trips();
+  entry_t list[$];
+  enable_maker(54, FULL_LIMIT, FULL_LIMIT, 511);
+  enable_maker(59, 0, FULL_LIMIT, 511);
+  wait_idle();
+  for (int i = 0; i < 2 * NUM_BANKS; i++) list.push_back(make_entry(slot_of(254 + i % 2, i / 2), 192, 1023, 193, 1023));
+  quote(54, list);
+  for (int delay = 0; delay <= 12; delay++) enable_behind_trip(delay);
+  foreach (list[i]) list[i] = make_entry(list[i].slot, 0, 0, 0, 0);
+  quote(54, list);
+  wait_idle();
+endtask
+
 task automatic run_sweep();
   entry_t list[$];
   int id;
@@ -161,6 +229,8 @@ task automatic run_sweep();
   int granted_before;
   int trips_before;
   int deletes_before;
+
+  enable_behind_trips();
 
   // a second maker trips in mid-walk and joins it (L3)
   enable_maker(3, 0, FULL_LIMIT, 511);
@@ -352,6 +422,7 @@ task automatic run_sweep();
   end
 
   run_walk_cases();
+  quiet_walk_order();
   $display("sweep: %0d delete beats, %0d with two deletes", model.delete_beats, model.delete_pairs);
   // the walks above find deletes in many banks of each row, so most beats must carry two
   if (2 * model.delete_pairs < model.delete_beats) fail("delete records do not go two to a beat");

@@ -20,6 +20,32 @@ task automatic tick_behind_config(int offset);
   pulse_tick();
 endtask
 
+localparam int LONG_CONTRACTS = 512 * 1023;
+localparam int LONG_PERCENTAGE = 512 * 2046;
+
+// Executions of the whole quoted size by maker 19, one every other cycle so that each
+// takes its base totals from the registered choice, never from the execution just before.
+// Each message quotes the same 64 slots again and is executed on both sides.
+task automatic long_batch(int messages, int expected_tick);
+  if (model.tick_count != expected_tick) begin
+    fail($sformatf("long batch planned for tick %0d runs at tick %0d", expected_tick, model.tick_count));
+  end
+  for (int m = 0; m < messages; m++) begin
+    entry_t list[$];
+    for (int row = 8; row < 72; row++) list.push_back(make_entry(slot_of(row, (row + 5) % NUM_BANKS), 190, 1023, 191, 1023));
+    quote(19, list);
+    wait_idle();
+    for (int side = 0; side < 2; side++) begin
+      foreach (list[i]) begin
+        send_request(19, list[i].slot, side, 190 + side, 1023);
+        wait_cycles(2);
+      end
+    end
+    wait_idle();
+  end
+  expect_tripped(19, 0, $sformatf("%0d executions of 1023 at tick %0d, at most the limits", 128 * messages, expected_tick));
+endtask
+
 task automatic run_window();
   entry_t list[$];
   int accepted;
@@ -35,6 +61,7 @@ task automatic run_window();
   enable_maker(27, 0, FULL_LIMIT, 511);
   enable_maker(28, FULL_LIMIT, FULL_LIMIT, 511);
   enable_maker(29, 100, FULL_LIMIT, 511);
+  enable_maker(19, LONG_CONTRACTS, LONG_PERCENTAGE, 511);
   wait_idle();
   list = {make_entry(slot_of(1, 10), 10, 1000, 11, 1000), make_entry(slot_of(1, 11), 10, 1000, 11, 1000),
           make_entry(slot_of(1, 12), 10, 1000, 11, 1000), make_entry(slot_of(1, 13), 10, 1000, 11, 1000)};
@@ -81,6 +108,7 @@ task automatic run_window();
   wait_idle();
   hit_rows(28, 3, 280);
   wait_idle();
+  long_batch(4, 1);
 
   // Ticks 2 to 10, then series A, B and C again. Before tick 4 every row is hit again,
   // so the moves out of bucket 0 queue decrements while the tick comes.
@@ -148,6 +176,10 @@ task automatic run_window();
   end
   wait_idle();
 
+  // The oldest bucket is now the one of tick 2, whose snapshot holds the first batch, and
+  // the cumulative contracts pass 2^19 in this batch.
+  long_batch(4, 17);
+
   // Enabling again clears every snapshot. The snapshots of buckets 11 and 15 were taken
   // with 60 contracts counted, and at tick 26 bucket 11 is the oldest in the window.
   send_config(26, 0, 100, FULL_LIMIT, 511, id);
@@ -163,4 +195,21 @@ task automatic run_window();
   send_request(26, slot_of(4, 14), 0, 10, 51);
   wait_idle();
   expect_tripped(26, 1, "101 contracts after enabling again");
+
+  // Two more batches, then the cumulative percentage of maker 19 wraps past 2^22 in the
+  // last one. One more execution of 1023 then reaches the contracts limit exactly and
+  // goes one over the percentage limit.
+  while (model.tick_count < 33) pulse_tick();
+  long_batch(4, 33);
+  while (model.tick_count < 49) pulse_tick();
+  long_batch(4, 49);
+  while (model.tick_count < 65) pulse_tick();
+  long_batch(2, 65);
+  send_config(19, 1, 257 * 1023, 257 * 2046 - 1, 511, id);
+  list = {make_entry(slot_of(72, 77 % NUM_BANKS), 190, 1023, 191, 1023)};
+  quote(19, list);
+  wait_idle();
+  send_request(19, slot_of(72, 77 % NUM_BANKS), 0, 190, 1023);
+  wait_idle();
+  expect_tripped(19, 1, "percentage one over its limit after the cumulative total wrapped");
 endtask

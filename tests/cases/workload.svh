@@ -12,7 +12,6 @@ task automatic run_workload();
   for (int m = 0; m < makers; m++) enable_maker(m, FULL_LIMIT, FULL_LIMIT, 511);
   wait_idle();
 
-  bound_check = 1;
   start = cycle;
   window_cycles = 4000;
   window_start = start + 1500;
