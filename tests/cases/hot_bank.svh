@@ -28,5 +28,15 @@ task automatic run_hot_bank();
       @(stepped);
     end
     wait_idle();
+
+    // every entry of the round must have reached its bank
+    for (int row = 0; row <= 200; row++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (model.slots[slot_of(row, bank)].valid && remaining_of(slot_of(row, bank), 0) > 0) begin
+          send_at_price(slot_of(row, bank), 0, 1);
+        end
+      end
+    end
+    wait_idle();
   end
 endtask

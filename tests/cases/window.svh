@@ -46,6 +46,48 @@ task automatic long_batch(int messages, int expected_tick);
   expect_tripped(19, 0, $sformatf("%0d executions of 1023 at tick %0d, at most the limits", 128 * messages, expected_tick));
 endtask
 
+// Maker 30 quotes both sides of both entry lanes with the leading one of the size at
+// every position, and executes each side once. Its percentage limit is the exact sum, so
+// a reciprocal that is off in any lane, side or position trips the maker early or leaves
+// the last execution, two units over the limit, untripped.
+task automatic reciprocal_sweep();
+  entry_t list[$];
+  int quantity[$];
+  int total;
+  for (int lead = 0; lead < 10; lead++) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      int bid_size;
+      int ask_size;
+      bid_size = (1 << lead) | $urandom_range(0, (1 << lead) - 1);
+      ask_size = (2 << lead) - 1 - $urandom_range(0, (1 << lead) - 1);
+      list.push_back(make_entry(slot_of(80 + lead, 4 + lane), 300, bid_size, 301, ask_size));
+      quantity.push_back(bid_size);
+      quantity.push_back($urandom_range(1, ask_size));
+    end
+  end
+  total = 0;
+  foreach (list[i]) begin
+    total += percentage_increment(quantity[2 * i], list[i].bid_size);
+    total += percentage_increment(quantity[2 * i + 1], list[i].ask_size);
+  end
+  list.push_back(make_entry(slot_of(90, 4), 300, 1023, 301, 1023));
+  enable_maker(30, FULL_LIMIT, total, 511);
+  wait_idle();
+  quote(30, list);
+  wait_idle();
+  for (int i = 0; i < 20; i++) begin
+    send_request(30, list[i].slot, 0, 300, quantity[2 * i]);
+    wait_cycles(2);
+    send_request(30, list[i].slot, 1, 301, quantity[2 * i + 1]);
+    wait_cycles(2);
+  end
+  wait_idle();
+  expect_tripped(30, 0, $sformatf("40 executions at the exact percentage limit of %0d", total));
+  send_request(30, slot_of(90, 4), 0, 300, 1);
+  wait_idle();
+  expect_tripped(30, 1, "one contract over the exact percentage limit");
+endtask
+
 task automatic run_window();
   entry_t list[$];
   int accepted;
@@ -212,4 +254,6 @@ task automatic run_window();
   send_request(19, slot_of(72, 77 % NUM_BANKS), 0, 190, 1023);
   wait_idle();
   expect_tripped(19, 1, "percentage one over its limit after the cumulative total wrapped");
+
+  reciprocal_sweep();
 endtask
