@@ -264,10 +264,132 @@ Testbench mutants
 -----------------
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20 in control
-logic, and the testbench must catch 26 and 14 of them. Draws 11 and 12, and then draw 13,
-were taken to find where the bench was weak, and their survivors were answered with cases
-and bench rules written from the interface and the units chapter. Draw 14 is held out, and
-no test was written against it.
+logic, and the testbench must catch 26 and 14 of them. Draws 11 to 16 were taken to find
+where the bench was weak. Each of draws 13 to 16 was first run as a held-out draw, against
+which no test had been written, and its survivors were then answered with cases and bench
+rules written from the interface and the units chapter. Draw 17 is the last held-out draw.
+
+.. list-table:: Each draw when first held out
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - run
+   * - 13
+     - 24 of 30 (80%)
+     - 17 of 20 (85%)
+     - ``build/tb_mut/seed13``
+   * - 14
+     - 25 of 30 (83%)
+     - 15 of 20 (75%)
+     - ``build/tb_mut2/seed14``
+   * - 15
+     - 24 of 30 (80%)
+     - 19 of 20 (95%)
+     - ``build/lead_mut/old/seed15``
+   * - 16
+     - 23 of 30 (77%)
+     - 14 of 20 (70%)
+     - ``build/lead_mut/pass2/seed16``
+   * - 17
+     - 27 of 30 (90%)
+     - 12 of 20 (60%)
+     - ``build/lead_mut/seed17``
+
+The final bench gives these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - run
+     - role
+   * - default
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - ``build/lead_mut/final``
+     - survivors answered before draw 11
+   * - 11
+     - 26 of 30 (87%)
+     - 15 of 20 (75%)
+     - ``build/lead_mut/seed11``
+     - tests written against it
+   * - 12
+     - 26 of 30 (87%)
+     - 16 of 20 (80%)
+     - ``build/lead_mut/seed12``
+     - tests written against it
+   * - 13
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - ``build/lead_mut/seed13``
+     - tests written against it
+   * - 14
+     - 26 of 30 (87%)
+     - 17 of 20 (85%)
+     - ``build/lead_mut/seed14``
+     - tests written against it
+   * - 15
+     - 25 of 30 (83%)
+     - 19 of 20 (95%)
+     - ``build/lead_mut/seed15``
+     - tests written against it
+   * - 16
+     - 25 of 30 (83%)
+     - 14 of 20 (70%)
+     - ``build/lead_mut/seed16``
+     - tests written against it
+   * - 17
+     - 27 of 30 (90%)
+     - 12 of 20 (60%)
+     - ``build/lead_mut/seed17``
+     - held out
+
+Each run is ``signoff run signoff/pelmo_mmp.toml -j 4 --only lock,design,bench,mutants``
+with ``--seed N`` and ``--out build/lead_mut/seedN``, and the default draw adds
+``coverage`` with ``--out build/lead_mut/final``. They ran on commit df5dbba, four at a
+time, in 10 to 12 minutes each (beside the clean-checkout sign-off run signoff-13 for the last four). The bench check passed all twelve bench runs in
+each, with 3.97 to 5.09 seconds of simulation for the twelve together (figure
+``rtl_simulation_s``) against the 40 seconds allowed. The default draw's run gives
+coverage of 1,204 of 1,204 lines and 472 of 472 branches (100%).
+
+The final bench passes both bars on the default draw and on draws 11 to 14. Draws 15 and
+16 stay at 25 of 30 over all modules, one short of the bar. The held-out draw 17 passes
+over all modules with 27 of 30 and fails in control logic with 12 of 20, two short of the
+bar of 14. Draws 13 to 16 reached 23 to 25 of 30 when first held out.
+
+Most survivors that the final bench leaves change no specified output. Of those of draws
+14, 15 and 16, four, five and five change no output (listed below with their reasons,
+none proved), change only timing that the interface leaves free, or change an output only
+after the tick number wraps, which the bench cannot reach. The command counts each of them
+as a miss, since it does not try survivors for equivalence at this size, so a draw with
+five such mutants misses the bar of 26 whatever the bench does.
+
+No test was written against draw 17. Reading its survivors gives this, and none of it was
+proved:
+
+- Over all modules, bit 60 of the counter file's read data stuck at 0 (bit 18 of the
+  cumulative contracts) is a weakness of the bench. The long batches of maker 19 expect
+  no trip at their contracts limit and a trip only on percentage, so a cumulative total
+  that loses 2^18 lowers the window unseen. A case that trips on contracts right after
+  the cumulative total crosses a power of two would answer it. The other two, bank 7's
+  ``stamp_valid`` stuck at 1 in ``expired`` and a constant of ``second_delete`` in
+  ``book_egress``, were not worked out. The first only rewrites a slot with no record
+  as it was.
+- In control logic, six survivors look like those of the table below: protection's own
+  wait for a sweep before an enabling, which the scheduler already keeps, the result
+  gate held open, the limit file read at idle cycles, ``hold_load`` cut off in bank 9, a
+  snapshot write enable raised without its chip enable, and the reset value of
+  ``config_index``, which the wait state sets before every use. ``!tail`` cut off in the
+  scheduler's hold only delays executions that could issue in a commit's tail. The
+  last, ``commit_a_valid`` stuck at 1 in the FIFO load of bank 13, was not caught by a
+  trial of ``hot_bank`` with bank 13 as the hot bank either (``build/lead_hot/m17``), and
+  its effect was not worked out.
+
+Earlier runs, on the bench as it stood after each pass, gave these results:
 
 .. list-table::
    :header-rows: 1
@@ -316,27 +438,76 @@ no test was written against it.
      - 25 of 30 (83%)
      - 15 of 20 (75%)
      - ``build/tb_mut2/seed14``
-     - held out
-   * - 14
+     - held out then
+   * - 14, before
      - 25 of 30 (83%)
      - 15 of 20 (75%)
      - ``build/lead_seed14``
-     - held out, run again on the final bench
+     - held out then, tests written against it since
    * - default
      - 27 of 30 (90%)
      - 15 of 20 (75%)
      - ``build/tb_mut3/final``
      - its survivors answered before draw 11
+   * - 11, draw 14 pass
+     - 26 of 30 (87%)
+     - 15 of 20 (75%)
+     - ``build/tb14/seed11``
+     - tests written against it
+   * - 12, draw 14 pass
+     - 26 of 30 (87%)
+     - 16 of 20 (80%)
+     - ``build/tb14/seed12``
+     - tests written against it
+   * - 13, draw 14 pass
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - ``build/tb14/seed13``
+     - tests written against it
+   * - 14, draw 14 pass
+     - 26 of 30 (87%)
+     - 17 of 20 (85%)
+     - ``build/tb14/seed14``
+     - tests written against it
+   * - default, bank excess
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - ``build/lead_mut/old/final``
+     - its survivors answered before draw 11
+   * - 14, bank excess
+     - 26 of 30 (87%)
+     - 17 of 20 (85%)
+     - ``build/lead_mut/old/seed14``
+     - tests written against it
+   * - 15, draw 15 pass
+     - 25 of 30 (83%)
+     - 19 of 20 (95%)
+     - ``build/lead_mut/pass2/seed15``
+     - tests written against it
+   * - default, draw 15 pass
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - ``build/lead_mut/pass2/final``
+     - its survivors answered before draw 11
 
-Each run is ``signoff run signoff/pelmo_mmp.toml -j 4 --only lock,design,bench,mutants``
-with ``--seed N`` and ``--out build/tb_mut2/seedN``, and the default draw adds ``coverage``
-with ``--out build/tb_mut2/final``. The last case below was added afterwards, and draw 12
-and the default draw were run again with it into ``build/tb_mut3``. The rows marked before were run on the bench as it
-stood before the cases below, with the same command and folder, which the later run then
-emptied. The row of draw 13 before comes from the earlier pass, in
-``build/tb_mut/seed13``. The run of the default draw also gives coverage of 1,204 of 1,204 lines and 472 of
-472 branches (100%). The command reports 5.04 seconds of simulation for the eleven bench runs together
-(figure ``rtl_simulation_s``), against the 40 seconds allowed.
+The rows of the draw 14 pass ran on the bench with the general grant bound at a flat 200
+cycles and without ``hot_bank``, with ``--out build/tb14/seedN``. The rows marked bank
+excess ran on commit 45bbfcc without its last case, and those of the draw 15 pass on
+commit 45bbfcc, with ``--out build/lead_mut/seedN``, and were then moved aside into
+``old`` and ``pass2``.
+
+Each of the runs above the draw 14 pass is ``signoff run signoff/pelmo_mmp.toml -j 4 --only
+lock,design,bench,mutants`` with ``--seed N`` and ``--out build/tb_mut2/seedN``, and the
+default draw adds ``coverage`` with ``--out build/tb_mut2/final``. The last case of the
+draw 13 list below was added afterwards, and draw 12 and the default draw were run again
+with it into ``build/tb_mut3``. The rows marked before were run on the bench as it stood
+before the cases of their pass, with the same command and folder, which the later run then
+emptied. The row of draw 13 before comes from the earlier pass, in ``build/tb_mut/seed13``.
+Both rows of draw 14 were run while it was held out, the second on the bench of the draw 13
+pass in ``build/lead_seed14``. The run of the default draw also gives coverage of 1,204 of
+1,204 lines and 472 of 472 branches (100%). The command reported 5.04 seconds of
+simulation for the eleven runs of the draw 13 bench together (figure
+``rtl_simulation_s``).
 
 Earlier cases added for the survivors of draws 11 and 12 are these:
 
@@ -352,7 +523,7 @@ Earlier cases added for the survivors of draws 11 and 12 are these:
   (``slots``)
 - most delete beats of the sweep run must carry two records (``sweep``)
 
-The cases of this pass are these:
+Cases added for the survivors of draw 13 are these:
 
 - the sustained rate of 1.2 entries a cycle must hold in each of three windows of 4,000
   cycles (about 80 messages each), not only over the whole run (``workload``)
@@ -371,6 +542,73 @@ The cases of this pass are these:
   free cycle, on each bank in turn, so that every bank holds a walk write for two cycles or
   more (``slots``)
 
+Cases and rules added for the survivors of draw 14 are these:
+
+- The grant bound is judged for every request in every run, and no longer only in
+  ``latency`` and ``workload``. A run fails when a request has had no grant 200 cycles
+  after its acceptance, plus the bank excess of each message committed meanwhile (see
+  below), unless since its acceptance ``book_tready`` or
+  ``trip_ready`` was low, a tick was in progress (until ``exec_req_ready`` rises again), a
+  reset was applied or an enabling was being applied. An enabling at the head of the
+  stream counts as applied only from 2,048 cycles (256 rows at 8 cycles) after its maker
+  joined a walk, the earliest end of that walk, so its wait for the walk is held to the
+  bound. In run seed14 the rule caught mutant 22 of draw 14 (``land_odd[7]`` stuck at 1
+  in ``older``) in ``+test=reset +seed=7``, with a request of maker 1 not granted 200
+  cycles after its acceptance.
+- An enabling of maker 59 follows its tripping request by 0 to 12 cycles, one attempt
+  with its whole walk for each delay, while maker 54 sends a request every third cycle
+  (``sweep``). Those requests are held to the grant bound while the deletes of maker 59
+  leave, and in run seed14 about 500 of them were granted during each walk. The case was
+  written for mutant 24 and does not catch it (see below). It fails on mutant 33 of the
+  draw 14 build (``build/tb14/obj``), which lies outside the draw and inverts the enabling
+  term of ``enable_waits``, with a request of maker 54 not granted 200 cycles after its
+  acceptance.
+- Six messages of maker 2 wait while maker 3 offers a request in every cycle
+  (``ordering``). At most two messages commit back to back and the waiting requests are
+  then served, so of any two gaps between the message packets one must hold 16 grants or
+  more. The RTL gave 0 and 40 or 41 grants in turn in run seed14. This answers mutant 104
+  of draw 14 (``port_empty`` stuck at 1 at the scheduler), which gave 0 and 6 and failed
+  in the same run.
+- Maker 19 executes the whole quoted size of 1023 one execution every other cycle, 512
+  times at tick 1 and again at ticks 17, 33 and 49, and 256 times at tick 65, with its
+  limits equal to the totals of 512 executions (``window``). Its cumulative contracts pass
+  2^19 in the second batch, and its cumulative percentage wraps past 2^22 in the last. A
+  final execution then reaches a new contracts limit exactly and goes one over the
+  percentage limit. At tick 17 the oldest bucket is the one of tick 2, which snapshot
+  macro 2 holds. This answers mutant 25 of draw 14 (bit 19 of the base contracts stuck
+  at 0), which tripped the maker at the 129th execution of the second batch, and mutant
+  108 (the issue condition inverted in the address of snapshot macro 2), which tripped it
+  at the first.
+- The bench's grant bound was restated with the bank excess, and ``+test=hot_bank`` became
+  a bench run (see the end of this section).
+
+A case added for the survivors of draw 15 is this:
+
+- Maker 15 quotes four rows, one of them without every third bank, and is disabled with
+  no other traffic (``sweep``). Every bank then offers its delete of a row in the same
+  cycle, and egress takes the lowest-numbered banks first (Pelmo-MMP units, section
+  book_egress), so within each row a delete must never follow one of a higher bank. This
+  answers mutant 5 of draw 15 (``!first_found`` inverted in the logic of ``second_delete``
+  in ``book_egress``), which sent the delete of bank 4 with that of bank 0 and the one of
+  bank 1 after them, and failed on a build of the draw 15 netlist with the new bench
+  (``build/lead_hot/mobj``, ``+test=sweep +cycles=100000 +signoff_mutant=5``).
+
+Cases added for the survivors of draw 16 are these:
+
+- Maker 30 quotes both sides of both entry lanes with the leading one of the size at each
+  of the ten positions, executes each side once, and has its percentage limit at the
+  exact sum of the 40 increments (``window``). A last execution of one contract must then
+  trip it. This answers mutant 9 of draw 16 (bit 1 of the leading-one position inverted
+  in the odd lane's bid reciprocal), which tripped the maker at the 31st of the 40
+  executions.
+- After each round of ``hot_bank``, one contract is executed on every live slot of the
+  round's messages. This answers mutant 17 of draw 16 (bit 11 of ``free_places - 1``
+  stuck at 0), which lost an odd entry when window place 11 was one of the last two
+  free places, so that its slot kept its old size.
+
+Both were seen to fail on a build of the draw 16 netlist with the new bench
+(``build/lead_hot/m16``), and to pass on the RTL (``build/lead_hot/wobj``).
+
 Some survivors change no output, and the bench cannot catch them. They still count against
 the bars, since the command did not try them for unused differences on a design of this
 size. The reasons below come from reading the RTL, and none was proved.
@@ -380,11 +618,13 @@ size. The reasons below come from reading the RTL, and none was proved.
 
    * - mutant
      - why no output changes
-   * - read condition of ``fakeram_256x128`` stuck at 1 (draw 11, banks 0 and 5)
+   * - read condition of ``fakeram_256x128`` stuck at 1 (draw 11, banks 0 and 5), and
+       ``ce_in`` stuck at 1 in it (draw 14, bank 0)
      - The macro then also loads its read data on write and idle cycles. Every bank slice
        uses the read data only in the cycle after a read, for an execution, a commit or a
        walk row.
-   * - ``ce_in`` stuck at 1 in the write condition of ``fakeram_256x64`` (draw 11)
+   * - ``ce_in`` stuck at 1 in the write condition of ``fakeram_256x64`` (draw 11, snapshot
+       macro 3, and draw 14, snapshot macro 1)
      - Protection raises a snapshot macro's write enable only together with its chip
        enable.
    * - load enable of the staging address and data registers of ``quote_ingress`` stuck at
@@ -410,6 +650,54 @@ size. The reasons below come from reading the RTL, and none was proved.
    * - ``hold_load`` cut off in bank 4 (draw 11, control)
      - A merge write that meets an access is then neither written nor held, and the bank
        slice starts the same operation again from its read.
+   * - condition ``!first_found`` stuck at 0 in the logic of ``first_found`` in
+       ``book_egress``, one bank's step (draw 14)
+     - In the mutated netlist the step selects the earlier ``first_found`` when it is set
+       and 1 when it is not, so it gives 1 for a held bank either way, and the mutant only
+       forces the select.
+   * - ``!restart`` stuck at 1 in ``read_done`` of bank 6 (draw 15)
+     - The term decides only for a walk row that finds nothing to change, when an
+       execution writes back to the same row. The write-back keeps the slot's owner and
+       gives it a current record, so a second read would find nothing to change either.
+   * - reset of ``init_index`` in protection cut off (draw 15)
+     - After its first walk the index has wrapped to 0, so only the power-up value
+       differs. A shorter walk of protection ends before the 256-row walk of the trip
+       sequencer, which sets when the readys rise, and the words it leaves uncleared
+       belong to disabled makers, whose enabling rewrites them before any use.
+   * - enable of the result capture gate in protection stuck at 1 (draw 15)
+     - The gate then stays open. The result registers are read only under their valid
+       bits (``result_granted``), so only power changes, and the bench cannot observe a
+       gate inside the design.
+   * - bit 2 of the held value of ``disable_maker`` inverted (draw 16), and the match of
+       the apply state stuck at 1 in its logic (draw 16, control)
+     - ``disable_maker`` is read only with ``disable_valid``, which rises at the edge that
+       loads it from the configuration.
+   * - bit 127 of the read data of bank 8 stuck at 0 (draw 16)
+     - Bit 127 lies in the slot word's spare field, which every write sets to 0.
+   * - snapshot chip enable stuck at 1 where no read or write is due (draw 16)
+     - The snapshot macros then read at idle cycles. Protection uses their read data only
+       in the cycle after an issue or walk read.
+   * - ``init_done`` of the trip sequencer stuck at 1 at the readys (draw 16), and in the
+       sequencer itself (draw 16, control)
+     - As for ``ready_enable`` above: the readys rise early, every maker is disabled, and
+       commits wait for ``sweep_quiet``.
+   * - the 64-word clear of protection's initialization written at all 256 steps (draw
+       16, control)
+     - The counter and limit addresses wrap, so the same words are written with zero four
+       times.
+   * - reset of ``port_a.valid`` cut off (draw 16, control)
+     - A stale operation after a reset writes one slot, which the initialization walk
+       then clears before the readys rise.
+   * - protection's settle count before a configuration, and the tick's precedence over a
+       configuration, each cut off (draw 16, control)
+     - A trip of the last drained execution covers its maker from the cycle of its trip
+       event, so the settle count decides nothing. A configuration taken in the cycle of
+       a tick only loads the registers that hold it, and is taken again afterwards with
+       the same values.
+   * - ``!restart`` stuck at 1 in ``hold_done`` of bank 15 (draw 14, control)
+     - ``restart`` needs an execution write-back in the same cycle, which makes
+       ``port_free`` low, and ``hold_done`` needs ``port_free`` as well, so the term never
+       decides.
 
 The survivors that can change an output and that the bench does not catch yet are these:
 
@@ -427,17 +715,54 @@ The survivors that can change an output and that the bench does not catch yet ar
 - draw 13: ``hold_done`` stuck at 0 in ``walk_done`` of bank 14. A walk row of bank 14 that
   is held behind an execution then never completes, but no case held a walk write in that
   bank.
-- draw 14, held out: ``ce_in`` stuck at 1 in the write condition of a snapshot macro (the
-  reason given above for draw 11 applies), the condition ``!first_found`` in
-  ``book_egress`` stuck at 0, bit 1 of ``occupied & same_as_odd`` stuck at 1 in the
-  scheduler's ``same_older``, bit 0 of the constant in ``settle_count != 2'd3`` of
-  ``cfg_valid`` inverted, and bit 105 of ``u_protection.base_totals`` stuck at 0. The
-  final bench still leaves these five, so draw 14 stays at 25 of 30. They have not been
-  answered, and no draw 15 has been held out.
+- draw 14: bit 1 of ``occupied & same_as_odd`` stuck at 1 in the scheduler's
+  ``same_older``. An odd entry then also waits for the entry in window place 1, whatever
+  its bank. The order per bank is kept, and the interface bounds no commit time. On the
+  draw 14 build (``build/tb14/obj``) the workload gave 1.243 entries a cycle against 1.242
+  without the mutant, and the hot-bank case below at shares of 0 to 25% gave the same
+  longest grants with and without it (``build/tb14/obj_exp``), so no specified result
+  changed in any case tried.
+- draw 14: bit 0 of the constant in ``settle_count != 2'd3`` of ``cfg_valid`` inverted.
+  The three cycles were meant to let a trip of the last drained execution reach
+  ``sweep_covered``, but the trip sequencer covers a tripping maker from the cycle of its
+  trip event, which is the first cycle in which ``pipe_empty`` is high. The enabling
+  therefore sees the sweep with either count. The mutant offers every enable = 1
+  configuration that does not wait one cycle earlier, which moves its kind 4 record and
+  the grants behind it by a cycle, a timing that the interface leaves free.
+- draw 14, control: the match of ``if (tick_pending)`` stuck at 0 in the logic of
+  ``sweep_pause``. A tick that arrives while a mass quote waits then leaves the sweep
+  paused through the tick drain and walk and until that message commits. Only the time at
+  which deletes leave changes, and every walk of the bench ends well inside its bound of
+  4,200 cycles.
 
-Draws 11, 12 and 13 and the default draw pass both bars. The held-out draw 14 reaches
-25 of 30 over all modules on the final bench, one short of the bar, and passes in
-control logic.
+- draw 15: ``start_scrub`` stuck at 0 as the select of ``walk_row`` in the trip
+  sequencer. Every scrub then visits the sweep's row, so expired records in other rows are
+  not cleared. Such a record reads as recent again only once the 9-bit tick number has
+  wrapped, 512 ticks with no walk in between, since every walk also clears expired records.
+  At the interface's 2,048 cycles between ticks that is over 1,050,000 cycles, which the
+  bench's budget of 40 seconds and the gate-level runs of every bench run cannot afford.
+- draw 16: ``stamp_valid`` inverted in ``expired`` of bank 8. Expired records of bank 8
+  are then never cleared by a scrub or a walk, which, as for mutant 0 of draw 15, shows
+  only after the tick number wraps.
+- draw 15: bit 3 of ``scrub_count`` inverted at the adder. Scrub rows then run almost
+  without pause, which clears expired records sooner than the interface requires and
+  changes only when walks and commits run. Every walk of the bench stays inside its
+  bound, and the outputs match the model.
+
+
+The grant bound first did not hold as the interface stated it, a flat 200 cycles, when
+waiting messages put a large share of their entries on one bank. ``+test=hot_bank`` keeps
+three messages of 64 entries waiting, with a share of their entries on bank 5, while maker
+2 sends requests. With the flat bound lifted in a copy of the bench (``build/tb14/rtl_exp``),
+the longest grant on the RTL was 81, 146, 167, 205 and 459 cycles at shares of 0, 20, 25,
+30 and 100%. A commit sends two entries a cycle, but one bank takes an entry only every 3
+cycles, so the busiest bank sets the length of such a commit. The interface now adds the
+bank excess of each message that commits during the wait, 3m - ceil(n/2) cycles for m of
+its n entries on one bank, and the RTL is unchanged. The longest wait less that excess was
+104 cycles at a share of 30% and 139 cycles at 100%, and a copy of the bench that counted
+2 cycles an entry failed at 100% with a request not granted within its 348 cycles (all
+three from ``+test=hot_bank +share=N`` on builds in ``build/lead_hot``). ``+test=hot_bank``
+is now a bench run, with rounds at shares of 25, 50, 75 and 100%.
 
 The bench first held walks to a bound of 2,100 cycles from the last join, which counted
 8 cycles a row and left out the book-update stream. It failed on ``+test=sweep`` with

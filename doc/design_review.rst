@@ -7,14 +7,15 @@ Rows O, L and B come from the first review and cover ordinary operation, limits 
 changes, and budgets. Rows R come from a second review of the plan after those fixes. Rows
 M are the counterexamples of the protocol models (Protocol models, section Findings and
 decisions), one for each disproved reading of the documents. Row T1 comes from the mutant
-draws of the testbench, and its fix lies in the testbench. Row T2 is a bound of the
-specification that the testbench showed to be wrong. Every other fix now stands in the
+draws of the testbench, and its fix lies in the testbench. Rows T2 and T3 are bounds of
+the specification that the testbench showed to be wrong. Every other fix now stands in the
 specification, Pelmo-MMP interface or Pelmo-MMP units.
 
 The covering runs are those of the top-level testbench, selected by ``+test=``, the model
 runs of ``make model``, and the project's own checks. Every testbench run that the design
 description lists (``workload``, ``latency``, ``ordering``, ``validation``, ``sweep``,
-``window``, ``reset``, ``reset`` from a random start, ``mix`` with two seeds, and ``slots``) passes in
+``window``, ``reset``, ``reset`` from a random start, ``mix`` with two seeds, ``slots``, and
+``hot_bank`` at two shares) passes in
 ``signoff run --only lock,design,bench``. Every model run passes: the three proofs find no
 error, and each variant stops on its expected error. The status column says which covering
 runs have been run and passed, and which are still open.
@@ -38,9 +39,8 @@ runs have been run and passed, and which are still open.
        empty or after 32 cycles of service. The buffer drains into the pipeline, issue is
        held, and the commit starts once every issued execution has its grant and trip
        decision. Executions and commits alternate, and every request is granted within
-       200 cycles.
-     - ``+test=workload`` and ``+test=latency``, each failing on a grant more than 200
-       cycles after acceptance
+       200 cycles plus the bank excess of the messages committed meanwhile (row T3).
+     - every bench run, each failing on a request not granted within that bound
      - Run and passed.
    * - O2
      - Two executions on one bank issue four cycles apart. The first one's write-back and
@@ -322,15 +322,19 @@ runs have been run and passed, and which are still open.
        cleared by owner across every bank and maker bit, entry order within a bank, a
        commit window filled by blocked entries, walk writes of a maker under its series
        limit against bursts of executions, two ticks with no configuration between them,
-       deletes two to a beat and the sustained rate in each window of 4,000 cycles. Draws
-       11, 12 and 13 were answered, and draw 14 is held out (Pelmo-MMP project checks,
-       section Testbench mutants).
-     - ``signoff run --only lock,design,bench,mutants`` at seeds 11, 12, 13 and 14 and at
-       the default draw with coverage
-     - Run. The default draw passes with 27 of 30 and 15 of 20, and coverage is 100%. Draws 11,
-       12 and 13 pass with 26, 26 and 27 of 30. The held-out draw 14 reaches 25 of 30 on the final bench,
-       one short of the bar, and passes in control logic, so this row is open (Pelmo-MMP
-       project checks, section Testbench mutants).
+       deletes two to a beat and the sustained rate in each window of 4,000 cycles. Later
+       passes added the grant bound in every run, cumulative counters past 2^19 and 2^22,
+       service between messages, the delete order of a quiet walk, every reciprocal
+       position in both lanes and a probe of every slot after hot-bank commits. Draws 11
+       to 16 were answered, and draw 17 is held out (Pelmo-MMP project checks, section
+       Testbench mutants).
+     - ``signoff run --only lock,design,bench,mutants`` at seeds 11 to 17 and at the
+       default draw with coverage
+     - Run. The default draw passes with 27 of 30 and 15 of 20, and coverage is 100%.
+       Draws 11 to 14 pass both bars. Draws 15 and 16 reach 25 of 30, one short, with
+       five survivors each that change no specified output or only show after the tick
+       number wraps. The held-out draw 17 passes over all modules with 27 of 30 and fails
+       in control logic with 12 of 20, so this row is open.
    * - T2
      - The interface bounded a full walk at 2,100 cycles from the last join, at 8 cycles a
        row. A walk of maker 61, whose slots fill 15 banks of every row, needs eight beats
@@ -343,3 +347,18 @@ runs have been run and passed, and which are still open.
      - ``+test=sweep`` and ``+test=window``, whose deadline check now runs in every bench
        run
      - Fixed in the specification. All eleven runs pass with the new bound.
+   * - T3
+     - The interface granted every request within 200 cycles of its acceptance. Three
+       waiting messages of 64 entries, 30% of them on one bank, gave a grant after 205
+       cycles, and 459 cycles with all entries on that bank. A commit sends two entries a
+       cycle, but one bank takes an entry only every 3 cycles, so its busiest bank sets
+       the length of such a commit.
+     - medium
+     - The bound grows by the bank excess of each message that commits during the
+       request's wait: 3m - ceil(n/2) cycles for a message that puts m of its n entries
+       on one bank (Pelmo-MMP interface, section Latency and rate). Messages on random
+       slots have little or none. The RTL is unchanged.
+     - ``+test=hot_bank`` at shares of 35% and 100%, and the grant bound, which every
+       bench run now judges
+     - Fixed in the specification. Both runs pass, the longest wait less the bank excess
+       being 104 and 139 cycles at shares of 30% and 100%.

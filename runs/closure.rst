@@ -110,6 +110,43 @@ the centre of each window's clipped metal. Seeds 1 and 2 ran side by side, and t
 sign-off run that shared the machine with them was stopped by the kernel for lack of
 memory. It was run again alone.
 
+Four more draws, seeds 5 to 8, later judged the same GDS in the clone of signoff-11 and 12,
+whose final DEF is again the same file, each on its own beside the mutant runs (seed 8 with
+3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - judged markers
+     - stock-class markers, not judged
+     - minutes
+   * - seed 5
+     - 146
+     - 0
+     - 102,974
+     - 24
+   * - seed 6
+     - 146
+     - 0
+     - 101,363
+     - 21
+   * - seed 7
+     - 146
+     - 0
+     - 103,268
+     - 22
+   * - seed 8
+     - 146
+     - 0
+     - 101,386
+     - 27
+
+With the default draw of signoff-12 they judged 342 distinct windows, 47% of the die, by
+the same count of tiles, and found no marker of a judged rule. The windows of seeds 1 to 4
+were not kept, so the count over all nine draws was not made. It is at least 342.
+
 Worst paths and margins of route-6
 ----------------------------------
 

@@ -362,3 +362,14 @@ The record of these runs is "Placement at the slow corner".
      - 0
      - 12,531 of cells, 57.4% with macros
      - 41 minutes: SIGNOFF PASS, 30 checks passed. Commit a54cae1 is Release 1.0.
+   * - drc-5 to drc-8
+     - DRC of route-6
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not measured
+     - ``--only drc --seed 5`` to ``8`` in the clone of signoff-11, 21 to 27 minutes each:
+       no judged marker. With the default draw of signoff-12, 342 of the 726 windows
+       judged.
