@@ -351,9 +351,10 @@ The final bench gives these results:
 Each run is ``signoff run signoff/pelmo_mmp.toml -j 4 --only lock,design,bench,mutants``
 with ``--seed N`` and ``--out build/lead_mut/seedN``, and the default draw adds
 ``coverage`` with ``--out build/lead_mut/final``. They ran on commit df5dbba, four at a
-time, in 10 to 12 minutes each (beside the clean-checkout sign-off run signoff-13 for the last four). The bench check passed all twelve bench runs in
-each, with 3.97 to 5.09 seconds of simulation for the twelve together (figure
-``rtl_simulation_s``) against the 40 seconds allowed. The default draw's run gives
+time, in 10 to 12 minutes each. The last four ran beside the clean-checkout sign-off run
+signoff-13, which the kernel then stopped for lack of memory. The bench check passed all
+twelve bench runs in each, with 3.97 to 5.09 seconds of simulation for the twelve together
+(figure ``rtl_simulation_s``) against the 40 seconds allowed. The default draw's run gives
 coverage of 1,204 of 1,204 lines and 472 of 472 branches (100%).
 
 The final bench passes both bars on the default draw and on draws 11 to 14. Draws 15 and

@@ -329,6 +329,38 @@ checkout (run signoff-12, 41 minutes) ended::
 
 Commit a54cae1 is Release 1.0.
 
+The bench of Release 1.1
+------------------------
+
+Commit df5dbba changes only the testbench and the interface (Pelmo-MMP project checks,
+section Testbench mutants, and review row T3), so it was taken through the same two runs
+in a fresh clone. The first ``make signoff THREADS=8`` (run signoff-13) was stopped by the
+kernel for lack of memory ten minutes in, when four mutant runs of 4 threads each started
+beside it. The clone's build folder was emptied and the run repeated with nothing beside
+it (run signoff-14, 37 minutes 58 seconds). It gave the same final DEF, byte for byte, as
+signoff-9 and signoff-11::
+
+   PASS  gatesim      24 of 24 items passed, 880 s
+   PASS  mutants      2 of 2 items passed, 1021 s
+   PASS  routing      6 of 6 items passed, 2049 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pelmo_mmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed. The figures equal those of signoff-11: setup +32.6 ps at SS, hold
++7.7 ps at FF, 189.0 mW on the workload, 1.51% of static drop on VDD, 1.242 entries a
+cycle and a 6-cycle grant. The twelve bench runs took 6.2 seconds of simulation together
+here, and the gate-level check of all twelve on both netlists took 880 seconds. ``signoff
+run --release`` on the same build and checkout (run signoff-15, 34 minutes) ended::
+
+   PASS  mutants      2 of 2 items passed, 1091 s
+   PASS  routing      6 of 6 items passed, 2021 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pelmo_mmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its mutant check counts the design's own bench on the default draw, 27 of 30 and 15 of 20.
+``make handoff`` then ran on the same build, with its manifest naming commit df5dbba, a
+clean work tree and the SIGNOFF PASS of signoff-14. Commit df5dbba is Release 1.1.
+
 CI
 --
 

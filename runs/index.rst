@@ -373,3 +373,32 @@ The record of these runs is "Placement at the slow corner".
      - ``--only drc --seed 5`` to ``8`` in the clone of signoff-11, 21 to 27 minutes each:
        no judged marker. With the default draw of signoff-12, 342 of the 726 windows
        judged.
+   * - signoff-13
+     - ``make signoff`` from a clean checkout
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - Commit df5dbba, 8 threads: stopped by the kernel for lack of memory ten minutes in,
+       with four mutant runs beside it. Run again alone as signoff-14.
+   * - signoff-14
+     - ``make signoff`` from a clean checkout
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - Release commit df5dbba, 8 threads, 38 minutes: SIGNOFF PASS, 30 checks passed,
+       the same final DEF as signoff-9 and signoff-11, every own check passed.
+   * - signoff-15
+     - ``signoff run --release`` on the build of signoff-14
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - 34 minutes: SIGNOFF PASS, 30 checks passed. Commit df5dbba is Release 1.1.
