@@ -370,3 +370,8 @@ a full sign-off run, in 14 minutes: the sign-off command's lock, design, bench, 
 the placed netlist against the RTL (EQUIVALENT), the early checks on the placed DEF, and
 the floorplan check with its planted faults. The lock check did not apply there, since the
 clone did not stand beside the locked limits; the clean-checkout runs above compared it.
+
+With the bench of Release 1.1, ``.ci/run`` ran in a fresh clone of commit 92be1ab beside the
+project, with an empty HOME and 8 threads and nothing beside it, in 9 minutes. The same
+checks passed, the mutants with 27 of 30 and 15 of 20 and coverage at 100%, and the lock
+check passed there.
