@@ -53,7 +53,7 @@
       "+test=ordering +cycles=150000",
       "+test=validation",
       "+test=sweep +cycles=100000",
-      "+test=window +cycles=180000",
+      "+test=window +cycles=1400000",
       "+test=reset",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=mix +seed=1 +cycles=100000",

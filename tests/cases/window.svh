@@ -88,6 +88,122 @@ task automatic reciprocal_sweep();
   expect_tripped(30, 1, "one contract over the exact percentage limit");
 endtask
 
+// A fresh maker executes 524,286 contracts at one tick, one execution every other cycle
+// (bits 1 to 18 of its cumulative contracts set, and its percentage at two units a
+// contract), and then one contract after an idle stretch, whose check takes its base
+// totals from the counter read since no result is forwarded. Maker 31 has a contracts limit
+// of 524,286 and must trip on contracts alone, its percentage 1,048,574 under the limit of
+// 1,048,575. Maker 32 has a percentage limit of 1,048,573 and must trip on percentage
+// alone. A counter read that loses any set bit of either total leaves it untripped.
+task automatic counter_read_trip(int maker, int contracts_limit, int percentage_limit);
+  entry_t list[$];
+  int left;
+  int last_slot;
+  enable_maker(maker, contracts_limit, percentage_limit, 511);
+  wait_idle();
+  left = 524286;
+  while (left > 0) begin
+    list = {};
+    for (int row = 100; row < 164; row++) list.push_back(make_entry(slot_of(row, (row + 10) % NUM_BANKS), 400, 1023, 401, 1023));
+    quote(maker, list);
+    wait_idle();
+    for (int side = 0; side < 2; side++) begin
+      foreach (list[i]) begin
+        if (left > 0) begin
+          int quantity;
+          quantity = left < 1023 ? left : 1023;
+          send_request(maker, list[i].slot, side, 400 + side, quantity);
+          last_slot = list[i].slot;
+          left -= quantity;
+          wait_cycles(2);
+        end
+      end
+    end
+    wait_idle();
+  end
+  expect_tripped(maker, 0, $sformatf("maker %0d at 524,286 contracts", maker));
+  wait_cycles(20);
+  send_request(maker, last_slot, 0, 400, 1);
+  wait_idle();
+  expect_tripped(maker, 1, $sformatf("maker %0d one contract later, checked from its counter read", maker));
+  if (model.trip_cause[maker] != (contracts_limit < FULL_LIMIT ? 1 : 2)) begin
+    fail($sformatf("maker %0d tripped with cause %0d", maker, model.trip_cause[maker]));
+  end
+endtask
+
+// Maker 34 executes one contract on each of 255 slots at one tick, eight cycles apart so
+// that every check takes its totals from the counter read, which then holds every series
+// count from 0 to 254. The bucket's series count of 255 (bits 0 to 7) goes into its
+// snapshot at the tick walk. Sixteen ticks later the bucket leaves the window and the
+// window's series count must fall back to 0. The series limit is then set to 100 with the
+// window kept, and the slots are executed again: each adds a series, and only the 101st
+// trips the maker. A series count that loses a bit in a read or a snapshot trips it early.
+task automatic series_read_trip();
+  entry_t list[$];
+  int id;
+  int start;
+  enable_maker(34, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle();
+  for (int row = 0; row < 255; row++) begin
+    list.push_back(make_entry(slot_of(row, (row + 14) % NUM_BANKS), 600, 100, 601, 100));
+    if (list.size() == 64 || row == 254) begin
+      quote(34, list);
+      list = {};
+    end
+  end
+  wait_idle();
+  for (int row = 0; row < 255; row++) begin
+    send_request(34, slot_of(row, (row + 14) % NUM_BANKS), 0, 600, 1);
+    wait_cycles(8);
+  end
+  wait_idle();
+  expect_tripped(34, 0, "255 series at one tick under a series limit of 511");
+  start = model.tick_count;
+  while (model.tick_count < start + 16) pulse_tick();
+  send_config(34, 1, FULL_LIMIT, FULL_LIMIT, 100, id);
+  wait_idle();
+  for (int row = 0; row < 101; row++) begin
+    send_request(34, slot_of(row, (row + 14) % NUM_BANKS), 1, 601, 1);
+    wait_cycles(8);
+  end
+  wait_idle();
+  expect_tripped(34, 1, "101 series after the bucket of 255 left the window, against a series limit of 100");
+endtask
+
+// Maker 33 executes once on 32 slots, two in every bank and each in a row of its own, so
+// that their records date from one tick. With no walk, trip or disabling in the next 516
+// ticks, only the scrub can clear them, and it must do so within 256 ticks of their
+// leaving the window (interface, Protection). By then the 9-bit tick number has wrapped,
+// and a record left uncleared would read as four ticks old. The series limit is then set
+// to 31 with the window kept, and one execution on each slot must add a series, so the
+// 32nd, and only the 32nd, trips the maker.
+task automatic record_scrub_wrap();
+  entry_t list[$];
+  int id;
+  int start;
+  enable_maker(33, FULL_LIMIT, FULL_LIMIT, 511);
+  for (int bank = 0; bank < NUM_BANKS; bank++) begin
+    list.push_back(make_entry(slot_of(170 + bank, bank), 500, 100, 501, 100));
+    list.push_back(make_entry(slot_of(220 + bank, (bank + 8) % NUM_BANKS), 500, 100, 501, 100));
+  end
+  wait_idle();
+  quote(33, list);
+  wait_idle();
+  foreach (list[i]) send_request(33, list[i].slot, 0, 500, 1);
+  wait_idle();
+  expect_tripped(33, 0, "32 series at one tick under a series limit of 511");
+  start = model.tick_count;
+  while (model.tick_count < start + 516) pulse_tick();
+  send_config(33, 1, FULL_LIMIT, FULL_LIMIT, 31, id);
+  wait_idle();
+  foreach (list[i]) begin
+    send_request(33, list[i].slot, 1, 501, 1);
+    wait_idle();
+    expect_tripped(33, i == list.size() - 1,
+                   $sformatf("series %0d of 32 after 516 ticks, against a series limit of 31", i + 1));
+  end
+endtask
+
 task automatic run_window();
   entry_t list[$];
   int accepted;
@@ -256,4 +372,8 @@ task automatic run_window();
   expect_tripped(19, 1, "percentage one over its limit after the cumulative total wrapped");
 
   reciprocal_sweep();
+  counter_read_trip(31, 524286, FULL_LIMIT);
+  counter_read_trip(32, FULL_LIMIT, 1048573);
+  series_read_trip();
+  record_scrub_wrap();
 endtask
