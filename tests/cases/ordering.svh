@@ -197,11 +197,14 @@ task automatic config_pairs();
   end
 endtask
 
-localparam int SERVICE_GRANTS = 16;
+localparam int SERVICE_GRANTS = 32;
 
 // Six messages of maker 2 wait while maker 3 offers a request in every cycle. At most two
 // messages commit back to back, and the waiting requests are then served before the next
-// one, so of any two gaps between the packets at least one holds a run of grants.
+// one until the port is idle for a cycle, or for 32 cycles (interface, Latency and rate).
+// The port is never idle here, so that service takes 32 cycles, a request is accepted in
+// each, and each is granted before the next packet's first record: of any two gaps
+// between the packets at least one holds 32 grants.
 task automatic service_between_messages();
   entry_t slots[$];
   int gaps[$];

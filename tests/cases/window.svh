@@ -170,18 +170,52 @@ task automatic series_read_trip();
   expect_tripped(34, 1, "101 series after the bucket of 255 left the window, against a series limit of 100");
 endtask
 
+// Maker 35 executes once on 48 slots and, after a tick, once more on each, one request a
+// cycle, so that every execution moves a series out of the older bucket and the queue of
+// series moves fills up to the hold at nine. A configuration of maker 35 that changes
+// nothing follows the last request by 0, 2, 4 or 6 cycles. Protection must drain the
+// queue to apply it (Pelmo-MMP units, section protection), with no tick to come.
+task automatic decrements_behind_config();
+  entry_t list[$];
+  int id;
+  enable_maker(35, FULL_LIMIT, FULL_LIMIT, 511);
+  for (int i = 0; i < 48; i++) list.push_back(make_entry(slot_of(i, (i + 1) % NUM_BANKS), 700, 1000, 701, 1000));
+  wait_idle();
+  quote(35, list);
+  wait_idle();
+  for (int delay = 0; delay <= 6; delay += 2) begin
+    foreach (list[i]) send_request(35, list[i].slot, 0, 700, 1);
+    wait_idle();
+    pulse_tick();
+    foreach (list[i]) send_request(35, list[i].slot, 0, 700, 1);
+    while (request_queue.size() != 0) @(stepped);
+    wait_cycles(delay);
+    send_config(35, 1, FULL_LIMIT, FULL_LIMIT, 511, id);
+    wait_idle();
+    expect_outcome(id, OUTCOME_APPLIED, 0, $sformatf("configuration %0d cycles behind 48 series moves", delay));
+  end
+endtask
+
 // Maker 33 executes once on 32 slots, two in every bank and each in a row of its own, so
 // that their records date from one tick. With no walk, trip or disabling in the next 516
 // ticks, only the scrub can clear them, and it must do so within 256 ticks of their
 // leaving the window (interface, Protection). By then the 9-bit tick number has wrapped,
 // and a record left uncleared would read as four ticks old. The series limit is then set
 // to 31 with the window kept, and one execution on each slot must add a series, so the
-// 32nd, and only the 32nd, trips the maker.
+// 32nd, and only the 32nd, trips the maker. Meanwhile maker 36 executes one contract after
+// every tick on one slot, against limits of 16 contracts and 32 units of percentage, so its
+// window stays exactly at both limits from the 16th tick on, with every bucket position
+// taking its turn as the oldest 32 times. A bucket snapshot that is written wrong moves
+// the window off its limit. One contract more at the end must trip it.
 task automatic record_scrub_wrap();
   entry_t list[$];
   int id;
   int start;
   enable_maker(33, FULL_LIMIT, FULL_LIMIT, 511);
+  enable_maker(36, 16, 32, 511);
+  list = {make_entry(slot_of(169, 9), 800, 1023, 801, 1023)};
+  quote(36, list);
+  list = {};
   for (int bank = 0; bank < NUM_BANKS; bank++) begin
     list.push_back(make_entry(slot_of(170 + bank, bank), 500, 100, 501, 100));
     list.push_back(make_entry(slot_of(220 + bank, (bank + 8) % NUM_BANKS), 500, 100, 501, 100));
@@ -193,7 +227,10 @@ task automatic record_scrub_wrap();
   wait_idle();
   expect_tripped(33, 0, "32 series at one tick under a series limit of 511");
   start = model.tick_count;
-  while (model.tick_count < start + 516) pulse_tick();
+  while (model.tick_count < start + 516) begin
+    pulse_tick();
+    send_request(36, slot_of(169, 9), 0, 800, 1);
+  end
   send_config(33, 1, FULL_LIMIT, FULL_LIMIT, 31, id);
   wait_idle();
   foreach (list[i]) begin
@@ -202,6 +239,10 @@ task automatic record_scrub_wrap();
     expect_tripped(33, i == list.size() - 1,
                    $sformatf("series %0d of 32 after 516 ticks, against a series limit of 31", i + 1));
   end
+  expect_tripped(36, 0, "one contract at each of 516 ticks, 16 in the window against a limit of 16");
+  send_request(36, slot_of(169, 9), 0, 800, 1);
+  wait_idle();
+  expect_tripped(36, 1, "17 contracts in the window against a limit of 16");
 endtask
 
 task automatic run_window();
@@ -375,5 +416,6 @@ task automatic run_window();
   counter_read_trip(31, 524286, FULL_LIMIT);
   counter_read_trip(32, FULL_LIMIT, 1048573);
   series_read_trip();
+  decrements_behind_config();
   record_scrub_wrap();
 endtask
