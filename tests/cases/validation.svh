@@ -67,6 +67,76 @@ task automatic reserved_sweep(entry_t one);
   foreach (ids[i]) expect_outcome(ids[i], OUTCOME_REJECTED, 3, names[i]);
 endtask
 
+// Maker 40 quotes five slots in every bank: one side absent in four of them (the ask in
+// rows 20 and 23, the bid in rows 21 and 24), so that an entry with each absent side
+// passes through both places of each bank's commit queue, and sizes of a single bit in row
+// 22, each bit on each side in some bank. A request on an absent side is refused as stale.
+// Each present side of 1023 is executed whole and then once more, which must be refused
+// for its quantity, so a remaining size read with any bit lost or added is seen. Each
+// single-bit side is executed for 1 and then for the rest, so a quoted size written back
+// wrong after the first execution is seen.
+task automatic side_sizes();
+  entry_t first[$];
+  entry_t second[$];
+  enable_maker(40, FULL_LIMIT, FULL_LIMIT, 511);
+  for (int bank = 0; bank < NUM_BANKS; bank++) begin
+    first.push_back(make_entry(slot_of(20, bank), 900, 1023, 901, 0));
+    first.push_back(make_entry(slot_of(21, bank), 902, 0, 903, 1023));
+    first.push_back(make_entry(slot_of(22, bank), 904, 1 << (bank % 10), 905, 1 << ((bank + 5) % 10)));
+    second.push_back(make_entry(slot_of(23, bank), 906, 1023, 907, 0));
+    second.push_back(make_entry(slot_of(24, bank), 908, 0, 909, 1023));
+  end
+  wait_idle();
+  quote(40, first);
+  quote(40, second);
+  wait_idle();
+  for (int bank = 0; bank < NUM_BANKS; bank++) begin
+    for (int row = 20; row <= 24; row++) begin
+      int slot;
+      slot = slot_of(row, bank);
+      for (int side = 0; side < 2; side++) begin
+        int price;
+        int size;
+        price = side ? model.slots[slot].ask_price : model.slots[slot].bid_price;
+        size = side ? model.slots[slot].ask_quoted : model.slots[slot].bid_quoted;
+        if (size == 0) begin
+          send_request(40, slot, side, price, 1);
+        end else if (row == 22) begin
+          send_request(40, slot, side, price, 1);
+          if (size > 1) send_request(40, slot, side, price, size - 1);
+          send_request(40, slot, side, price, 1);
+        end else begin
+          send_request(40, slot, side, price, size);
+          send_request(40, slot, side, price, 1);
+        end
+      end
+    end
+  end
+  wait_idle();
+endtask
+
+// Every maker is enabled and quotes one slot (row 40 + maker / 16, bank maker % 16). Maker
+// 0 is disabled, and the walk must delete its slot and no other; each other slot is then
+// executed once. All other makers are then disabled back to back, and one walk must delete
+// the slot of every one of them, and maker 40's slots as well.
+task automatic join_per_maker();
+  entry_t list[$];
+  int id;
+  for (int maker = 0; maker < 64; maker++) enable_maker(maker, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle();
+  for (int maker = 0; maker < 64; maker++) begin
+    list = {make_entry(slot_of(40 + maker / 16, maker % 16), 1000 + maker, 10, 1100 + maker, 10)};
+    quote(maker, list);
+  end
+  wait_idle();
+  send_config(0, 0, FULL_LIMIT, FULL_LIMIT, 511, id);
+  wait_idle();
+  for (int maker = 1; maker < 64; maker++) send_request(maker, slot_of(40 + maker / 16, maker % 16), 0, 1000 + maker, 1);
+  wait_idle();
+  for (int maker = 1; maker < 64; maker++) send_config(maker, 0, FULL_LIMIT, FULL_LIMIT, 511, id);
+  wait_idle();
+endtask
+
 task automatic run_validation();
   bit [255:0] header;
   bit [255:0] beat;
@@ -206,6 +276,8 @@ task automatic run_validation();
   send_request(1, slot_of(9, 4), 1, 801, 40);
   wait_idle();
   if (model.granted != 3 + 1) fail($sformatf("%0d grants where 3 were planned after the setup", model.granted - 1));
+  side_sizes();
+  join_per_maker();
 endtask
 
 task automatic run_slot_range();
