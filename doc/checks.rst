@@ -264,10 +264,11 @@ Testbench mutants
 -----------------
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20 in control
-logic, and the testbench must catch 26 and 14 of them. Draws 11 to 16 were taken to find
-where the bench was weak. Each of draws 13 to 16 was first run as a held-out draw, against
-which no test had been written, and its survivors were then answered with cases and bench
-rules written from the interface and the units chapter. Draw 17 is the last held-out draw.
+logic, and the testbench must catch 26 and 14 of them. Draws 11 to 20 were taken to find
+where the bench was weak. Each of draws 13 to 20 was first run as a held-out draw, against
+which no test had been written, and the survivors of draws 13 to 19 were then answered with
+cases and bench rules written from the interface and the units chapter. Draw 20 is the last
+held-out draw. No case could be written for its survivors, and it stays held out.
 
 .. list-table:: Each draw when first held out
    :header-rows: 1
@@ -295,9 +296,21 @@ rules written from the interface and the units chapter. Draw 17 is the last held
    * - 17
      - 27 of 30 (90%)
      - 12 of 20 (60%)
-     - ``build/lead_mut/seed17``
+     - ``build/lead_mut/r11/seed17``
+   * - 18
+     - 27 of 30 (90%)
+     - 12 of 20 (60%)
+     - ``build/lead_mut/b36/seed18``
+   * - 19
+     - 25 of 30 (83%)
+     - 17 of 20 (85%)
+     - ``build/lead_mut/b1b/seed19``
+   * - 20
+     - 25 of 30 (83%)
+     - 18 of 20 (90%)
+     - ``build/lead_mut/seed20``
 
-The final bench gives these results:
+The final bench, of commit c9db74b, gives these results:
 
 .. list-table::
    :header-rows: 1
@@ -333,62 +346,164 @@ The final bench gives these results:
      - ``build/lead_mut/seed14``
      - tests written against it
    * - 15
-     - 25 of 30 (83%)
+     - 26 of 30 (87%)
      - 19 of 20 (95%)
      - ``build/lead_mut/seed15``
      - tests written against it
    * - 16
-     - 25 of 30 (83%)
+     - 26 of 30 (87%)
      - 14 of 20 (70%)
      - ``build/lead_mut/seed16``
      - tests written against it
    * - 17
-     - 27 of 30 (90%)
-     - 12 of 20 (60%)
+     - 28 of 30 (93%)
+     - 13 of 20 (65%)
      - ``build/lead_mut/seed17``
+     - tests written against it
+   * - 18
+     - 27 of 30 (90%)
+     - 14 of 20 (70%)
+     - ``build/lead_mut/seed18``
+     - tests written against it
+   * - 19
+     - 29 of 30 (97%)
+     - 17 of 20 (85%)
+     - ``build/lead_mut/seed19``
+     - tests written against it
+   * - 20
+     - 25 of 30 (83%)
+     - 18 of 20 (90%)
+     - ``build/lead_mut/seed20``
      - held out
 
 Each run is ``signoff run signoff/pelmo_mmp.toml -j 4 --only lock,design,bench,mutants``
 with ``--seed N`` and ``--out build/lead_mut/seedN``, and the default draw adds
-``coverage`` with ``--out build/lead_mut/final``. They ran on commit df5dbba, four at a
-time, in 10 to 12 minutes each. The last four ran beside the clean-checkout sign-off run
-signoff-13, which the kernel then stopped for lack of memory. The bench check passed all
-twelve bench runs in each, with 3.97 to 5.09 seconds of simulation for the twelve together
-(figure ``rtl_simulation_s``) against the 40 seconds allowed. The default draw's run gives
+``coverage`` with ``--out build/lead_mut/final``. They ran on commit c9db74b, five or six
+at a time, in 12 to 16 minutes each. The bench check passed all twelve bench runs in
+each, with 10.7 to 12.5 seconds of simulation for the twelve together (figure
+``rtl_simulation_s``) against the 40 seconds allowed; the window run alone takes 9 to 10
+seconds, most of it the 516 ticks of the record scrub case. The default draw's run gives
 coverage of 1,204 of 1,204 lines and 472 of 472 branches (100%).
 
-The final bench passes both bars on the default draw and on draws 11 to 14. Draws 15 and
-16 stay at 25 of 30 over all modules, one short of the bar. The held-out draw 17 passes
-over all modules with 27 of 30 and fails in control logic with 12 of 20, two short of the
-bar of 14. Draws 13 to 16 reached 23 to 25 of 30 when first held out.
+The final bench passes both bars on the default draw and on draws 11 to 16, 18 and 19.
+Draw 17 passes over all modules with 28 of 30 and stays at 13 of 20 in control logic, one
+short of the bar of 14: its seven survivors there change no output or only timing, by the
+readings below. The held-out draw 20 passes in control logic with 18 of 20 and reaches 25
+of 30 over all modules, one short of the bar of 26.
 
-Most survivors that the final bench leaves change no specified output. Of those of draws
-14, 15 and 16, four, five and five change no output (listed below with their reasons,
-none proved), change only timing that the interface leaves free, or change an output only
-after the tick number wraps, which the bench cannot reach. The command counts each of them
-as a miss, since it does not try survivors for equivalence at this size, so a draw with
-five such mutants misses the bar of 26 whatever the bench does.
+The survivors that the final bench leaves were read in the RTL, and none of the readings
+was proved. Most change no output or only timing that the interface leaves free, and are
+listed in the tables below. Of draw 20's five survivors over all modules, three change no
+output by that reading: the readys' ``init_done`` stuck at 1 (as in draw 16), the clock of
+place 0 of bank 11's commit queue inverted (the place then loads half a cycle early, from
+the same commit port values), and bit 0 of the mode stuck at 1 in the compare that raises
+``scrub_request`` (the compare then also matches the tick drain mode, in which
+``tick_done`` never comes). The other two, the hold of protection's ``init_done`` stuck
+at 0 and ``cfg_done`` inverted in the scheduler's configuration mode, were not worked
+out, nor were its two survivors in control logic (``!init_active`` stuck at 1 in the trip
+sequencer's ``can_start``, and ``picked == 0`` stuck at 1 in ``dispatch_done``).
 
-No test was written against draw 17. Reading its survivors gives this, and none of it was
-proved:
+The three benches before the final one gave these results. The bench of Release 1.1
+(commit df5dbba) ran with ``--out build/lead_mut/seedN`` and its runs were then moved aside
+into ``build/lead_mut/r11``; those of commit 36173dd (the cases for draw 17) into
+``build/lead_mut/b36``, and those of commit 1b9802b (the cases for draw 18) into
+``build/lead_mut/b1b``. The runs of draws 11 to 15 on commit 1b9802b were stopped when the
+cases for draw 19 had been written, and give no figures.
 
-- Over all modules, bit 60 of the counter file's read data stuck at 0 (bit 18 of the
-  cumulative contracts) is a weakness of the bench. The long batches of maker 19 expect
-  no trip at their contracts limit and a trip only on percentage, so a cumulative total
-  that loses 2^18 lowers the window unseen. A case that trips on contracts right after
-  the cumulative total crosses a power of two would answer it. The other two, bank 7's
-  ``stamp_valid`` stuck at 1 in ``expired`` and a constant of ``second_delete`` in
-  ``book_egress``, were not worked out. The first only rewrites a slot with no record
-  as it was.
-- In control logic, six survivors look like those of the table below: protection's own
-  wait for a sweep before an enabling, which the scheduler already keeps, the result
-  gate held open, the limit file read at idle cycles, ``hold_load`` cut off in bank 9, a
-  snapshot write enable raised without its chip enable, and the reset value of
-  ``config_index``, which the wait state sets before every use. ``!tail`` cut off in the
-  scheduler's hold only delays executions that could issue in a commit's tail. The
-  last, ``commit_a_valid`` stuck at 1 in the FIFO load of bank 13, was not caught by a
-  trial of ``hot_bank`` with bank 13 as the hot bank either (``build/lead_hot/m17``), and
-  its effect was not worked out.
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - draw
+     - all modules
+     - control logic
+     - role
+   * - df5dbba
+     - default
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - answered before draw 11
+   * - df5dbba
+     - 11
+     - 26 of 30 (87%)
+     - 15 of 20 (75%)
+     - written against
+   * - df5dbba
+     - 12
+     - 26 of 30 (87%)
+     - 16 of 20 (80%)
+     - written against
+   * - df5dbba
+     - 13
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - written against
+   * - df5dbba
+     - 14
+     - 26 of 30 (87%)
+     - 17 of 20 (85%)
+     - written against
+   * - df5dbba
+     - 15
+     - 25 of 30 (83%)
+     - 19 of 20 (95%)
+     - written against
+   * - df5dbba
+     - 16
+     - 25 of 30 (83%)
+     - 14 of 20 (70%)
+     - written against
+   * - df5dbba
+     - 17
+     - 27 of 30 (90%)
+     - 12 of 20 (60%)
+     - held out
+   * - 36173dd
+     - default
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - answered before draw 11
+   * - 36173dd
+     - 15
+     - 26 of 30 (87%)
+     - 19 of 20 (95%)
+     - written against
+   * - 36173dd
+     - 17
+     - 28 of 30 (93%)
+     - 12 of 20 (60%)
+     - written against
+   * - 36173dd
+     - 18
+     - 27 of 30 (90%)
+     - 12 of 20 (60%)
+     - held out
+   * - 1b9802b
+     - default
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - answered before draw 11
+   * - 1b9802b
+     - 16
+     - 26 of 30 (87%)
+     - 14 of 20 (70%)
+     - written against
+   * - 1b9802b
+     - 17
+     - 28 of 30 (93%)
+     - 13 of 20 (65%)
+     - written against
+   * - 1b9802b
+     - 18
+     - 27 of 30 (90%)
+     - 14 of 20 (70%)
+     - written against
+   * - 1b9802b
+     - 19
+     - 25 of 30 (83%)
+     - 17 of 20 (85%)
+     - held out
+
 
 Earlier runs, on the bench as it stood after each pass, gave these results:
 
@@ -610,6 +725,72 @@ Cases added for the survivors of draw 16 are these:
 Both were seen to fail on a build of the draw 16 netlist with the new bench
 (``build/lead_hot/m16``), and to pass on the RTL (``build/lead_hot/wobj``).
 
+Cases added for the survivors of draw 17 are these. Each was written from the interface and
+the units chapter, and was seen to fail on a build of the draw's netlist with the new bench
+and to pass on the RTL (builds in ``build/s4``, ``+signoff_mutant=N``):
+
+- Maker 34 executes one contract on each of 255 slots at one tick, eight cycles apart, so
+  that every check takes its totals from the counter read, which then holds every series
+  count from 0 to 254 (``window``). Sixteen ticks later the bucket leaves the window, the
+  series limit is set to 100 with the window kept, and only the 101st series may trip the
+  maker. This answers mutant 12 of draw 17 (bit 60 of the counter file's read data stuck
+  at 0, which is bit 6 of the current bucket's series count), which tripped the maker at
+  the first execution after the bucket had left.
+- Makers 31 and 32 execute 524,286 contracts at one tick, one execution every other cycle,
+  and then one contract after an idle stretch, whose check takes its base from the counter
+  read (``window``). Maker 31 must trip on contracts alone and maker 32 on percentage
+  alone, each one unit over a limit that every set bit of the total bears on. This case
+  answers no survivor. It was written for mutant 12, which it does not catch, before that
+  mutant's bit was placed in the series count.
+- Maker 33 executes once on 32 slots, two in every bank, and nothing walks, trips or
+  disables for the next 516 ticks (``window``). Only the scrub can clear the records, and
+  the interface requires it within 256 ticks of their leaving the window. By then the
+  9-bit tick number has wrapped, so a record left uncleared reads as four ticks old. With
+  the series limit then set to 31, the 32nd execution, and only the 32nd, must trip the
+  maker. This answers mutant 0 of draw 15 (``start_scrub`` stuck at 0 as the select of
+  ``walk_row``) and mutant 4 of draw 16 (``stamp_valid`` inverted in ``expired`` of bank
+  8), which were listed before as showing only after the wrap. The window run now takes
+  about 1.25 million cycles and 9 to 10 seconds on the RTL.
+- ``hot_bank`` gives each message a hot bank of its own, twelve banks in all, one maker
+  for each round and random prices and sizes for each entry, so that an entry written in
+  place of another shows in the probe of its slot. It was written for mutant 108 of draw
+  17 (``commit_a_valid`` stuck at 1 in the load enable of a commit queue place of bank
+  13) and does not catch it (see below).
+
+Cases added for the survivors of draw 18 are these:
+
+- Maker 36 executes one contract after each of the 516 ticks of the scrub case, on one
+  slot, with limits of 16 contracts and 32 units of percentage (``window``). From the 16th
+  tick its window stays exactly at both limits, with every bucket position the oldest 32
+  times, and one contract more at the end must trip it. This answers mutant 91 of draw 18
+  (the walk read of snapshot macro 3 at the wrong address), which tripped maker 36 early.
+- Maker 35 fills the queue of series moves, and a configuration that changes nothing
+  follows the last request by 0, 2, 4 or 6 cycles (``window``). Protection must drain the
+  queue to apply it, and no tick comes to help. This answers mutant 94 of draw 18 (series
+  moves not allowed while a configuration waits), under which the configuration never
+  applied.
+- With a request offered in every cycle, one of any two gaps between message packets
+  must now hold 32 grants, the interface's 32 cycles of service, where it held 16 before
+  (``ordering``). The RTL gives 40 or 41. Mutant 100 of draw 18 (bit 4 of
+  ``service_count`` inverted) lengthens the service to 55 grants, and the bench does not
+  judge the upper end, so it survives.
+
+Cases added for the survivors of draw 19 are these (``validation``):
+
+- Maker 40 quotes five slots in every bank, with the ask absent in two of them and the bid
+  in two, so that an entry with each absent side passes both places of each bank's commit
+  queue, and sizes of a single bit in the fifth, each bit on each side in some bank. A
+  request on an absent side must be refused as stale. Every present side of 1023 is
+  executed whole and then once more, which must be refused for its quantity. Every
+  single-bit side is executed for 1 and then for the rest. This answers mutant 11 (bit
+  102 of bank 4's read data, bit 7 of the ask's remaining size, stuck at 1), mutant 18
+  (bit 7 of the ask's quoted size stuck at 1 in place 0 of bank 13's commit queue) and
+  mutant 27 (bit 4 of the bid's quoted size inverted in the write-back image).
+- Every maker quotes one slot. Disabling maker 0 must delete its slot and no other, and
+  disabling the other 63 back to back must delete all of theirs. This answers mutant 24
+  (bit 33 of the trip sequencer's ``join_bits`` stuck at 1), under which maker 33's slot
+  was deleted in the walk of maker 0.
+
 Some survivors change no output, and the bench cannot catch them. They still count against
 the bars, since the command did not try them for unused differences on a design of this
 size. The reasons below come from reading the RTL, and none was proved.
@@ -678,8 +859,8 @@ size. The reasons below come from reading the RTL, and none was proved.
    * - snapshot chip enable stuck at 1 where no read or write is due (draw 16)
      - The snapshot macros then read at idle cycles. Protection uses their read data only
        in the cycle after an issue or walk read.
-   * - ``init_done`` of the trip sequencer stuck at 1 at the readys (draw 16), and in the
-       sequencer itself (draw 16, control)
+   * - ``init_done`` of the trip sequencer stuck at 1 at the readys (draws 16 and 20), and
+       in the sequencer itself (draw 16, control)
      - As for ``ready_enable`` above: the readys rise early, every maker is disabled, and
        commits wait for ``sweep_quiet``.
    * - the 64-word clear of protection's initialization written at all 256 steps (draw
@@ -699,6 +880,71 @@ size. The reasons below come from reading the RTL, and none was proved.
      - ``restart`` needs an execution write-back in the same cycle, which makes
        ``port_free`` low, and ``hold_done`` needs ``port_free`` as well, so the term never
        decides.
+   * - ``stamp_valid`` stuck at 1 in ``expired`` of bank 7 (draw 17)
+     - A slot with no record is then also taken as expired by a scrub or walk row, which
+       writes it back with ``stamp_valid`` clear, as it was. Only the use of the bank's
+       port changes.
+   * - ``sweep_covered`` stuck at 0 in protection's ``config_ready`` (draw 17, control)
+     - The scheduler offers an enabling only when no sweep covers its maker
+       (``enable_waits``), and a disabled or tripped maker joins no sweep meanwhile, so
+       protection's own guard never decides.
+   * - enable of the result capture gate held open through ``check_valid`` (draw 17,
+       control)
+     - As for the same gate in draw 15: only power changes.
+   * - read condition of the limit file stuck at 1 (draw 17, control)
+     - The limit file then reads in every cycle, and its read data is captured only in the
+       cycle after an issue read (``read_valid``).
+   * - ``hold_load`` cut off in bank 9 (draw 17, control)
+     - As for bank 4 in draw 11: the bank slice starts the operation again from its read.
+   * - ``!tail`` stuck at 1 in the scheduler's commit mode (draw 17, control)
+     - The branch then runs again in every cycle of the tail and sets ``tail`` and
+       ``hold`` to the values they already hold.
+   * - reset value of ``config_index`` (draw 17, control)
+     - The wait state sets it to 0 before every application, and it is read only while a
+       configuration is applied.
+   * - ``commit_a_valid`` stuck at 1 in the load enable of place 0 or 1 of bank 13's commit
+       queue (draw 17, control)
+     - The place then also loads when it is the queue's next free place, which is
+       harmless, or the head of a full queue. A full queue's head is in its read, merges in
+       that cycle and leaves at the same edge, since a commit dispatches only once no walk
+       row is in flight (``sweep_quiet``) and no execution reaches a bank while it runs.
+       ``hot_bank`` with its own prices per entry and bank 13 as a hot bank did not catch it.
+   * - the value of ``op_walk`` when neither operation starts stuck at 1, bank 0 (draw 18)
+     - ``op_walk`` then turns 1 a cycle after a commit's read. No execution reaches a bank
+       during a commit, so a commit's operation is never held or restarted, and its
+       ``op_walk`` is read only in its read cycle, where it is still 0.
+   * - test enable of the return gate stuck at 0 (draw 18)
+     - It shows only while ``scan_en`` is high, which the interface excludes in functional
+       mode.
+   * - ``fifo_count == 0`` stuck at 1 in ``start_walk`` of bank 6 (draw 18, control), and
+       bit 1 of ``fifo_count`` stuck at 0 there in bank 12 (draw 19)
+     - A walk row may then start with entries queued, but a commit's start takes
+       precedence in the operation, its address and its write enable, and the row is not
+       counted done. A clearing row, which would count, runs only in the initialization
+       walk, when no entry is queued.
+   * - reset value of ``fifo_head`` in bank 13 (draw 18, control)
+     - The two places of the queue are used alike, so the queue works the same from either.
+   * - reset value of the scheduler's ``settled`` (draw 18, control)
+     - ``settled`` is cleared at every edge unless the tick drain sets it, so the reset
+       value lasts one cycle, in which no tick drain runs.
+   * - bit 1 of ``settle_count`` stuck at 1 where the drain mode meets a tick (draw 18,
+       control)
+     - The drain mode clears ``settle_count`` before every configuration's wait, and the
+       tick's path does not read it.
+   * - ``stage_write_even`` of ingress stuck at 1 (draw 18, control)
+     - The staging buffer then also writes in idle cycles, at the address and with the data
+       of the last beat taken, which that word already holds.
+   * - ``credit_one`` compared with 0 in place of 1 (draw 19, control, two banks), and
+       ``credit_one`` of bank 11 stuck at 0 in ``credits_home`` (draw 19, control)
+     - A bank then takes its second entry only with a ``commit_done`` pulse, so its credit
+       never falls to 0 and dispatch is only slower; in ``credits_home`` the commit's end
+       waits a cycle longer. The interface bounds neither beyond the grant bound.
+   * - clock of place 0 of bank 11's commit queue inverted (draw 20)
+     - The place then loads at the falling edge, half a cycle early, from the same commit
+       port values, and is not read before the next rising edge.
+   * - bit 0 of the mode stuck at 1 in the compare that raises ``scrub_request`` (draw 20)
+     - The compare then also matches the tick drain mode, in which ``tick_done`` never
+       comes.
 
 The survivors that can change an output and that the bench does not catch yet are these:
 
@@ -736,20 +982,25 @@ The survivors that can change an output and that the bench does not catch yet ar
   which deletes leave changes, and every walk of the bench ends well inside its bound of
   4,200 cycles.
 
-- draw 15: ``start_scrub`` stuck at 0 as the select of ``walk_row`` in the trip
-  sequencer. Every scrub then visits the sweep's row, so expired records in other rows are
-  not cleared. Such a record reads as recent again only once the 9-bit tick number has
-  wrapped, 512 ticks with no walk in between, since every walk also clears expired records.
-  At the interface's 2,048 cycles between ticks that is over 1,050,000 cycles, which the
-  bench's budget of 40 seconds and the gate-level runs of every bench run cannot afford.
-- draw 16: ``stamp_valid`` inverted in ``expired`` of bank 8. Expired records of bank 8
-  are then never cleared by a scrub or a walk, which, as for mutant 0 of draw 15, shows
-  only after the tick number wraps.
 - draw 15: bit 3 of ``scrub_count`` inverted at the adder. Scrub rows then run almost
   without pause, which clears expired records sooner than the interface requires and
   changes only when walks and commits run. Every walk of the bench stays inside its
   bound, and the outputs match the model.
-
+- draw 17: a constant of ``second_delete`` in ``book_egress`` (bit 0 inverted in the step
+  after ``!second_found``). Not worked out; the quiet walk's delete order does not catch
+  it.
+- draw 18: ``!credit_two`` stuck at 1 in the scheduler's ``bank_busy``. Executions in a
+  commit's tail then wait for the whole commit, which only delays their grants within the
+  grant bound.
+- draw 18: bit 4 of ``service_count`` inverted. The service between messages then lasts
+  55 grants where the RTL gives 40 or 41, so it runs past the interface's 32 cycles. The
+  bench judges the service from below (32 grants) but not from above, since the interface
+  does not state how many requests the port takes during a commit. This is a weakness of
+  the bench.
+- draw 20: the hold of protection's ``init_done`` stuck at 0, ``cfg_done`` inverted in the
+  scheduler's configuration mode, and in control logic ``!init_active`` stuck at 1 in the
+  trip sequencer's ``can_start`` and ``picked == 0`` stuck at 1 in ``dispatch_done``. Not
+  worked out.
 
 The grant bound first did not hold as the interface stated it, a flat 200 cycles, when
 waiting messages put a large share of their entries on one bank. ``+test=hot_bank`` keeps
@@ -763,7 +1014,8 @@ its n entries on one bank, and the RTL is unchanged. The longest wait less that 
 104 cycles at a share of 30% and 139 cycles at 100%, and a copy of the bench that counted
 2 cycles an entry failed at 100% with a request not granted within its 348 cycles (all
 three from ``+test=hot_bank +share=N`` on builds in ``build/lead_hot``). ``+test=hot_bank``
-is now a bench run, with rounds at shares of 25, 50, 75 and 100%.
+is now a bench run, with rounds at shares of 25, 50, 75 and 100%, and since the cases for
+draw 17 with a hot bank of its own for each message.
 
 The bench first held walks to a bound of 2,100 cycles from the last join, which counted
 8 cycles a row and left out the book-update stream. It failed on ``+test=sweep`` with

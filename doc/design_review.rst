@@ -325,16 +325,22 @@ runs have been run and passed, and which are still open.
        deletes two to a beat and the sustained rate in each window of 4,000 cycles. Later
        passes added the grant bound in every run, cumulative counters past 2^19 and 2^22,
        service between messages, the delete order of a quiet walk, every reciprocal
-       position in both lanes and a probe of every slot after hot-bank commits. Draws 11
-       to 16 were answered, and draw 17 is held out (Pelmo-MMP project checks, section
-       Testbench mutants).
-     - ``signoff run --only lock,design,bench,mutants`` at seeds 11 to 17 and at the
-       default draw with coverage
+       position in both lanes and a probe of every slot after hot-bank commits. The last
+       passes added counter reads of every series, contracts and percentage bit, a record
+       scrub across the 9-bit tick wrap with a window held at its limits through it, series
+       moves queued behind a configuration, 32 grants of service between messages, absent
+       sides and whole executions in every bank, single-bit sizes, and a walk that must
+       delete one maker's slot and no other. Draws 11 to 19 were answered, and draw 20 is
+       held out (Pelmo-MMP project checks, section Testbench mutants).
+     - ``signoff run --only lock,design,bench,mutants`` at seeds 11 to 20 and at the
+       default draw with coverage, on commit c9db74b
      - Run. The default draw passes with 27 of 30 and 15 of 20, and coverage is 100%.
-       Draws 11 to 14 pass both bars. Draws 15 and 16 reach 25 of 30, one short, with
-       five survivors each that change no specified output or only show after the tick
-       number wraps. The held-out draw 17 passes over all modules with 27 of 30 and fails
-       in control logic with 12 of 20, so this row is open.
+       Draws 11 to 16, 18 and 19 pass both bars. Draw 17 stays at 13 of 20 in control
+       logic, and the held-out draw 20 at 25 of 30 over all modules, each one short of its
+       bar. Read in the RTL, most of their survivors change no output or only timing,
+       two of draw 20's were not worked out, and none was proved.
+       The bench does not judge the service between messages from above. This row is
+       open.
    * - T2
      - The interface bounded a full walk at 2,100 cycles from the last join, at 8 cycles a
        row. A walk of maker 61, whose slots fill 15 banks of every row, needs eight beats
