@@ -361,6 +361,40 @@ Its mutant check counts the design's own bench on the default draw, 27 of 30 and
 ``make handoff`` then ran on the same build, with its manifest naming commit df5dbba, a
 clean work tree and the SIGNOFF PASS of signoff-14. Commit df5dbba is Release 1.1.
 
+The bench of Release 1.2
+------------------------
+
+Commits 36173dd, 1b9802b and c9db74b change only the testbench (Pelmo-MMP project checks,
+section Testbench mutants), so commit c9db74b was taken through the same two runs in a
+fresh clone, with nothing beside them. ``make signoff THREADS=8`` (run signoff-16, 33
+minutes 52 seconds) gave the same final DEF, byte for byte, as signoff-9, signoff-11 and
+signoff-14, and ended::
+
+   PASS  mutants      2 of 2 items passed, 1142 s
+   PASS  gatesim      24 of 24 items passed, 1686 s
+   PASS  routing      6 of 6 items passed, 1833 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pelmo_mmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed, with the figures of signoff-9. The layout figures equal those of
+signoff-11: setup +32.6 ps at SS, hold +7.7 ps at FF, 189.0 mW on the workload, 1.51% of
+static drop on VDD, 1.242 entries a cycle and a 6-cycle grant. The twelve bench runs took
+15.0 seconds of simulation together here (the window run's 516 ticks are most of it), and
+the gate-level check of all twelve on both netlists took 1,686 seconds, against 880 in
+signoff-14. ``signoff run --release`` on the same build and
+checkout (run signoff-17, 29 minutes) ended::
+
+   PASS  mutants      2 of 2 items passed, 996 s
+   PASS  gatesim      24 of 24 items passed, 1592 s
+   PASS  routing      6 of 6 items passed, 1730 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pelmo_mmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its mutant check counts the design's own bench on the default draw, 27 of 30 and 15 of 20.
+``make handoff`` ran between the two on the same build, with its manifest naming commit
+c9db74b, a clean work tree and the SIGNOFF PASS of signoff-16. Commit c9db74b is Release
+1.2.
+
 CI
 --
 

@@ -402,3 +402,23 @@ The record of these runs is "Placement at the slow corner".
      - 0
      - 12,531 of cells, 57.4% with macros
      - 34 minutes: SIGNOFF PASS, 30 checks passed. Commit df5dbba is Release 1.1.
+   * - signoff-16
+     - ``make signoff`` from a clean checkout
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - Release commit c9db74b, 8 threads, 34 minutes: SIGNOFF PASS, 30 checks passed,
+       the same final DEF as signoff-9, 11 and 14, every own check passed; gate-level
+       runs 1,686 s with the 516-tick window run.
+   * - signoff-17
+     - ``signoff run --release`` on the build of signoff-16
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - 29 minutes: SIGNOFF PASS, 30 checks passed. Commit c9db74b is Release 1.2.
