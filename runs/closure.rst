@@ -409,3 +409,11 @@ With the bench of Release 1.1, ``.ci/run`` ran in a fresh clone of commit 92be1a
 project, with an empty HOME and 8 threads and nothing beside it, in 9 minutes. The same
 checks passed, the mutants with 27 of 30 and 15 of 20 and coverage at 100%, and the lock
 check passed there.
+
+With the bench of Release 1.2, ``.ci/run`` ran in a fresh clone of commit 7e42f6e (the
+release commit c9db74b with the checks chapter and review table brought up to it) beside
+the project, with an empty HOME and 8 threads and nothing beside it, in 7 minutes 11
+seconds. The same checks passed: lock, design, bench (10.0 seconds of simulation),
+coverage (100% of lines and branches), mutants (27 of 30 and 15 of 20), synthesis to
+placement, the proof of the placed netlist (EQUIVALENT), the early checks and the
+floorplan check with its planted faults.
