@@ -395,15 +395,9 @@ of 30 over all modules, one short of the bar of 26.
 
 The survivors that the final bench leaves were read in the RTL, and none of the readings
 was proved. Most change no output or only timing that the interface leaves free, and are
-listed in the tables below. Of draw 20's five survivors over all modules, three change no
-output by that reading: the readys' ``init_done`` stuck at 1 (as in draw 16), the clock of
-place 0 of bank 11's commit queue inverted (the place then loads half a cycle early, from
-the same commit port values), and bit 0 of the mode stuck at 1 in the compare that raises
-``scrub_request`` (the compare then also matches the tick drain mode, in which
-``tick_done`` never comes). The other two, the hold of protection's ``init_done`` stuck
-at 0 and ``cfg_done`` inverted in the scheduler's configuration mode, were not worked
-out, nor were its two survivors in control logic (``!init_active`` stuck at 1 in the trip
-sequencer's ``can_start``, and ``picked == 0`` stuck at 1 in ``dispatch_done``).
+listed in the tables below, draw 20's five over all modules among them. One of its two
+survivors in control logic, ``!init_active`` stuck at 1 in the trip sequencer's
+``can_start``, was not worked out.
 
 The three benches before the final one gave these results. The bench of Release 1.1
 (commit df5dbba) ran with ``--out build/lead_mut/seedN`` and its runs were then moved aside
@@ -941,6 +935,16 @@ size. The reasons below come from reading the RTL, and none was proved.
      - A bank then takes its second entry only with a ``commit_done`` pulse, so its credit
        never falls to 0 and dispatch is only slower; in ``credits_home`` the commit's end
        waits a cycle longer. The interface bounds neither beyond the grant bound.
+   * - the hold of protection's ``init_done`` stuck at 0 in the initialization state (draw
+       20)
+     - ``init_done`` is 0 throughout that state, so holding it and clearing it are the
+       same. The readys rose in the same cycle with and without the mutant
+       (``+test=latency +trace`` on ``build/s4/m20``).
+   * - ``cfg_done`` inverted where the scheduler's configuration mode clears ``single_done``
+       (draw 20)
+     - ``single_done`` is then cleared in every cycle of that mode but the last, in place
+       of the last alone. The mode lasts at least seven cycles and the kind 4 record is
+       sent only after it, so ``single_done`` is 0 when the mode ends either way.
    * - clock of place 0 of bank 11's commit queue inverted (draw 20)
      - The place then loads at the falling edge, half a cycle early, from the same commit
        port values, and is not read before the next rising edge.
@@ -999,10 +1003,12 @@ The survivors that can change an output and that the bench does not catch yet ar
   bench judges the service from below (32 grants) but not from above, since the interface
   does not state how many requests the port takes during a commit. This is a weakness of
   the bench.
-- draw 20: the hold of protection's ``init_done`` stuck at 0, ``cfg_done`` inverted in the
-  scheduler's configuration mode, and in control logic ``!init_active`` stuck at 1 in the
-  trip sequencer's ``can_start`` and ``picked == 0`` stuck at 1 in ``dispatch_done``. Not
-  worked out.
+- draw 20, control: ``!init_active`` stuck at 1 in the trip sequencer's ``can_start``. A
+  sweep row may then start during the initialization walk. Not worked out.
+- draw 20, control: ``picked == 0`` stuck at 1 in the scheduler's ``dispatch_done``. The
+  commit's tail then starts a cycle early, while the last picks are on their way to the
+  quote ports. Their banks have taken credits, so no execution reaches them, and only
+  the timing of executions on other banks changes.
 
 The grant bound first did not hold as the interface stated it, a flat 200 cycles, when
 waiting messages put a large share of their entries on one bank. ``+test=hot_bank`` keeps

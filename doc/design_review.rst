@@ -337,8 +337,8 @@ runs have been run and passed, and which are still open.
      - Run. The default draw passes with 27 of 30 and 15 of 20, and coverage is 100%.
        Draws 11 to 16, 18 and 19 pass both bars. Draw 17 stays at 13 of 20 in control
        logic, and the held-out draw 20 at 25 of 30 over all modules, each one short of its
-       bar. Read in the RTL, most of their survivors change no output or only timing,
-       two of draw 20's were not worked out, and none was proved.
+       bar. Read in the RTL, the survivors that miss those bars change no output or only
+       timing, but none of the readings was proved.
        The bench does not judge the service between messages from above. This row is
        open.
    * - T2
