@@ -147,6 +147,39 @@ With the default draw of signoff-12 they judged 342 distinct windows, 47% of the
 the same count of tiles, and found no marker of a judged rule. The windows of seeds 1 to 4
 were not kept, so the count over all nine draws was not made. It is at least 342.
 
+Three more draws, seeds 9 to 11, judged the GDS of signoff-16 (commit c9db74b, the same
+final DEF), each ``signoff run signoff/pelmo_mmp.toml --only drc --seed N --out
+build/drc_seedN`` in its clone, three at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows judged
+     - judged markers
+     - markers of rules not judged
+     - minutes
+   * - seed 9
+     - 146
+     - 0
+     - 101,065
+     - 15
+   * - seed 10
+     - 146
+     - 0
+     - 102,017
+     - 15
+   * - seed 11
+     - 146
+     - 0
+     - 105,040
+     - 16
+
+With the default draw of signoff-16 they judged 307 distinct windows, 42% of the die, by
+the same count of tiles, and found no marker of a judged rule. The windows of seeds 5 to 8
+were removed with their clone's build before this count, so no union with the earlier
+draws was formed.
+
 Worst paths and margins of route-6
 ----------------------------------
 

@@ -422,3 +422,14 @@ The record of these runs is "Placement at the slow corner".
      - 0
      - 12,531 of cells, 57.4% with macros
      - 29 minutes: SIGNOFF PASS, 30 checks passed. Commit c9db74b is Release 1.2.
+   * - drc-9 to drc-11
+     - DRC of route-6
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not measured
+     - ``--only drc --seed 9`` to ``11`` in the clone of signoff-16, 15 to 16 minutes each:
+       no judged marker. With the default draw of signoff-16, 307 of the 726 windows
+       judged.
