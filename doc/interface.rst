@@ -377,7 +377,9 @@ Trip event
    * - [63:41]
      - zero
 
-Trip events leave in the order of the trips. While the gateway holds ``trip_ready`` low,
+Trip events leave in the order of the trips. With no earlier event waiting, a trip event
+is offered three cycles after the grant that carries the trip bit: a grant presented in
+cycle t gives an event presented from cycle t+3. While the gateway holds ``trip_ready`` low,
 issue holds once two events wait behind the one offered at the port. The queue holds
 eight, enough for the executions already past issue.
 
@@ -498,8 +500,9 @@ A reset drops every accepted request whose grant has not been transferred, every
 packet that has not committed, and every book record, trip event and grant not yet
 transferred. After ``rst_n`` rises, an initialization walk clears every slot, counter,
 snapshot and limit. Every maker starts disabled, the tick number at 0. The ready outputs
-rise together when the walk ends, at most 400 cycles after ``rst_n`` rises, and a transfer
-in the first cycle after that is served normally.
+rise together when the walk ends, at the 266th rising edge of ``clk`` after ``rst_n`` rises
+(the 267th when the first sample of the rise is metastable), and a transfer in the first
+cycle after that is served normally.
 
 Scan
 ----
