@@ -62,7 +62,8 @@ edge after ``rst_n`` falls, each control output is sampled in the middle of ever
    * - ``book_tlast``
      - known
 
-The readys must rise within 400 cycles of the rise of ``rst_n``, the interface's bound.
+The readys must rise within 400 cycles of the rise of ``rst_n``. The exact edge that the
+interface gives is judged by the testbench.
 The run goes on for 16 cycles after they rise. It prints each fault with the number of
 cycles in which it was seen and the first edge at which it was seen.
 

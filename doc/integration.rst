@@ -305,7 +305,8 @@ reset of the block acts at a clock edge.
      - after ``rst_n`` rises
    * - ``quote_tready``, ``exec_req_ready``
      - low from the third or fourth rising edge after ``rst_n`` falls
-     - low until both initialization walks end, then high together, within 400 cycles
+     - low until both initialization walks end, then high together from the 265th rising
+       edge after the rise (the 266th when its first sample is metastable)
    * - ``exec_grant_valid``, ``book_tvalid``, ``trip_valid``
      - low from the third or fourth rising edge after ``rst_n`` falls
      - low until there is traffic

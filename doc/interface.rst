@@ -500,8 +500,8 @@ A reset drops every accepted request whose grant has not been transferred, every
 packet that has not committed, and every book record, trip event and grant not yet
 transferred. After ``rst_n`` rises, an initialization walk clears every slot, counter,
 snapshot and limit. Every maker starts disabled, the tick number at 0. The ready outputs
-rise together when the walk ends, at the 266th rising edge of ``clk`` after ``rst_n`` rises
-(the 267th when the first sample of the rise is metastable), and a transfer in the first
+rise together when the walk ends, at the 265th rising edge of ``clk`` after ``rst_n`` rises
+(the 266th when the first sample of the rise is metastable), and a transfer in the first
 cycle after that is served normally.
 
 Scan

@@ -14,6 +14,8 @@ module pelmo_mmp_tb;
   localparam int LATENCY_BOUND = 7;
   localparam real RATE_BOUND = 1.2;
   localparam int WALK_BOUND = 400;
+  localparam int READY_RISE_EDGE = 265;
+  localparam int TRIP_EVENT_DELAY = 3;
   localparam int SWEEP_BOUND = 4200;
   localparam int WALK_MIN_CYCLES = 256 * 8;
   localparam int COMMIT_PAUSE = 100;
@@ -112,6 +114,8 @@ module pelmo_mmp_tb;
   bit [256:0] book_held;
   bit trip_waiting;
   bit [63:0] trip_held;
+  int trip_due_cycle;
+  int trips_timed;
 
   // reset sequencing
   int reset_state;
@@ -202,9 +206,14 @@ module pelmo_mmp_tb;
         fail("book_tvalid fell before the transfer");
       end
       if (exec_grant_valid) begin
+        bit trip_queue_empty;
+        trip_queue_empty = !trip_valid && model.trip_events.size() == 0;
         if (trace) $display("%0d grant %s", cycle, grant_text(exec_grant_data));
         model.grant(exec_grant_data, cycle);
         check_model();
+        if (exec_grant_data[19] && trip_queue_empty && reset_state == 0) begin
+          trip_due_cycle = cycle + TRIP_EVENT_DELAY;
+        end
         progress_cycle = cycle;
         if (model.last_latency > max_latency) max_latency = model.last_latency;
         if (model.last_wait > max_wait) max_wait = model.last_wait;
@@ -230,6 +239,24 @@ module pelmo_mmp_tb;
       end else if (trip_waiting) begin
         fail("trip_valid fell before the transfer");
       end
+
+      // trip event delay
+      if (trip_due_cycle != 0) begin
+        if (reset_state != 0) begin
+          trip_due_cycle = 0;
+        end else if (cycle < trip_due_cycle && trip_valid) begin
+          fail($sformatf("trip event offered %0d cycles after its grant, expected %0d",
+                         cycle - (trip_due_cycle - TRIP_EVENT_DELAY), TRIP_EVENT_DELAY));
+        end else if (cycle == trip_due_cycle) begin
+          if (!trip_valid) begin
+            fail($sformatf("no trip event offered %0d cycles after its grant in cycle %0d", TRIP_EVENT_DELAY,
+                           trip_due_cycle - TRIP_EVENT_DELAY));
+          end
+          trip_due_cycle = 0;
+          trips_timed++;
+        end
+      end
+
       track_sweep();
       if (walk_deadline_check && model.pending_delete.size() != 0 && seen_join != 0 &&
           cycle > sweep_deadline + EGRESS_MARGIN) begin
@@ -322,13 +349,18 @@ module pelmo_mmp_tb;
   endfunction
 
   // reset: outputs low from the third edge after rst_n falls, readys together after the walk
+  // a change seen here was made at edge edges - release_edges after the rise of rst_n
   task automatic check_reset_outputs();
     if ({quote_tready, exec_req_ready} === 2'b00) begin
-      if (rst_n && edges - release_edges > WALK_BOUND) begin
-        fail($sformatf("readys still low %0d cycles after rst_n rose", edges - release_edges));
+      if (rst_n && edges - release_edges > READY_RISE_EDGE) begin
+        fail($sformatf("readys still low after rising edge %0d from the rise of rst_n, expected up at edge %0d or %0d",
+                       edges - release_edges, READY_RISE_EDGE, READY_RISE_EDGE + 1));
       end
     end else if (!rst_n || {quote_tready, exec_req_ready} !== 2'b11) begin
       fail($sformatf("ready outputs %b during reset or rising apart", {quote_tready, exec_req_ready}));
+    end else if (edges - release_edges < READY_RISE_EDGE) begin
+      fail($sformatf("readys rose at rising edge %0d from the rise of rst_n, expected edge %0d or %0d",
+                     edges - release_edges, READY_RISE_EDGE, READY_RISE_EDGE + 1));
     end else begin
       reset_state = 0;
       ready_rise_cycle = cycle;
@@ -598,6 +630,8 @@ module pelmo_mmp_tb;
     ready_after_tick = 0;
     book_waiting = 0;
     trip_waiting = 0;
+    trip_due_cycle = 0;
+    trips_timed = 0;
     reset_state = 1;
     reset_first_edge = 1;
     release_edges = 0;
@@ -655,8 +689,9 @@ module pelmo_mmp_tb;
     if (book_tvalid || trip_valid || exec_grant_valid) fail("output valid after the drain");
     model.finish();
     check_model();
-    $display("run %s: %0d grants (%0d granted), %0d trips, %0d entries committed, longest grant %0d cycles, %0d without bank excess",
-             test_name, model.grants, model.granted, model.trips, model.entries_committed, max_latency, max_wait);
+    $display("run %s: %0d grants (%0d granted), %0d trips (%0d events timed), %0d entries committed, longest grant %0d cycles, %0d without bank excess",
+             test_name, model.grants, model.granted, model.trips, trips_timed, model.entries_committed, max_latency,
+             max_wait);
     if (!finished) begin
       finished = 1;
       $display("BENCH PASS");
