@@ -1,6 +1,10 @@
 include = "signoff/pelmo_mmp.limits.toml"
 design = "design.json"
 
+# The routed netlist runs the 516-tick window case in about 19 minutes, close to the
+# 20 minutes that a gate-level run is given, so every time-out is doubled.
+patience = 2
+
 [files]
 synth = "build/synth/pelmo_mmp.v"
 def = "build/flow/final.def"
