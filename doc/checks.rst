@@ -268,10 +268,10 @@ Testbench mutants
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20 in control
 logic, and the testbench must catch 26 and 14 of them. Draws 11 to 20 were taken to find
-where the bench was weak. Each of draws 13 to 20 was first run as a held-out draw, against
-which no test had been written, and the survivors of draws 13 to 19 were then answered with
-cases and bench rules written from the interface and the units chapter. Draw 20 is the last
-held-out draw. No case could be written for its survivors, and it stays held out.
+where the bench was weak. Each of draws 13 to 21 was first run as a held-out draw, against
+which no test had been written, and the survivors of draws 13 to 20 were then answered with
+cases and bench rules written from the interface and the units chapter. Draw 21 is the last
+held-out draw, and it passes both bars.
 
 .. list-table:: Each draw when first held out
    :header-rows: 1
@@ -311,9 +311,17 @@ held-out draw. No case could be written for its survivors, and it stays held out
    * - 20
      - 25 of 30 (83%)
      - 18 of 20 (90%)
-     - ``build/lead_mut/seed20``
+     - ``build/lead_mut/c9d/seed20``
+   * - 21
+     - 26 of 30 (87%)
+     - 18 of 20 (90%)
+     - ``build/lead_mut/seed21``
 
-The final bench, of commit c9db74b, gives these results:
+The run folders of the earlier passes (``build/tb_mut``, ``tb_mut2``, ``tb_mut3``,
+``tb14``, and ``build/lead_mut/old``, ``pass2``, ``r11``, ``b36`` and ``b1b``) were later
+removed to free disk, and their figures stand as recorded here.
+
+The final bench, of commit f6357c0, gives these results:
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +347,7 @@ The final bench, of commit c9db74b, gives these results:
      - ``build/lead_mut/seed12``
      - tests written against it
    * - 13
-     - 27 of 30 (90%)
+     - 28 of 30 (93%)
      - 18 of 20 (90%)
      - ``build/lead_mut/seed13``
      - tests written against it
@@ -354,8 +362,8 @@ The final bench, of commit c9db74b, gives these results:
      - ``build/lead_mut/seed15``
      - tests written against it
    * - 16
-     - 26 of 30 (87%)
-     - 14 of 20 (70%)
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
      - ``build/lead_mut/seed16``
      - tests written against it
    * - 17
@@ -374,38 +382,43 @@ The final bench, of commit c9db74b, gives these results:
      - ``build/lead_mut/seed19``
      - tests written against it
    * - 20
-     - 25 of 30 (83%)
+     - 26 of 30 (87%)
      - 18 of 20 (90%)
      - ``build/lead_mut/seed20``
+     - tests written against it
+   * - 21
+     - 26 of 30 (87%)
+     - 18 of 20 (90%)
+     - ``build/lead_mut/seed21``
      - held out
 
 Each run is ``signoff run signoff/pelmo_mmp.toml -j 4 --only lock,design,bench,mutants``
 with ``--seed N`` and ``--out build/lead_mut/seedN``, and the default draw adds
-``coverage`` with ``--out build/lead_mut/final``. They ran on commit c9db74b, five or six
-at a time, in 12 to 16 minutes each. The bench check passed all twelve bench runs in
-each, with 10.7 to 12.5 seconds of simulation for the twelve together (figure
-``rtl_simulation_s``) against the 40 seconds allowed; the window run alone takes 9 to 10
-seconds, most of it the 516 ticks of the record scrub case. The default draw's run gives
-coverage of 1,204 of 1,204 lines and 472 of 472 branches (100%).
+``coverage`` with ``--out build/lead_mut/final``. They ran on commit f6357c0, two to five
+at a time, in 10 to 16 minutes each. The bench check passed all twelve bench runs in
+each, with 10.1 to 12.4 seconds of simulation for the twelve together (figure
+``rtl_simulation_s``) against the 40 seconds allowed. The default draw's run gives
+coverage of 1,204 of 1,204 lines and 472 of 472 branches (100%). No mutant of these runs
+was caught by a time-out, so doubling the command's time-outs (``patience = 2``, set
+after these runs) leaves every verdict as it is.
 
-The final bench passes both bars on the default draw and on draws 11 to 16, 18 and 19.
-Draw 17 passes over all modules with 28 of 30 and stays at 13 of 20 in control logic, one
-short of the bar of 14: its seven survivors there change no output or only timing, by the
-readings below. The held-out draw 20 passes in control logic with 18 of 20 and reaches 25
-of 30 over all modules, one short of the bar of 26.
+The final bench passes both bars on the default draw, on draws 11 to 16 and 18 to 20,
+and on the held-out draw 21. Draw 17 passes over all modules with 28 of 30 and stays at
+13 of 20 in control logic, one short of the bar of 14. Its seven survivors there change
+no output or only timing, by the readings below, which were not proved.
 
 The survivors that the final bench leaves were read in the RTL, and none of the readings
 was proved. Most change no output or only timing that the interface leaves free, and are
-listed in the tables below, draw 20's five over all modules among them. One of its two
-survivors in control logic, ``!init_active`` stuck at 1 in the trip sequencer's
-``can_start``, was not worked out.
+listed in the tables below.
 
-The three benches before the final one gave these results. The bench of Release 1.1
+The four benches before the final one gave these results. The bench of Release 1.1
 (commit df5dbba) ran with ``--out build/lead_mut/seedN`` and its runs were then moved aside
 into ``build/lead_mut/r11``; those of commit 36173dd (the cases for draw 17) into
 ``build/lead_mut/b36``, and those of commit 1b9802b (the cases for draw 18) into
 ``build/lead_mut/b1b``. The runs of draws 11 to 15 on commit 1b9802b were stopped when the
-cases for draw 19 had been written, and give no figures.
+cases for draw 19 had been written, and give no figures. The bench of Release 1.2 (commit
+c9db74b, the cases for draw 19) ran the same way, and its runs were moved aside into
+``build/lead_mut/c9d``. The folders of the first three benches have since been removed.
 
 .. list-table::
    :header-rows: 1
@@ -499,6 +512,61 @@ cases for draw 19 had been written, and give no figures.
      - 19
      - 25 of 30 (83%)
      - 17 of 20 (85%)
+     - held out
+   * - c9db74b
+     - default
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - answered before draw 11
+   * - c9db74b
+     - 11
+     - 26 of 30 (87%)
+     - 15 of 20 (75%)
+     - written against
+   * - c9db74b
+     - 12
+     - 26 of 30 (87%)
+     - 16 of 20 (80%)
+     - written against
+   * - c9db74b
+     - 13
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - written against
+   * - c9db74b
+     - 14
+     - 26 of 30 (87%)
+     - 17 of 20 (85%)
+     - written against
+   * - c9db74b
+     - 15
+     - 26 of 30 (87%)
+     - 19 of 20 (95%)
+     - written against
+   * - c9db74b
+     - 16
+     - 26 of 30 (87%)
+     - 14 of 20 (70%)
+     - written against
+   * - c9db74b
+     - 17
+     - 28 of 30 (93%)
+     - 13 of 20 (65%)
+     - written against
+   * - c9db74b
+     - 18
+     - 27 of 30 (90%)
+     - 14 of 20 (70%)
+     - written against
+   * - c9db74b
+     - 19
+     - 29 of 30 (97%)
+     - 17 of 20 (85%)
+     - written against
+   * - c9db74b
+     - 20
+     - 25 of 30 (83%)
+     - 18 of 20 (90%)
      - held out
 
 
@@ -788,9 +856,31 @@ Cases added for the survivors of draw 19 are these (``validation``):
   (bit 33 of the trip sequencer's ``join_bits`` stuck at 1), under which maker 33's slot
   was deleted in the walk of maker 0.
 
+Two timing rules were added for the survivors of draw 20. Both are judged in every run, and
+both timings are now stated in the interface:
+
+- The readys must rise at the 265th rising edge after ``rst_n`` rises, or at the 266th,
+  which the interface allows for a metastable first sample, and at no other edge. The
+  bound of 400 cycles was all that the bench judged before. This answers mutant 13 of
+  draw 20 (the trip sequencer's ``init_done`` stuck at 1 at the readys), under which the
+  readys rose at the 260th edge, and it also catches mutant 14 of draw 13 and mutants 14
+  and 100 of draw 16, of the same kind, which were listed before as changing no output.
+- With no earlier trip event waiting, the event of a grant with the trip bit must be
+  offered three cycles after that grant, and not before. The twelve runs time 135 such
+  events. The rule answers no survivor of draw 20. It was written with the rule above,
+  from the same part of the interface.
+
+Each rule was seen to fail on a bad input. Mutant 13 of draw 20 fails both reset runs at
+cycle 271. A copy of the bench that expected the trip event after two cycles failed 10 of
+the 12 runs (the two without trips passed), and one that expected it after four failed
+with an event offered early. The copies were built once and deleted.
+
 Some survivors change no output, and the bench cannot catch them. They still count against
 the bars, since the command did not try them for unused differences on a design of this
-size. The reasons below come from reading the RTL, and none was proved.
+size. Its note says that the design is too large, and a run of draw 20 with ``patience =
+4`` added to the configuration (``build/pat/seed20``, bench of commit c9db74b) gave the
+same note and the same seven survivors. The reasons below come from reading the RTL, and
+none was proved.
 
 .. list-table::
    :header-rows: 1
@@ -822,10 +912,6 @@ size. The reasons below come from reading the RTL, and none was proved.
      - The flag only remembers reason 4 from an earlier beat, and with 16 banks every bank
        field names a bank, so reason 4 never applies. The bench cannot build the block
        with fewer banks.
-   * - ``ready_enable`` without the trip sequencer's ``init_done`` (draw 13)
-     - The readys may rise a few cycles before the initialization walk ends. Every maker is
-       then disabled, so every request is refused with status 1 before its slot counts,
-       and a commit waits for ``sweep_quiet`` in any case.
    * - ``hold_load`` cut off in bank 4 (draw 11, control)
      - A merge write that meets an access is then neither written nor held, and the bank
        slice starts the same operation again from its read.
@@ -856,10 +942,6 @@ size. The reasons below come from reading the RTL, and none was proved.
    * - snapshot chip enable stuck at 1 where no read or write is due (draw 16)
      - The snapshot macros then read at idle cycles. Protection uses their read data only
        in the cycle after an issue or walk read.
-   * - ``init_done`` of the trip sequencer stuck at 1 at the readys (draws 16 and 20), and
-       in the sequencer itself (draw 16, control)
-     - As for ``ready_enable`` above: the readys rise early, every maker is disabled, and
-       commits wait for ``sweep_quiet``.
    * - the 64-word clear of protection's initialization written at all 256 steps (draw
        16, control)
      - The counter and limit addresses wrap, so the same words are written with zero four
@@ -994,8 +1076,12 @@ The survivors that can change an output and that the bench does not catch yet ar
   changes only when walks and commits run. Every walk of the bench stays inside its
   bound, and the outputs match the model.
 - draw 17: a constant of ``second_delete`` in ``book_egress`` (bit 0 inverted in the step
-  after ``!second_found``). Not worked out; the quiet walk's delete order does not catch
-  it.
+  after ``!second_found``). The copy of ``second_found`` that builds record 1 then stays
+  0 in that bank's step, so a pair of held deletes whose second one lies in that bank
+  leaves in two beats, each with an empty record 1, in place of one. Records, order and
+  content are unchanged, and the interface leaves the packing of deletes free (record 1
+  may be empty). In ``+test=sweep`` on the draw 17 build (``build/s4/m17``) this split one
+  beat, at cycle 23,179, and the bench passed.
 - draw 18: ``!credit_two`` stuck at 1 in the scheduler's ``bank_busy``. Executions in a
   commit's tail then wait for the whole commit, which only delays their grants within the
   grant bound.
@@ -1004,12 +1090,17 @@ The survivors that can change an output and that the bench does not catch yet ar
   bench judges the service from below (32 grants) but not from above, since the interface
   does not state how many requests the port takes during a commit. This is a weakness of
   the bench.
-- draw 20, control: ``!init_active`` stuck at 1 in the trip sequencer's ``can_start``. A
-  sweep row may then start during the initialization walk. Not worked out.
+- draw 20, control: ``!init_active`` stuck at 1 in the trip sequencer's ``can_start``.
+  ``start_sweep`` then also rises with every row of the initialization walk, which
+  raises ``row_active`` but starts the same clearing row, and no scrub or sweep is due
+  before the readys rise. The traces of ``+test=workload``, ``+test=ordering`` and
+  ``+test=sweep`` (``+cycles=60000``) on the draw 20 build (``build/s4/m20``) matched
+  those of the RTL cycle for cycle.
 - draw 20, control: ``picked == 0`` stuck at 1 in the scheduler's ``dispatch_done``. The
-  commit's tail then starts a cycle early, while the last picks are on their way to the
-  quote ports. Their banks have taken credits, so no execution reaches them, and only
-  the timing of executions on other banks changes.
+  commit's tail may then start a cycle early, while the last picks are on their way to
+  the quote ports. Their banks have taken credits, so no execution reaches them, and
+  only the timing of executions on other banks can change. The same three traces
+  matched those of the RTL cycle for cycle.
 
 The grant bound first did not hold as the interface stated it, a flat 200 cycles, when
 waiting messages put a large share of their entries on one bank. ``+test=hot_bank`` keeps
