@@ -125,8 +125,8 @@ Results
 The checks were run by ``make signoff`` from a clean checkout of commit 1808fbd (run
 signoff-9) on the routed netlist of route-6 (``build/flow/pelmo_mmp.v``, 80,773 standard
 cells and 24 macros) and its final DEF. They ran again, with the same results and figures, in the
-clean-checkout runs signoff-11, signoff-14 and signoff-16 (commit c9db74b), whose final DEF
-is the same file.
+clean-checkout runs signoff-11, signoff-14, signoff-16 (commit c9db74b) and signoff-19
+(commit 64b1f09), whose final DEF is the same file.
 
 .. list-table::
    :header-rows: 1

@@ -428,6 +428,61 @@ Its mutant check counts the design's own bench on the default draw, 27 of 30 and
 c9db74b, a clean work tree and the SIGNOFF PASS of signoff-16. Commit c9db74b is Release
 1.2.
 
+The bench of Release 1.3
+------------------------
+
+Commit f6357c0 adds two timing rules to the testbench, and commit 8144946 before it states
+both timings in the interface: the readys rise at the 265th rising edge after ``rst_n``
+rises, and a trip event follows its grant by three cycles (Pelmo-MMP project checks,
+section Testbench mutants). The RTL, constraints and flow are unchanged.
+
+``make signoff THREADS=8`` in a fresh clone of f6357c0 (run signoff-18, 38 minutes, with
+two mutant runs beside it) failed one check::
+
+   FAIL  gatesim      23 of 24 items passed, 1856 s
+           fail final/test=window,cycles=1400000: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+   SIGNOFF FAIL pelmo_mmp (not signed off): 29 passed; failed: gatesim; not applicable: frozen, antenna, levels, faults
+
+The routed netlist simulates at about 1.05 us of simulated time a second in the window
+run, against about 17 on the synthesized one, so its 1.25 million cycles (1,176 us) take
+about 19 minutes alone and did not finish within the 20 minutes that the command gives a
+gate-level run when other runs shared the cores. Every other check of the command passed,
+with the figures below, and the project's own checks did not run, since make stopped at
+the failure. The ``--release`` run that followed in the same script was cut short when
+the clone was removed for the next attempt, and gives no result. Commit 64b1f09 doubles every time-out of the command (``patience = 2`` in
+the sign-off configuration) and changes nothing else.
+
+``make signoff THREADS=8`` in a fresh clone of 64b1f09 (run signoff-19, 36 minutes 3
+seconds, with CI beside it for 12 of them) gave the same final DEF, byte for
+byte, as signoff-9, 11, 14 and 16, and ended::
+
+   PASS  mutants      2 of 2 items passed, 1205 s
+   PASS  routing      6 of 6 items passed, 1826 s
+   PASS  gatesim      24 of 24 items passed, 1929 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pelmo_mmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed: the floorplan check with its five planted faults, the pin order,
+16 chains of 995 or 996 flops shifting through, the four-state reset on the RTL and on the
+netlist (readys up 265 cycles after ``rst_n`` rose), and an SLVT share of 8.03% of 80,773
+cells. The layout figures are those of signoff-16: setup +32.6 ps at SS, hold +7.7 ps at
+FF, 189.0 mW on the workload, 1.242 entries a cycle and a 6-cycle grant. The twelve bench
+runs took 10.5 seconds of simulation together, and the gate-level check of all twelve on
+both netlists took 1,929 seconds.
+``signoff run --release`` on the same build and checkout, with its own out folder (run
+signoff-20, 43 minutes, with two DRC draws beside it), ended::
+
+   PASS  mutants      2 of 2 items passed, 1701 s
+   PASS  gatesim      24 of 24 items passed, 2261 s
+   PASS  routing      6 of 6 items passed, 2560 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pelmo_mmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its mutant check counts the design's own bench on the default draw, 27 of 30 and 15 of 20.
+``make handoff`` ran between the two on the same build, with its manifest naming commit
+64b1f09, a clean work tree and the SIGNOFF PASS of signoff-19. Commit 64b1f09 is Release
+1.3.
+
 CI
 --
 
@@ -450,3 +505,11 @@ seconds. The same checks passed: lock, design, bench (10.0 seconds of simulation
 coverage (100% of lines and branches), mutants (27 of 30 and 15 of 20), synthesis to
 placement, the proof of the placed netlist (EQUIVALENT), the early checks and the
 floorplan check with its planted faults.
+
+With the bench of Release 1.3, ``.ci/run`` ran in a fresh clone of commit 4c5e4af (commit
+64b1f09 with the checks chapter and review table brought up to it) beside the project,
+with an empty HOME and 8 threads, beside signoff-19, in 11 minutes
+59 seconds. The same checks passed: lock, design, bench, coverage (100% of lines and
+branches), mutants (27 of 30 and 15 of 20), synthesis to placement, the proof of the
+placed netlist (EQUIVALENT), the early checks and the floorplan check with its planted
+faults.

@@ -422,6 +422,37 @@ The record of these runs is "Placement at the slow corner".
      - 0
      - 12,531 of cells, 57.4% with macros
      - 29 minutes: SIGNOFF PASS, 30 checks passed. Commit c9db74b is Release 1.2.
+   * - signoff-18
+     - ``make signoff`` from a clean checkout
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - Commit f6357c0, 8 threads, 38 minutes beside two mutant runs: SIGNOFF FAIL, 29
+       checks passed. The routed netlist's window run gave no verdict in the 20 minutes
+       of a gate-level run.
+   * - signoff-19
+     - ``make signoff`` from a clean checkout
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - Release commit 64b1f09 (time-outs doubled), 8 threads, 36 minutes: SIGNOFF PASS,
+       30 checks passed, the same final DEF as signoff-9, 11, 14 and 16, every own check
+       passed; gate-level runs 1,929 s.
+   * - signoff-20
+     - ``signoff run --release`` on the build of signoff-19
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - 43 minutes: SIGNOFF PASS, 30 checks passed. Commit 64b1f09 is Release 1.3.
    * - drc-9 to drc-11
      - DRC of route-6
      - not measured
