@@ -180,6 +180,43 @@ the same count of tiles, and found no marker of a judged rule. The windows of se
 were removed with their clone's build before this count, so no union with the earlier
 draws was formed.
 
+Four more draws, seeds 12 to 15, judged the GDS of signoff-19 (commit 64b1f09, the same
+final DEF) in its clone, with the same command, two at a time beside signoff-20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows judged
+     - judged markers
+     - markers of rules not judged
+     - minutes
+   * - seed 12
+     - 146
+     - 0
+     - 101,283
+     - 17
+   * - seed 13
+     - 146
+     - 0
+     - 100,114
+     - 17
+   * - seed 14
+     - 146
+     - 0
+     - 100,713
+     - 11
+   * - seed 15
+     - 146
+     - 0
+     - 103,943
+     - 12
+
+With the default draw of signoff-20 they judged 347 distinct windows, 48% of the die, by
+the same count of tiles, and found no marker of a judged rule. The windows of seeds 9 to
+11 were removed with the clone of signoff-16, so this union covers the five draws of this
+clone only.
+
 Worst paths and margins of route-6
 ----------------------------------
 

@@ -464,3 +464,14 @@ The record of these runs is "Placement at the slow corner".
      - ``--only drc --seed 9`` to ``11`` in the clone of signoff-16, 15 to 16 minutes each:
        no judged marker. With the default draw of signoff-16, 307 of the 726 windows
        judged.
+   * - drc-12 to drc-15
+     - DRC of route-6
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not measured
+     - ``--only drc --seed 12`` to ``15`` in the clone of signoff-19, 11 to 17 minutes each:
+       no judged marker. With the default draw of signoff-20, 347 of the 726 windows
+       judged.
