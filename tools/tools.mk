@@ -43,3 +43,14 @@ EQ_REF = gatesyn ref --top pelmo_mmp --lib $(lib_dir)/asap7sc7p5t_SEQ_RVT_SS_nld
   $(foreach lib,$(macro_libs),--lib $(lib)) --remove-port scan_out
 EQ = eqcheck --config
 EQ_JOB = tools/eqcheck.yaml
+
+# equivalence of a netlist with its RTL
+# $(1) netlist, $(2) RTL files, $(3) the synthesis stages that guide the proof, $(4) working
+# folder, a real path. The last line of the log gives the verdict.
+prove_equal = rm -rf $(4) && mkdir -p $(4)/in && \
+  { $(EQ_REF) -G NUM_BANKS=$(NUM_BANKS) --findings $(4)/in/ref.findings -o $(4)/in/ref.v $(2) \
+      > $(4)/ref.out 2>&1 || { tail -n 20 $(4)/ref.out; exit 1; }; } && \
+  python3 tools/drop_port.py $(1) $(4)/in/net.v scan_out && \
+  cp -r $(3) $(4)/in/stages && \
+  sed 's|@LIB_DIR@|$(lib_dir)|' $(EQ_JOB) > $(4)/job.yaml && \
+  cd $(4) && $(EQ) job.yaml > equivalence.out 2>&1
