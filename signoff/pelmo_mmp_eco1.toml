@@ -11,12 +11,9 @@ def = "build/eco1/flow/final.def"
 gds = "build/eco1/flow/pelmo_mmp.gds"
 
 # the signed-off layout of Release 1.3
-# Placement is kept apart from the three fill cells that the new AO21 stands on.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_615_3170", "FILLER_615_3172", "FILLER_615_3174"]
-reason = "ECO 1 removes only the fill cells under its one new cell, which stands on their sites"
 
 # ECO targets, from the estimate of the ECO chapter
 [[goal]]
