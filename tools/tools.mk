@@ -54,3 +54,10 @@ prove_equal = rm -rf $(4) && mkdir -p $(4)/in && \
   cp -r $(3) $(4)/in/stages && \
   sed 's|@LIB_DIR@|$(lib_dir)|' $(EQ_JOB) > $(4)/job.yaml && \
   cd $(4) && $(EQ) job.yaml > equivalence.out 2>&1
+
+# the same proof on a mismatched pair, which must not pass
+# Exit 1 (not equivalent) or 2 (no answer) is taken as the expected failure; a pass, a refused
+# job or a tool that could not run fails this check.
+prove_unequal = if $(call prove_equal,$(1),$(2),$(3),$(4)); then status=0; else status=$$?; fi; \
+  tail -n 1 $(4)/equivalence.out; \
+  [ $$status -eq 1 ] || [ $$status -eq 2 ] || { echo "the mismatched pair ended with exit $$status"; exit 1; }
