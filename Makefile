@@ -232,29 +232,43 @@ $(VIEWS_DONE): $(FINISH_DONE)
 # exactly this GDS. The mode constraints place their port budgets through the sign-off's SDC helper,
 # so the functional constraints as the finish stage wrote them, with the reference pins resolved,
 # go along for a chip without that helper.
-.PHONY: handoff views-commit port-timing small-picture
+.PHONY: handoff handoff-eco1 handoff-level views-commit port-timing small-picture
 
 VIEW_FILES := pelmo_mmp.lef $(foreach corner,slow typical fast,pelmo_mmp_$(corner).lib)
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_FLOW ?= $(BUILD)/flow
+HANDOFF_LEVEL ?= pelmo_mmp
 SIGNOFF_OUT ?= $(BUILD)/signoff/pelmo_mmp
 
 handoff: gds views
+	$(MAKE) handoff-level
+
+handoff-eco1: eco1-gds eco1-views
+	$(MAKE) handoff-level HANDOFF_LEVEL=pelmo_mmp_eco1 HANDOFF_FLOW=$(ECO1_FLOW) \
+	  HANDOFF_DIR=$(BUILD)/handoff_eco1 SIGNOFF_OUT=$(BUILD)/signoff/pelmo_mmp_eco1
+
+# The LEF of every level must equal the committed one of Release 1.3, since the chip places
+# the block by it.
+handoff-level:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	test -f $(SIGNOFF_OUT)/report.json || { echo "no sign-off report in $(SIGNOFF_OUT)"; exit 1; }
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print("SIGNOFF " + report["verdict"]); \
 	  report["verdict"] == "PASS" or sys.exit(sys.argv[1] + " is not SIGNOFF PASS"); \
 	  sys.argv[2] in report["inputs"].values() or sys.exit(sys.argv[1] + " judged another GDS")' \
-	  $(SIGNOFF_OUT)/report.json $$(sha256sum $(GDS) | cut -d " " -f 1) > $(HANDOFF_DIR)/verdict.txt
-	cp $(GDS) $(BUILD)/flow/pelmo_mmp.v $(BUILD)/flow/pelmo_mmp.spef $(addprefix $(BUILD)/flow/views/,$(VIEW_FILES)) \
-	  doc/pin_order.rst $(HANDOFF_DIR)/
+	  $(SIGNOFF_OUT)/report.json $$(sha256sum $(HANDOFF_FLOW)/pelmo_mmp.gds | cut -d " " -f 1) > $(HANDOFF_DIR)/verdict.txt
+	cmp $(HANDOFF_FLOW)/views/pelmo_mmp.lef views/pelmo_mmp.lef
+	cp $(HANDOFF_FLOW)/pelmo_mmp.gds $(HANDOFF_FLOW)/pelmo_mmp.v $(HANDOFF_FLOW)/pelmo_mmp.spef \
+	  $(addprefix $(HANDOFF_FLOW)/views/,$(VIEW_FILES)) doc/pin_order.rst $(HANDOFF_DIR)/
 	cp constraints/func.sdc $(HANDOFF_DIR)/pelmo_mmp_func.sdc
 	cp constraints/shift.sdc $(HANDOFF_DIR)/pelmo_mmp_shift.sdc
-	cp $(BUILD)/flow/pelmo_mmp.sdc $(HANDOFF_DIR)/pelmo_mmp_func_written.sdc
-	{ echo "commit $$(git rev-parse HEAD)"; \
+	cp $(HANDOFF_FLOW)/pelmo_mmp.sdc $(HANDOFF_DIR)/pelmo_mmp_func_written.sdc
+	{ echo "level $(HANDOFF_LEVEL)"; \
+	  echo "commit $$(git rev-parse HEAD)"; \
 	  if [ -z "$$(git status --porcelain)" ]; then echo "work tree clean"; else echo "work tree modified"; fi; \
 	  echo "sign-off run $(SIGNOFF_OUT)"; \
 	  echo "sign-off verdict $$(cat $(HANDOFF_DIR)/verdict.txt)"; \
+	  echo "LEF equal to the committed LEF of Release 1.3"; \
 	  cd $(HANDOFF_DIR) && sha256sum pelmo_mmp* pin_order.rst; } > $(HANDOFF_DIR)/manifest.txt
 	rm $(HANDOFF_DIR)/verdict.txt
 	cat $(HANDOFF_DIR)/manifest.txt
@@ -318,9 +332,10 @@ bank-table: $(FINISH_DONE)
 # CHECK_NETLIST is the netlist under test, the placed one until a routed netlist exists.
 .PHONY: own-checks pin-order scan-check reset-check vt-check
 
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR ?= $(BUILD)/checks
 CHECK_NETLIST ?= $(BUILD)/flow/place.v
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
+RESET_RTL ?= $(RTL)
 
 own-checks:
 	$(MAKE) -k check-floorplan pin-order scan-check reset-check vt-check
@@ -353,7 +368,7 @@ scan-check: $(CHECK_NETLIST) $(CHECK_DIR)/cells.v
 reset-check: $(CHECK_NETLIST) $(CHECK_DIR)/cells.v
 	failed=0; \
 	for view in rtl netlist; do \
-	  if [ $$view = rtl ]; then files="$(icg_model) $(RTL)"; else files="$(CHECK_DIR)/cells.v $(CHECK_NETLIST)"; fi; \
+	  if [ $$view = rtl ]; then files="$(icg_model) $(RESET_RTL)"; else files="$(CHECK_DIR)/cells.v $(CHECK_NETLIST)"; fi; \
 	  log=$(CHECK_DIR)/reset_$$view.log; \
 	  if $(CHECK_SIM) reset_tb $$files $(MACRO_MODELS) scripts/reset_tb.sv > $$log 2>&1 \
 	     && [ "$$(tail -n 1 $$log)" = "RESET PASS" ]; then \
@@ -449,6 +464,27 @@ $(ECO1_VIEWS_DONE): $(ECO1_DONE)
 	  $(ECO1_FLOW)/views/pelmo_mmp_*.lib
 	touch $@
 
+# equivalence of each level's final netlist with its RTL, scan_en held at 0
+# The frozen final netlist against the patched RTL must not prove equal.
+EQ_FINAL_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence_final
+
+.PHONY: equivalence-final equivalence-final-eco1 equivalence-mismatch
+
+equivalence-final: $(FINISH_DONE)
+	$(call prove_equal,$(BUILD)/flow/pelmo_mmp.v,$(RTL),$(BUILD)/synth/stages,$(EQ_FINAL_DIR)/pelmo_mmp) \
+	  || { tail -n 5 $(EQ_FINAL_DIR)/pelmo_mmp/equivalence.out; exit 1; }
+	tail -n 1 $(EQ_FINAL_DIR)/pelmo_mmp/equivalence.out
+
+equivalence-final-eco1: $(ECO1_DONE) $(ECO1_SYNTH_DONE)
+	$(call prove_equal,$(ECO1_FLOW)/pelmo_mmp.v,$(ECO1_RTL),$(ECO1_DIR)/synth/stages,$(EQ_FINAL_DIR)/pelmo_mmp_eco1) \
+	  || { tail -n 5 $(EQ_FINAL_DIR)/pelmo_mmp_eco1/equivalence.out; exit 1; }
+	tail -n 1 $(EQ_FINAL_DIR)/pelmo_mmp_eco1/equivalence.out
+
+# The two designs differ only once a maker has tripped, hundreds of cycles after reset, so the
+# proof of this pair is expected to end without an answer at its time budget.
+equivalence-mismatch: $(FINISH_DONE) $(ECO1_SYNTH_DONE)
+	$(call prove_unequal,$(BUILD)/flow/pelmo_mmp.v,$(ECO1_RTL),$(ECO1_DIR)/synth/stages,$(EQ_FINAL_DIR)/mismatch)
+
 # protocol models, outside CI
 include model/model.mk
 
@@ -459,16 +495,39 @@ tools:
 	done
 
 # continuous integration
+ECO1_CONFIG := signoff/pelmo_mmp_eco1.toml
+
 ci: tools
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	$(MAKE) eco1-synth
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage
+	signoff run $(ECO1_CONFIG) --early $(ECO1_DIR)/synth/pelmo_mmp.v
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-signoff: gds views
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) own-checks CHECK_NETLIST=$(BUILD)/flow/pelmo_mmp.v PIN_ORDER_DEF=$(BUILD)/flow/final.def
+# Both levels are judged side by side, each sign-off run with SIGNOFF_JOBS jobs, and then each
+# final netlist gets the project's own checks and its equivalence proof. Every step runs, and
+# the target fails at the end if any failed.
+SIGNOFF_JOBS ?= 7
+
+signoff: gds views eco1-gds eco1-views eco1-synth
+	failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_pelmo_mmp.out 2>&1 & frozen=$$!; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_pelmo_mmp_eco1.out 2>&1 & eco=$$!; \
+	wait $$frozen || failed="$$failed signoff:pelmo_mmp"; \
+	wait $$eco || failed="$$failed signoff:pelmo_mmp_eco1"; \
+	cat $(BUILD)/signoff_pelmo_mmp.out $(BUILD)/signoff_pelmo_mmp_eco1.out; \
+	$(MAKE) own-checks CHECK_NETLIST=$(BUILD)/flow/pelmo_mmp.v PIN_ORDER_DEF=$(BUILD)/flow/final.def \
+	  || failed="$$failed own-checks:pelmo_mmp"; \
+	$(MAKE) own-checks CHECK_DIR=$(ECO1_DIR)/checks CHECK_NETLIST=$(ECO1_FLOW)/pelmo_mmp.v \
+	  PIN_ORDER_DEF=$(ECO1_FLOW)/final.def RESET_RTL="$(ECO1_RTL)" || failed="$$failed own-checks:pelmo_mmp_eco1"; \
+	$(MAKE) equivalence-final || failed="$$failed equivalence:pelmo_mmp"; \
+	$(MAKE) equivalence-final-eco1 || failed="$$failed equivalence:pelmo_mmp_eco1"; \
+	$(MAKE) equivalence-mismatch || failed="$$failed equivalence:mismatch"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both levels and every own check passed"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/lint $(BUILD)/model $(BUILD)/checks
