@@ -397,7 +397,7 @@ ECO1_SRC_DONE := $(ECO1_SRC)/done.$(ECO1_SRC_KEY)
 ECO1_SYNTH_KEY := $(call key,constraints/func.sdc tools/synth.tcl,$(ECO1_SRC_KEY) $(NUM_BANKS) $(SYNTH))
 ECO1_SYNTH_DONE := $(ECO1_DIR)/synth/done.$(ECO1_SYNTH_KEY)
 
-.PHONY: eco1-source eco1-synth
+.PHONY: eco1-source eco1-synth eco1-bench-frozen
 
 eco1-source: $(ECO1_SRC_DONE)
 
@@ -407,6 +407,18 @@ $(ECO1_SRC_DONE):
 	cp --parents $(ECO1_INPUTS) $(ECO1_SRC)/
 	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --quiet < eco/eco1.patch
 	touch $@
+
+# The patched testbench must fail on the frozen RTL, where a tripped maker gets status 1.
+ECO1_FROZEN_BENCH := $(ECO1_DIR)/bench_frozen
+
+eco1-bench-frozen: $(ECO1_SRC_DONE)
+	mkdir -p $(ECO1_FROZEN_BENCH)
+	printf '%s\n' $(RTL) $(sort $(wildcard rtl/macros/*.sv)) $(ECO1_SRC)/tb/pelmo_model.sv \
+	  $(ECO1_SRC)/tb/pelmo_mmp_tb.sv > $(ECO1_FROZEN_BENCH)/files.f
+	$(SIM) -f $(ECO1_FROZEN_BENCH)/files.f -I$(ECO1_SRC)/tests/cases +test=validation +period_ns=0.941 \
+	  > $(ECO1_FROZEN_BENCH)/validation.log 2>&1 || true
+	! grep -q '^BENCH PASS' $(ECO1_FROZEN_BENCH)/validation.log
+	grep -m 1 'BENCH FAIL.*expected tag [0-9]* status 5' $(ECO1_FROZEN_BENCH)/validation.log
 
 eco1-synth: $(ECO1_SYNTH_DONE)
 
@@ -499,7 +511,7 @@ ECO1_CONFIG := signoff/pelmo_mmp_eco1.toml
 
 ci: tools
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
-	$(MAKE) eco1-synth
+	$(MAKE) eco1-synth eco1-bench-frozen
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage
 	signoff run $(ECO1_CONFIG) --early $(ECO1_DIR)/synth/pelmo_mmp.v
 	$(MAKE) place
