@@ -14,3 +14,18 @@ pelmo_mmp,setup_slack_ns,0.032604
 pelmo_mmp,synth_cells,59223
 pelmo_mmp,timed_endpoints,70306
 pelmo_mmp,wire_length_um,1.3234e+06
+pelmo_mmp_eco1,bench_quote_entries_per_cycle,1.242
+pelmo_mmp_eco1,bench_uncontended_grant_cycles,6
+pelmo_mmp_eco1,cell_area_um2,12531.5
+pelmo_mmp_eco1,core_area_um2,68014.4
+pelmo_mmp_eco1,die_area_um2,70334.4
+pelmo_mmp_eco1,excepted_endpoints,4
+pelmo_mmp_eco1,exceptions,6
+pelmo_mmp_eco1,hold_slack_ns,0.007723
+pelmo_mmp_eco1,max_delays_ns,0.941
+pelmo_mmp_eco1,period_ns,0.941
+pelmo_mmp_eco1,power_mw,188.989
+pelmo_mmp_eco1,setup_slack_ns,0.032608
+pelmo_mmp_eco1,synth_cells,59331
+pelmo_mmp_eco1,timed_endpoints,70306
+pelmo_mmp_eco1,wire_length_um,1.32345e+06
