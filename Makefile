@@ -243,9 +243,11 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/pelmo_mmp
 handoff: gds views
 	$(MAKE) handoff-level
 
+ECO1_SIGNOFF_OUT ?= $(BUILD)/signoff/pelmo_mmp_eco1
+
 handoff-eco1: eco1-gds eco1-views
 	$(MAKE) handoff-level HANDOFF_LEVEL=pelmo_mmp_eco1 HANDOFF_FLOW=$(ECO1_FLOW) \
-	  HANDOFF_DIR=$(BUILD)/handoff_eco1 SIGNOFF_OUT=$(BUILD)/signoff/pelmo_mmp_eco1
+	  HANDOFF_DIR=$(BUILD)/handoff_eco1 SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
 
 # The LEF of every level must equal the committed one of Release 1.3, since the chip places
 # the block by it.
