@@ -84,6 +84,31 @@ the utilization at the floorplan stage, macro orientation, the keep-outs around 
 pin edges and order, the routing layers that the flow uses and the layers of the block pins,
 and the chains by a structural trace. It runs in continuous integration as well.
 
+Equivalence of the final netlists
+---------------------------------
+
+The sign-off command proves the final netlist equal to the synthesized one and compares it
+with the RTL partly by random simulation. ``make signoff`` therefore also proves each
+level's final netlist equal to its own RTL with the equivalence checker, with ``scan_en``
+held at 0 and the scan outputs left out: ``make equivalence-final`` for Release 1.3 and
+``make equivalence-final-eco1`` for the ECO 1 level, each guided by its level's synthesis
+stages. Only a verdict of equivalent passes, so a proof that runs out of time fails.
+
+``make equivalence-mismatch`` runs the same proof on the final netlist of Release 1.3
+against the patched RTL of ECO 1, which must not pass. The two differ only after a maker has
+tripped, hundreds of cycles after reset, and the proof ends without an answer at its time
+budget of 1,200 seconds. The check takes a verdict of not equivalent or no answer as the
+expected failure, and fails on a pass, a refused job or a checker that could not run.
+
+ECO levels
+----------
+
+For the ECO 1 level ``make signoff`` runs the scan, reset, threshold and pin-order checks on
+the ECO level's final netlist and DEF, with the patched RTL in the RTL view of the reset
+check. ``make eco1-bench-frozen`` builds the patched testbench with the RTL of Release 1.3,
+which refuses a tripped maker with status 1, and requires the ``validation`` run to fail on a
+grant for which it expected status 5. It runs in continuous integration.
+
 Targets and their checks
 ------------------------
 

@@ -8,8 +8,9 @@ changes, and budgets. Rows R come from a second review of the plan after those f
 M are the counterexamples of the protocol models (Protocol models, section Findings and
 decisions), one for each disproved reading of the documents. Row T1 comes from the mutant
 draws of the testbench, and its fix lies in the testbench. Rows T2 and T3 are bounds of
-the specification that the testbench showed to be wrong. Every other fix now stands in the
-specification, Pelmo-MMP interface or Pelmo-MMP units.
+the specification that the testbench showed to be wrong. Rows E come from the review of the
+plan of ECO 1, and row F1 from a review of Release 1.3 as landed. Every other fix now stands
+in the specification, Pelmo-MMP interface or Pelmo-MMP units.
 
 The covering runs are those of the top-level testbench, selected by ``+test=``, the model
 runs of ``make model``, and the project's own checks. Every testbench run that the design
@@ -371,3 +372,78 @@ runs have been run and passed, and which are still open.
      - Fixed in the specification. The run passes, the longest wait less the bank excess
        being 104 cycles at a share of 30% and 139 cycles at 100% (Pelmo-MMP project
        checks, section Testbench mutants).
+
+ECO 1 and Release 1.3
+---------------------
+
+The plan of ECO 1 was reviewed by reading, against the statement of work, the signed-off
+design and the sign-off command's description of its frozen, equiv and rtl checks. The status
+table and its precedence held in every case worked through. Release 1.3 was read as landed,
+and rebuilt once from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - The routed database of Release 1.3 is filled, so it has no free site. A new 64-to-1
+       selection of the trip flags (about 22 AO222 cells) displaces about 150 fill cells,
+       so an estimate made for free sites misses its own target.
+     - medium
+     - The ECO removes only the fill cells under each new cell and fills again afterwards.
+       The estimate counts fill cells apart from logic cells, with a margin for nets torn up
+       after a pin-access stop of the router (ECO 1, section Estimate). The selection of the
+       trip flags already stands on its own net, so one AO21 serves.
+     - frozen check of the ECO level against the written estimate
+     - Run. The frozen check of the ECO level (signoff-23) gave 1 cell
+       added, none removed (the check counts no fill cell), none moved and 4 nets
+       routed again, within the targets of 3, 6, 0 and 16.
+   * - E2
+     - The second level's synthesized netlist would still be the frozen synthesis, in which
+       ``exec_grant_data[18]`` loads 0 after a trip where the ECO netlist loads 1, so equiv
+       and gate simulation of the patched testbench fail.
+     - medium
+     - ``make eco1-synth`` synthesizes the patched copy with the frozen script into
+       ``build/eco1/synth``. The ECO level names that netlist, the copy's RTL and testbench,
+       and its stages guide the ECO level's equivalence proof.
+     - equiv and rtl of the ECO level, and the proof of its final netlist
+     - Run. equiv and rtl of the ECO level passed (signoff-22 and 23), and
+       its final netlist was proved equal to the patched RTL.
+   * - E3
+     - Extraction drops the router's patches. An ECO that extracts before it writes its DEF
+       streams a GDS without them, and DRC of the ECO level finds markers that Release 1.3
+       does not have.
+     - low
+     - The stage writes the database, DEF and netlist after routing and fill, and extracts
+       afterwards.
+     - drc of the ECO level, default draw and one further seed
+     - Run. drc of the ECO level found no judged marker on the default
+       draw (signoff-23) and on seed 12 (drc-eco1-12).
+   * - E4
+     - A configuration named ``pelmo_mmp_eco1`` that includes the limits of ``pelmo_mmp``
+       fails the lock check.
+     - low
+     - ``signoff/pelmo_mmp_eco1.toml`` includes ``signoff/pelmo_mmp_eco1.limits.toml``.
+     - lock check of the ECO level
+     - Run. The lock check of the ECO level passed in signoff-22 and 23.
+   * - F1
+     - The equivalence checker proved only the placed netlist equal to the RTL. The routed
+       netlist, after the clock tree, repair and 1,122 hold buffers, was compared with the RTL
+       only by the sign-off command's rtl check, which leaves 20 of 51,269 compare points to
+       random simulation. A wrong connection there would pass.
+     - medium
+     - ``make signoff`` proves each level's final netlist equal to its RTL with ``scan_en``
+       at 0 and the scan outputs left out (``make equivalence-final`` and
+       ``equivalence-final-eco1``), and runs the same proof on the frozen final netlist
+       against the patched RTL, which must not pass (``make equivalence-mismatch``).
+     - the three proofs in the clean-checkout ``make signoff``
+     - Run in the clean-checkout ``make signoff`` of commit 073ec23:
+       both final netlists proved EQUIVALENT, and the mismatched pair ended without an
+       answer at its budget, as expected.
+

@@ -59,6 +59,44 @@ synchronizer. Of the refusal gate's inputs, the selected trip flag is the one wh
 starts at ``u_protection.tripped`` and ``u_exec_pipeline.check_request_maker`` alone. The stage
 stops if any of these is not found exactly once.
 
+Testbench
+---------
+
+The reference model gives status 5 ahead of every other refusal, and the patched testbench
+judges every grant against it. It has no run of its own, since the testbench has twelve
+runs at most, so the directed cases stand in existing runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - expected status
+     - run
+   * - the execution in the cycle after a tripping grant, and the tripping grant itself
+     - 5, and 0 with the trip bit
+     - ``validation``
+   * - a stale, a mispriced and an oversized request of a tripped maker
+     - 5 each
+     - ``validation``
+   * - a maker tripped, then disabled, then enabled again
+     - 5, 5, then 0
+     - ``validation``
+   * - two makers tripping in consecutive cycles, and a request of each behind
+     - 5 each
+     - ``validation``
+   * - a maker never enabled, and a disabled maker with live slots, with stale, mispriced
+       and oversized requests
+     - 1 each
+     - ``validation``
+   * - a tripped maker in traffic, reset in mid-traffic, then requests in the first cycle
+       after the readys rise
+     - 5 before the reset, 1 after it
+     - ``reset``
+
+The patched testbench must fail on the frozen RTL. ``make eco1-bench-frozen`` builds it with
+the RTL of Release 1.3 and requires the ``validation`` run to fail on a grant for which it
+expected status 5 and saw status 1. CI runs it at every landing.
+
 Estimate
 --------
 
@@ -95,4 +133,86 @@ gap is left, so the refill adds no cell.
        access point
      - nets_rerouted at most 16
 
-The targets stand as goals in ``signoff/pelmo_mmp_eco1.toml``.
+The targets stand as goals in ``signoff/pelmo_mmp_eco1.toml``. The frozen check of the
+whole run signoff-23 gave 1 cell added, 0 removed, 0 moved and 4 nets routed again. It
+counts no fill cell, so the three removed fill cells do not appear in cells_removed.
+
+Stage
+-----
+
+``make eco1`` runs ``flow/eco1.tcl`` on ``build/flow/final.odb``, the routed and filled
+database of Release 1.3, and writes the ECO level's layout to ``build/eco1/flow``. The stage
+reports the timing of the status register's paths from the frozen parasitics, finds the
+nets and the run of fill cells, removes those fill cells, adds the AO21 and its output net,
+and joins the cell to the fence it stands in. It then destroys the wires of the four touched
+nets and routes them again with an incremental global route and a detailed route, which
+loads every other wire as it is. If the router stops on a pin without an access point, the
+nets that it names lose their wires too and the route runs once more. The remaining gaps are
+filled with the frozen flow's fill cells, and the database, DEF, netlist and constraints are
+written before extraction, because extraction drops the router's patches. The stage then
+extracts, reports the status register's paths again, and ``make eco1-gds eco1-views`` stream
+the GDS and write the LEF and the Liberty views of three corners with the frozen flow's
+scripts.
+
+Cells and nets touched
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - name
+     - change
+   * - status register
+     - ``u_exec_pipeline.exec_grant_data[18]$_DFF_P_``
+     - D moves from ``_039024_`` to ``eco1_trip_status_next``
+   * - new cell
+     - ``eco1_trip_status`` (AO21x1_ASAP7_75t_R)
+     - placed at (173.340, 168.210) um, orientation MX, one row above the status register
+   * - fill cells removed
+     - ``FILLER_615_3170``, ``FILLER_615_3172``, ``FILLER_615_3174``
+     - three two-site FILLER_ASAP7_75t_R under the new cell
+   * - old next state
+     - ``_039024_``
+     - now drives B of the AO21 in place of the register
+   * - selected trip flag
+     - ``_035944_``
+     - gains A1 of the AO21
+   * - reset gate
+     - ``_030291_``
+     - gains A2 of the AO21
+   * - new next state
+     - ``eco1_trip_status_next``
+     - new net from the AO21 to the register
+
+The router left no violation, ``check_antennas`` found none, and no cell was added by the
+refill. A comparison of the two DEF files finds one cell added, the three fill cells removed,
+no other component changed, one net added and three nets with new wiring.
+
+Timing
+------
+
+The grant-status path ends at D of the status register. The table gives its slack from the
+stage's timer (runs of ``make eco1``), with extracted parasitics and without sign-off's 5%
+OCV, and the block's worst slack from the sign-off command (signoff-19 for Release 1.3,
+signoff-23 for the ECO level).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - Release 1.3
+     - Release 1.4
+   * - grant status, setup at SS
+     - +182.8 ps (from ``check_request_maker[3]`` through the enable selection, the NOR2
+       and the AND3)
+     - +157.3 ps (the same path, plus 41.8 ps in the AO21)
+   * - grant status, hold at FF
+     - +78.7 ps (from ``check_status[2]`` through the AND3)
+     - +89.1 ps (from ``check_request_maker[5]`` through the trip selection and the AO21)
+   * - block, setup at SS
+     - +32.6 ps
+     - +32.6 ps
+   * - block, hold at FF
+     - +7.7 ps
+     - +7.7 ps

@@ -37,6 +37,9 @@ the integration notes give the chip what it needs to place the block.
    * - Pelmo-MMP project checks
      - the checks that the sign-off command does not make: scan shift, four-state reset,
        threshold mix and floorplan rules
+   * - ECO 1: refusal status of a tripped maker
+     - the change of Release 1.4, its logic, testbench cases, estimate, the cells and nets
+       touched, and the timing of the grant-status path before and after
    * - Pelmo-MMP integration
      - hand-off views, pins, supply and top layers, keep-out, clock insertion delay, port
        budgets and timing, reset, tick, scan, power and static drop, and the figures that
@@ -46,6 +49,6 @@ The run records are kept apart from these chapters. Runs lists every run with it
 slack, overflow and area, and each run that decided something has its own record: First
 synthesis and the bank count, Pin access of a mirrored bank, Placement at the slow corner,
 Clock tree and routing, First full sign-off run, Second sign-off run and the routed seam,
-Power grid on M7 and the third sign-off run, and Hold margin, DRC draws and the
-clean-checkout sign-off. The tools that run each step, and their
+Power grid on M7 and the third sign-off run, Hold margin, DRC draws and the
+clean-checkout sign-off, and ECO 1 and Release 1.4. The tools that run each step, and their
 versions, are given in Tools.

@@ -416,6 +416,24 @@ last column, at every pin, because the block's figure assumes an ideal supply on
 pins of each net.
 Current density in the block's grid was not judged.
 
+Release 1.4
+-----------
+
+Release 1.4 adds grant status 5 (Pelmo-MMP interface, section Release 1.4). The order book
+must read status 5 as a refusal of a tripped maker and keep such a maker out of trading until
+the exchange's review enables it again, and must read status 1 as a refusal of a maker that
+is only disabled. A book that treats every nonzero status as a refusal keeps working, but
+cannot tell the two apart. Nothing else changes at the boundary: the pins, the pin order,
+the 6-cycle grant, the trip event and the book-update stream are those of Release 1.3.
+
+``make handoff-eco1`` collects the views of Release 1.4 in ``build/handoff_eco1``, with a
+manifest that names the level, the commit and the sign-off verdict. The LEF is byte for byte
+that of Release 1.3, and the hand-off stops if it differs. The Liberty views of Release 1.4
+are committed in ``views/eco1``. They differ from those of Release 1.3 in the cell area
+(38,215.746 against 38,215.659 um2, the added AO21) and by at most 0.54 ps in the arcs of
+``clk``, ``tick``, ``exec_req_valid``, ``scan_in[6]`` and ``exec_grant_data[29:16]``, whose
+wires were extracted again beside the new cell. The port timing of Release 1.3 still holds.
+
 Estimates
 ---------
 

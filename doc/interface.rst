@@ -510,3 +510,28 @@ Scan
 With ``scan_en`` high, the 16 chains shift from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz.
 Chain flip-flops hold inverted values, since the scan cells have only an inverting output.
 In functional mode ``scan_en`` is 0 and ``scan_out`` carries no function.
+
+Release 1.4
+-----------
+
+Release 1.4 is Release 1.3 with ECO 1, which refuses an execution of a tripped maker with
+status 5. The status of a grant is then the first of these that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning in Release 1.4
+   * - 5
+     - refused, tripped: the maker's trip flag is set
+   * - 1
+     - refused: the maker is not enabled, and its trip flag is clear
+   * - 2, 3, 4, 0
+     - as in Release 1.3
+
+A configuration that disables a tripped maker leaves its trip flag set, so the maker is
+refused with status 5 until a configuration enables it again, which clears the flag. The
+execution in the cycle after a tripping grant is refused with status 5, and the tripping
+grant keeps status 0 with its trip bit. After reset every maker is disabled with its trip
+flag clear, so it is refused with status 1. Ports, pins, latency, the trip event and the
+book-update stream are those of Release 1.3.
