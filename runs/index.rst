@@ -475,3 +475,102 @@ The record of these runs is "Placement at the slow corner".
      - ``--only drc --seed 12`` to ``15`` in the clone of signoff-19, 11 to 17 minutes each:
        no judged marker. With the default draw of signoff-20, 347 of the 726 windows
        judged.
+   * - eco1-1
+     - ECO 1 stage on the routed database of signoff-19
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - Stopped before any edit: no run of fill cells found, since the fill cells were
+       sorted by row last (record "ECO 1 and Release 1.4").
+   * - eco1-2
+     - ECO 1 stage
+     - +23.95 (stage timer)
+     - 0
+     - +8.29 (stage timer)
+     - 0
+     - 0
+     - one AO21x1 added on three fill cells
+     - 13 seconds: four nets routed again with no violation, no antenna violation; the
+       grant-status path +157.3 ps at SS and +89.1 ps at FF.
+   * - signoff-21
+     - ``--only frozen,goals`` of the ECO level
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - SIGNOFF FAIL: the frozen exception named three fill cells, which the check does not
+       count; cells added 1, removed 0, moved 0, nets rerouted 4.
+   * - signoff-22
+     - ECO level without the function group
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531.5 of cells
+     - 32 minutes: 24 checks passed; goals failed on the bench figures that the run did not
+       measure, record on the missing row.
+   * - signoff-23
+     - whole ECO level with ``--record``
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531.5 of cells
+     - 60 minutes: SIGNOFF PASS, 30 checks passed; mutants 28 of 30 and 15 of 20; the row
+       of the level written to ``runs/signoff.csv``.
+   * - drc-eco1-12
+     - DRC of the ECO level
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not measured
+     - ``--only drc --seed 12``, 15 minutes: no judged marker.
+   * - signoff-24
+     - ``make signoff`` from a clean checkout, Release 1.3 level
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - Release commit 073ec23, 8 threads, beside the ECO level and CI: SIGNOFF PASS, 30
+       checks passed, the final DEF of signoff-19; own checks and the equivalence proof of
+       the final netlist passed.
+   * - signoff-25
+     - the same ``make signoff``, ECO level
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - Killed by the out-of-memory killer after 26 minutes, with 8 checks passed; own checks
+       and the equivalence proof of the final netlist passed.
+   * - signoff-26
+     - ``signoff run --release`` of the ECO level on the build of signoff-24
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531.5 of cells
+     - 66 minutes: SIGNOFF PASS, 31 checks passed, record among them; mutants 28 of 30
+       and 15 of 20. Commit 073ec23 is Release 1.4.
+   * - signoff-27
+     - ``signoff run --release`` of Release 1.3 on the build of signoff-24
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - 78 minutes: SIGNOFF PASS, 30 checks passed; mutants 27 of 30 and 15 of 20.
