@@ -443,7 +443,7 @@ and rebuilt once from a clean checkout.
        ``equivalence-final-eco1``), and runs the same proof on the frozen final netlist
        against the patched RTL, which must not pass (``make equivalence-mismatch``).
      - the three proofs in the clean-checkout ``make signoff``
-     - Run in the clean-checkout ``make signoff`` of commit 073ec23:
+     - Run in the clean-checkout ``make signoff`` of commit 073ec23 (signoff-30 and 31):
        both final netlists proved EQUIVALENT, and the mismatched pair ended without an
        answer at its budget, as expected.
 

@@ -191,3 +191,48 @@ output (the enables are already 1 in every cycle whose data is used, or rewrite 
 configuration's limits of its own maker while no check reads them), and the last two make a
 bank restart an operation from its read, which changes only timing. None of the readings was
 proved.
+
+The clean-checkout sign-off of both levels in one run
+-----------------------------------------------------
+
+``make signoff THREADS=8`` ran again in a fresh clone of commit 073ec23 with nothing else on
+the machine (signoff-28 and signoff-29). Both levels gave SIGNOFF PASS, the Release 1.3
+level with 30 checks passed and the ECO level with 31, frozen among them. The machine
+stopped while ``make signoff`` ran its last step, the proof of the mismatched pair, and the
+build folder was lost with it, so that run gave no verdict of its own.
+
+``make signoff THREADS=8`` then ran once more in the same clone, into an empty build folder
+and alone on the machine (signoff-30 and signoff-31). It rebuilt both levels from
+synthesis, the ECO stage included; the frozen flow gave the final DEF of signoff-19 byte for
+byte (MD5 aac39328...) and the ECO stage the DEF of every earlier run of it (395f7197...). It
+took 80 minutes and ended::
+
+   SIGNOFF PASS pelmo_mmp: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS pelmo_mmp_eco1: 31 passed; not applicable: antenna, levels, faults
+   PASS scan shift (build/eco1/flow/pelmo_mmp.v)
+   PASS reset on the netlist
+   PASS SLVT share 8.03% of 80774 cells, limit 35%
+   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
+   make signoff: both levels and every own check passed
+
+- The Release 1.3 level (signoff-30): setup +32.604 ps at SS, hold +7.723 ps at FF, power
+  188.99 mW, 59,223 cells after synthesis, mutants 27 of 30 and 15 of 20 (survivors 4, 15
+  and 25 of the default draw), record 17 of 17.
+- The ECO level (signoff-31): frozen 6 of 6 (1 cell added, none removed or moved, 4 nets
+  routed again), goals 8 of 8, record 17 of 17; setup +32.608 ps, hold +7.723 ps, power
+  188.99 mW, 59,331 cells after synthesis, mutants 28 of 30 and 15 of 20 (survivors 4 and
+  15, and the five control survivors named below).
+- Own checks on both final netlists: 16 chains of 995 to 996 flops shift, the reset check
+  passes on the RTL and the netlist, the SLVT share is 8.03% of 80,773 and 80,774 cells,
+  and the floorplan and pin-order checks pass, with the planted chain fault failing as it
+  should.
+- Both final netlists were proved EQUIVALENT to their RTL with ``scan_en`` held at 0 and the
+  scan outputs dropped; the mismatched pair ended without an answer at its 1,200-second
+  budget (exit 2), which the check takes as the expected failure.
+
+``make handoff`` and ``make handoff-eco1`` then ran on that build. Both manifests name
+commit 073ec23, a clean work tree and SIGNOFF PASS, and both LEFs are equal to the
+committed LEF of Release 1.3. The release runs of both levels stay those of signoff-26 and
+signoff-27, on the same commit.

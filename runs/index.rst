@@ -574,3 +574,46 @@ The record of these runs is "Placement at the slow corner".
      - 0
      - 12,531 of cells, 57.4% with macros
      - 78 minutes: SIGNOFF PASS, 30 checks passed; mutants 27 of 30 and 15 of 20.
+   * - signoff-28
+     - ``make signoff`` from a clean checkout, Release 1.3 level
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - Release commit 073ec23, 8 threads, alone on the machine: SIGNOFF PASS, 30 checks
+       passed; mutants 27 of 30 and 15 of 20. The machine stopped while ``make signoff``
+       ran the proof of the mismatched pair, and its build folder was lost with it.
+   * - signoff-29
+     - the same ``make signoff``, ECO level
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531.5 of cells
+     - SIGNOFF PASS, 31 checks passed, frozen among them; mutants 28 of 30 and 15 of 20.
+       ``make signoff`` did not end (see signoff-28).
+   * - signoff-30
+     - ``make signoff`` from a clean checkout, Release 1.3 level
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - Release commit 073ec23, 8 threads, alone on the machine, the flow rebuilt from
+       synthesis: SIGNOFF PASS, 30 checks passed, the final DEF of signoff-19; mutants 27
+       of 30 and 15 of 20. ``make signoff`` passed as a whole in 80 minutes.
+   * - signoff-31
+     - the same ``make signoff``, ECO level
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531.5 of cells
+     - SIGNOFF PASS, 31 checks passed, frozen among them (1 cell added, none removed or
+       moved, 4 nets routed again); mutants 28 of 30 and 15 of 20. Own checks and the
+       equivalence proofs of both final netlists passed in the same run.
