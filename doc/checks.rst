@@ -1127,6 +1127,41 @@ The survivors that can change an output and that the bench does not catch yet ar
   only the timing of executions on other banks can change. The same three traces
   matched those of the RTL cycle for cycle.
 
+The default draw, which every full sign-off run uses, leaves these survivors. Their
+numbers are those of ``build/signoff/pelmo_mmp/mutants/mutants.csv`` and
+``build/signoff/pelmo_mmp_eco1/mutants/mutants.csv`` of the clean-checkout ``make signoff``
+of signoff-30 and signoff-31; the readings come from the RTL, and none was proved or tried
+in a simulation.
+
+- default draw, mutant 4 (both levels): bit 6 of the running value stuck at 0 at the OR
+  of ``first_item`` in the scheduler. The OR only takes ``window[place]`` into
+  ``first_item`` where ``pick_first[place]`` is set, and ``first`` sets at most one place,
+  since ``older`` orders the occupied places strictly. The running value is therefore 0
+  at the one place that takes its OR, and the mutant changes no output.
+- default draw, mutant 15 (both levels): bit 93 of ``hold_data`` in bank 5 inverted, which
+  is bit 8 of the ask's quoted size in a held merge write. Only a walk row's write is
+  held (no execution reaches a bank during a commit), and a swept slot is written with its
+  valid bit clear, so only a held write of an expired record keeps the flipped size. The
+  quoted size is read only in the stale test (``side.quoted == 0``), so an output changes
+  only where that ask was quoted with 256 contracts, which becomes 0 and refuses a
+  request with status 2, or was not quoted, which becomes 256 and refuses with status 3
+  or 4 in place of 2. No case holds a scrub write in bank 5 over such a slot. This is a
+  weakness of both benches.
+- default draw, mutant 25 (Release 1.3 level only): bit 0 of the stamp stuck at 1 in the
+  walk's age test of bank 12. For an even stamp the age reads one less, so a record is
+  taken as expired at 17 ticks in place of 16, which the next scrub visit clears well
+  before the tick number wraps, and a record stamped in the current tick reads as 511
+  ticks old and loses its valid record. An execution on that slot later in the same tick
+  then counts a new series where the RTL counts the same one, which can trip the maker
+  on its series limit earlier. No case of the Release 1.3 bench meets a walk row over a
+  record of the current tick in bank 12 followed by a second execution on it; the ECO
+  level's bench catches the same mutant in ``validation``. This is a weakness of the
+  Release 1.3 bench.
+
+No better test was written for mutants 15 and 25: each level's bench is part of its
+signed-off release, Release 1.3's is frozen, and a new case would change the ECO level
+after its release commit. They stay listed as open in the README.
+
 The grant bound first did not hold as the interface stated it, a flat 200 cycles, when
 waiting messages put a large share of their entries on one bank. ``+test=hot_bank`` keeps
 three messages of 64 entries waiting, with a share of their entries on bank 5, while maker
