@@ -61,3 +61,19 @@ prove_equal = rm -rf $(4) && mkdir -p $(4)/in && \
 prove_unequal = if $(call prove_equal,$(1),$(2),$(3),$(4)); then status=0; else status=$$?; fi; \
   tail -n 1 $(4)/equivalence.out; \
   [ $$status -eq 1 ] || [ $$status -eq 2 ] || { echo "the mismatched pair ended with exit $$status"; exit 1; }
+
+# the same proof on a netlist with a planted difference, which must end not equivalent (exit 1)
+# with a counterexample: the report's first difference names a port, its frame and the inputs
+prove_different = if $(call prove_equal,$(1),$(2),$(3),$(4)); then status=0; else status=$$?; fi; \
+  tail -n 1 $(4)/equivalence.out; \
+  [ $$status -eq 1 ] || { echo "the planted difference ended with exit $$status, not 1"; exit 1; }; \
+  python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+    differences = report.get("comparison", {}).get("differences") or sys.exit("no difference in " + sys.argv[1]); \
+    first = differences[0]; \
+    (report["verdict"] == "NOT-EQUIVALENT" and first.get("witness") and first.get("frames")) \
+      or sys.exit("no counterexample in " + sys.argv[1]); \
+    print("counterexample: %s differs in frame %d, reset included (%d inputs given)" \
+      % (first["golden"], first["frames"], len(first["witness"])))' $(4)/report.json
+
+# the simulator's line for a failed immediate assertion at FILE:LINE, $(1) the log, $(2) FILE:LINE
+assertion_failed = grep -m 1 -F '$(2): [ProcAssertFail] immediate assertion failed' $(1)
