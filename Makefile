@@ -54,27 +54,46 @@ lint:
 	  --top-module pelmo_mmp $(LINT_DIR)/kit.vlt $(RTL) \
 	  $(foreach model,$(wildcard rtl/macros/*.sv) $(icg_model),-v $(model))
 
-# testbench
-BENCH_DIR := $(BUILD)/bench
+# testbench in the project's simulator, which also fires the RTL's assertions
+# BENCH_DESIGN names the files, include folders and runs of the level.
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_DESIGN ?= design.json
+bench_list = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join($(1)))' $(BENCH_DESIGN)
 
 bench:
 	mkdir -p $(BENCH_DIR)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
-	  > $(BENCH_DIR)/files.f
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["bench"]["plusargs"]))' \
-	  > $(BENCH_DIR)/runs.txt
+	$(call bench_list,d["files"] + d["bench"]["files"]) > $(BENCH_DIR)/files.f
+	$(call bench_list,d["bench"]["plusargs"]) > $(BENCH_DIR)/runs.txt
+	includes="$$($(call bench_list,d["bench"]["inc"]) | sed 's/^/-I/' | tr '\n' ' ')"; \
 	failed=0; \
 	while read -r args; do \
 	  log=$(BENCH_DIR)/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_' | sed 's/^_*//').log; \
-	  if $(SIM) -f $(BENCH_DIR)/files.f -Itests/cases $$args +period_ns=0.941 > $$log 2>&1 \
+	  if $(SIM) -f $(BENCH_DIR)/files.f $$includes $$args +period_ns=0.941 > $$log 2>&1 \
 	     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 	    echo "PASS $$args"; \
 	  else \
 	    echo "FAIL $$args ($$log)"; failed=$$((failed + 1)); \
 	  fi; \
 	done < $(BENCH_DIR)/runs.txt; \
-	echo "bench: $$failed failed"; \
+	echo "bench $(BENCH_DESIGN): $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+.PHONY: bench-eco1 bench-assertion-planted
+
+# A copy of the RTL with one assertion that every execution violates must fail its bench run
+# on that assertion, which shows that the simulator fires the RTL's assertions.
+ASSERTION_DIR := $(BUILD)/bench_assertion
+
+bench-assertion-planted:
+	rm -rf $(ASSERTION_DIR)
+	mkdir -p $(ASSERTION_DIR)/src
+	cp --parents $(RTL) $(sort $(wildcard rtl/macros/*.sv)) $(ASSERTION_DIR)/src/
+	patch -d $(ASSERTION_DIR)/src -p1 --quiet < tests/cases/assertion_planted.patch
+	printf '%s\n' $(addprefix $(ASSERTION_DIR)/src/,$(RTL) $(sort $(wildcard rtl/macros/*.sv))) \
+	  tb/pelmo_model.sv tb/pelmo_mmp_tb.sv > $(ASSERTION_DIR)/files.f
+	! $(SIM) -f $(ASSERTION_DIR)/files.f -Itests/cases +test=latency +period_ns=0.941 \
+	  > $(ASSERTION_DIR)/latency.log 2>&1
+	$(call assertion_failed,$(ASSERTION_DIR)/latency.log,$(ASSERTION_DIR)/src/rtl/slot_bank.sv:279)
 
 # synthesis
 synth: $(SYNTH_DONE)
@@ -422,6 +441,10 @@ eco1-bench-frozen: $(ECO1_SRC_DONE)
 	! grep -q '^BENCH PASS' $(ECO1_FROZEN_BENCH)/validation.log
 	grep -m 1 'BENCH FAIL.*expected tag [0-9]* status 5' $(ECO1_FROZEN_BENCH)/validation.log
 
+# the patched testbench on the patched RTL, in the project's simulator
+bench-eco1: $(ECO1_SRC_DONE)
+	$(MAKE) bench BENCH_DESIGN=eco/pelmo_mmp_eco1.json BENCH_DIR=$(BUILD)/bench_eco1
+
 eco1-synth: $(ECO1_SYNTH_DONE)
 
 $(ECO1_SYNTH_DONE): $(ECO1_SRC_DONE)
@@ -482,7 +505,7 @@ $(ECO1_VIEWS_DONE): $(ECO1_DONE)
 # The frozen final netlist against the patched RTL must not prove equal.
 EQ_FINAL_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence_final
 
-.PHONY: equivalence-final equivalence-final-eco1 equivalence-mismatch
+.PHONY: equivalence-final equivalence-final-eco1 equivalence-mismatch equivalence-planted
 
 equivalence-final: $(FINISH_DONE)
 	$(call prove_equal,$(BUILD)/flow/pelmo_mmp.v,$(RTL),$(BUILD)/synth/stages,$(EQ_FINAL_DIR)/pelmo_mmp) \
@@ -499,6 +522,15 @@ equivalence-final-eco1: $(ECO1_DONE) $(ECO1_SYNTH_DONE)
 equivalence-mismatch: $(FINISH_DONE) $(ECO1_SYNTH_DONE)
 	$(call prove_unequal,$(BUILD)/flow/pelmo_mmp.v,$(ECO1_RTL),$(ECO1_DIR)/synth/stages,$(EQ_FINAL_DIR)/mismatch)
 
+# A copy of the final netlist with two inputs of the exec_req_ready register's data gate swapped
+# must prove unequal, with a counterexample, which shows that the proof can find a difference.
+PLANTED_PORT ?= exec_req_ready
+
+equivalence-planted: $(FINISH_DONE)
+	mkdir -p $(EQ_FINAL_DIR)
+	python3 scripts/plant_difference.py $(BUILD)/flow/pelmo_mmp.v $(PLANTED_PORT) $(EQ_FINAL_DIR)/planted.v
+	$(call prove_different,$(EQ_FINAL_DIR)/planted.v,$(RTL),$(BUILD)/synth/stages,$(EQ_FINAL_DIR)/planted)
+
 # protocol models, outside CI
 include model/model.mk
 
@@ -514,6 +546,7 @@ ECO1_CONFIG := signoff/pelmo_mmp_eco1.toml
 ci: tools
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) eco1-synth eco1-bench-frozen
+	$(MAKE) bench bench-eco1 bench-assertion-planted
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage
 	signoff run $(ECO1_CONFIG) --early $(ECO1_DIR)/synth/pelmo_mmp.v
 	$(MAKE) place
@@ -521,18 +554,21 @@ ci: tools
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# Both levels are judged side by side, each sign-off run with SIGNOFF_JOBS jobs, and then each
-# final netlist gets the project's own checks and its equivalence proof. Every step runs, and
-# the target fails at the end if any failed.
+# The levels are judged one after the other, since one whole sign-off run of this block holds
+# up to about 20 GB and two side by side ran out of a 47 GB machine. Each run's time and peak
+# memory go to build/signoff_NAME.mem. Then each final netlist gets the project's own checks
+# and its equivalence proof. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_JOBS ?= 7
+MEM_PEAK := python3 scripts/mem_peak.py
 
 signoff: gds views eco1-gds eco1-views eco1-synth
 	failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_pelmo_mmp.out 2>&1 & frozen=$$!; \
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_pelmo_mmp_eco1.out 2>&1 & eco=$$!; \
-	wait $$frozen || failed="$$failed signoff:pelmo_mmp"; \
-	wait $$eco || failed="$$failed signoff:pelmo_mmp_eco1"; \
-	cat $(BUILD)/signoff_pelmo_mmp.out $(BUILD)/signoff_pelmo_mmp_eco1.out; \
+	$(MEM_PEAK) $(BUILD)/signoff_pelmo_mmp.mem -- signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) \
+	  > $(BUILD)/signoff_pelmo_mmp.out 2>&1 || failed="$$failed signoff:pelmo_mmp"; \
+	cat $(BUILD)/signoff_pelmo_mmp.out; \
+	$(MEM_PEAK) $(BUILD)/signoff_pelmo_mmp_eco1.mem -- signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) \
+	  > $(BUILD)/signoff_pelmo_mmp_eco1.out 2>&1 || failed="$$failed signoff:pelmo_mmp_eco1"; \
+	cat $(BUILD)/signoff_pelmo_mmp_eco1.out; \
 	$(MAKE) own-checks CHECK_NETLIST=$(BUILD)/flow/pelmo_mmp.v PIN_ORDER_DEF=$(BUILD)/flow/final.def \
 	  || failed="$$failed own-checks:pelmo_mmp"; \
 	$(MAKE) own-checks CHECK_DIR=$(ECO1_DIR)/checks CHECK_NETLIST=$(ECO1_FLOW)/pelmo_mmp.v \
@@ -540,6 +576,10 @@ signoff: gds views eco1-gds eco1-views eco1-synth
 	$(MAKE) equivalence-final || failed="$$failed equivalence:pelmo_mmp"; \
 	$(MAKE) equivalence-final-eco1 || failed="$$failed equivalence:pelmo_mmp_eco1"; \
 	$(MAKE) equivalence-mismatch || failed="$$failed equivalence:mismatch"; \
+	$(MAKE) equivalence-planted || failed="$$failed equivalence:planted"; \
+	$(MAKE) bench bench-eco1 || failed="$$failed bench:simulator"; \
+	echo "sign-off runs, time and peak memory:"; \
+	for level in pelmo_mmp pelmo_mmp_eco1; do echo "$$level $$(cat $(BUILD)/signoff_$$level.mem || echo no figure)"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both levels and every own check passed"
 
