@@ -554,19 +554,22 @@ ci: tools
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# The levels are judged one after the other, since one whole sign-off run of this block holds
-# up to about 20 GB and two side by side ran out of a 47 GB machine. Each run's time and peak
+# The levels are judged one after the other, since the sign-off command's own process holds
+# about 17 GB on this block, each job up to about 2 GB more, and two levels side by side ran
+# out of a 47 GB machine. Each run's time and peak
 # memory go to build/signoff_NAME.mem. Then each final netlist gets the project's own checks
-# and its equivalence proof. Every step runs, and the target fails at the end if any failed.
+# and its equivalence proof. SIGNOFF_FLAGS=--release judges both levels at the release bars.
+# Every step runs, and the target fails at the end if any failed.
 SIGNOFF_JOBS ?= 7
+SIGNOFF_FLAGS ?=
 MEM_PEAK := python3 scripts/mem_peak.py
 
 signoff: gds views eco1-gds eco1-views eco1-synth
 	failed=""; \
-	$(MEM_PEAK) $(BUILD)/signoff_pelmo_mmp.mem -- signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) \
+	$(MEM_PEAK) $(BUILD)/signoff_pelmo_mmp.mem -- signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/signoff_pelmo_mmp.out 2>&1 || failed="$$failed signoff:pelmo_mmp"; \
 	cat $(BUILD)/signoff_pelmo_mmp.out; \
-	$(MEM_PEAK) $(BUILD)/signoff_pelmo_mmp_eco1.mem -- signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) \
+	$(MEM_PEAK) $(BUILD)/signoff_pelmo_mmp_eco1.mem -- signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/signoff_pelmo_mmp_eco1.out 2>&1 || failed="$$failed signoff:pelmo_mmp_eco1"; \
 	cat $(BUILD)/signoff_pelmo_mmp_eco1.out; \
 	$(MAKE) own-checks CHECK_NETLIST=$(BUILD)/flow/pelmo_mmp.v PIN_ORDER_DEF=$(BUILD)/flow/final.def \
