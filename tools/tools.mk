@@ -44,6 +44,9 @@ EQ_REF = gatesyn ref --top pelmo_mmp --lib $(lib_dir)/asap7sc7p5t_SEQ_RVT_SS_nld
 EQ = eqcheck --config
 EQ_JOB = tools/eqcheck.yaml
 
+# the proof of a mutant: four threads, so that two run side by side, and a 600-second budget
+EQ_MUTANT_JOB = tools/eqcheck_mutant.yaml
+
 # equivalence of a netlist with its RTL
 # $(1) netlist, $(2) RTL files, $(3) the synthesis stages that guide the proof, $(4) working
 # folder, a real path. The last line of the log gives the verdict.
