@@ -499,6 +499,57 @@ equivalence-final-eco1: $(ECO1_DONE) $(ECO1_SYNTH_DONE)
 equivalence-mismatch: $(FINISH_DONE) $(ECO1_SYNTH_DONE)
 	$(call prove_unequal,$(BUILD)/flow/pelmo_mmp.v,$(ECO1_RTL),$(ECO1_DIR)/synth/stages,$(EQ_FINAL_DIR)/mismatch)
 
+# mutant proofs
+# Each patch in tests/mutants/ writes one surviving mutant of the testbench into a copy of
+# rtl/. The copy is synthesized with the project's script, and its netlist is proved against
+# the unchanged RTL with scan_en held at 0, two proofs at a time. The macros are compared at
+# their pins, so a mutant of a register-file model is proved with the model renamed on both
+# sides, which keeps every 64x64 register file as logic in place of the macro.
+MUTANT_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/mutants
+MUTANT_PATCHES ?= $(sort $(wildcard tests/mutants/*.patch))
+MUTANT_NAMES = $(patsubst tests/mutants/%.patch,%,$(MUTANT_PATCHES))
+MUTANT_THREADS := 4
+MUTANT_REGFILE := default_94 default_95 default_98 draw17_94
+MUTANT_UNEQUAL :=
+
+regfile_logic = sed -i 's/\<fakeregfile_64x64\>/regfile_logic_64x64/' \
+  $(1)/rtl/sram_1r1w_64x64.sv $(1)/rtl/macros/fakeregfile_64x64.sv
+mutant_rtl = $(RTL) $(if $(filter $(1),$(MUTANT_REGFILE)),rtl/macros/fakeregfile_64x64.sv)
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	$(MAKE) -j 2 $(foreach name,$(MUTANT_NAMES),$(MUTANT_DIR)/$(name)/verdict)
+	failed=0; \
+	for name in $(MUTANT_NAMES); do \
+	  IFS=$$'\t' read -r status seconds line < $(MUTANT_DIR)/$$name/verdict; \
+	  expected=0; \
+	  case " $(MUTANT_UNEQUAL) " in *" $$name "*) expected=1;; esac; \
+	  case $$status in 0) verdict='proved equal';; 1) verdict='not equal';; 2) verdict=undecided;; *) verdict='no verdict';; esac; \
+	  printf '%-20s %-13s exit %-4s %4s s  %s\n' "$$name" "$$verdict" "$$status" "$$seconds" "$${line##*] }"; \
+	  [ "$$status" = "$$expected" ] || failed=$$((failed + 1)); \
+	done; \
+	echo "mutant proofs: $$failed of $(words $(MUTANT_NAMES)) did not end as expected (exit 0, or 1 for $(or $(MUTANT_UNEQUAL),none))"; \
+	[ $$failed -eq 0 ]
+
+$(MUTANT_DIR)/%/verdict: EQ_JOB = $(EQ_MUTANT_JOB)
+
+$(MUTANT_DIR)/%/verdict: tests/mutants/%.patch tools/synth.tcl $(EQ_MUTANT_JOB) $(RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)/mutant $(@D)/golden $(@D)/synth
+	cp -r rtl $(@D)/mutant/
+	cp -r rtl $(@D)/golden/
+	patch -d $(@D)/mutant -p1 --no-backup-if-mismatch --quiet < $<
+	$(if $(filter $*,$(MUTANT_REGFILE)),$(call regfile_logic,$(@D)/mutant) && $(call regfile_logic,$(@D)/golden))
+	printf '%s\n' $(addprefix $(@D)/mutant/,$(call mutant_rtl,$*)) > $(@D)/synth/rtl.f
+	$(SYNTH) $(@D)/synth $(NUM_BANKS) $(MUTANT_THREADS) $(@D)/synth/rtl.f constraints/func.sdc \
+	  > $(@D)/synth/synth.log 2>&1 || { tail -n 20 $(@D)/synth/synth.log; exit 1; }
+	start=$$(date +%s); \
+	( $(call prove_equal,$(@D)/synth/pelmo_mmp.v,$(addprefix $(@D)/golden/,$(call mutant_rtl,$*)),$(@D)/synth/stages,$(@D)/proof) ) \
+	  && status=0 || status=$$?; \
+	[ -f $(@D)/proof/equivalence.out ] || status=none; \
+	printf '%s\t%s\t%s\n' $$status $$(( $$(date +%s) - start )) "$$(tail -n 1 $(@D)/proof/equivalence.out 2> /dev/null)" > $@
+
 # protocol models, outside CI
 include model/model.mk
 
