@@ -47,6 +47,9 @@ EQ_JOB = tools/eqcheck.yaml
 # the proof of a mutant: four threads, so that two run side by side, and a 600-second budget
 EQ_MUTANT_JOB = tools/eqcheck_mutant.yaml
 
+# the first point at which a proof found the two designs apart, a port or a macro pin
+eq_first_difference = sed -n 's/.*Found difference for PO: \([^ ]*\).*/\1/p' $(1) | head -n 1
+
 # equivalence of a netlist with its RTL
 # $(1) netlist, $(2) RTL files, $(3) the synthesis stages that guide the proof, $(4) working
 # folder, a real path. The last line of the log gives the verdict.
