@@ -503,13 +503,15 @@ equivalence-mismatch: $(FINISH_DONE) $(ECO1_SYNTH_DONE)
 # Each patch in tests/mutants/ writes one surviving mutant of the testbench into a copy of
 # rtl/. The copy is synthesized with the project's script, and its netlist is proved against
 # the unchanged RTL with scan_en held at 0, two proofs at a time. The macros are compared at
-# their pins, so a mutant of a register-file model is proved with the model renamed on both
-# sides, which keeps every 64x64 register file as logic in place of the macro.
+# their pins in every cycle, so a mutant of a register-file model, or one that changes a
+# register file's pins only while they are unused, is proved with the model renamed on both
+# sides. That keeps every 64x64 register file as logic in place of the macro. The empty patch
+# in tests/mutants/controls/ runs that form of the proof on an unchanged copy.
 MUTANT_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/mutants
 MUTANT_PATCHES ?= $(sort $(wildcard tests/mutants/*.patch))
 MUTANT_NAMES = $(patsubst tests/mutants/%.patch,%,$(MUTANT_PATCHES))
 MUTANT_THREADS := 4
-MUTANT_REGFILE := default_94 default_95 default_98 draw17_94
+MUTANT_REGFILE := default_94 default_95 default_98 draw17_92 draw17_94 controls/unchanged
 MUTANT_UNEQUAL :=
 
 regfile_logic = sed -i 's/\<fakeregfile_64x64\>/regfile_logic_64x64/' \
@@ -527,6 +529,8 @@ mutant-proofs:
 	  case " $(MUTANT_UNEQUAL) " in *" $$name "*) expected=1;; esac; \
 	  case $$status in 0) verdict='proved equal';; 1) verdict='not equal';; 2) verdict=undecided;; *) verdict='no verdict';; esac; \
 	  printf '%-20s %-13s exit %-4s %4s s  %s\n' "$$name" "$$verdict" "$$status" "$$seconds" "$${line##*] }"; \
+	  point=$$($(call eq_first_difference,$(MUTANT_DIR)/$$name/proof/eqcheck.log) 2> /dev/null || true); \
+	  [ -z "$$point" ] || echo "$$name: first difference at $$point"; \
 	  [ "$$status" = "$$expected" ] || failed=$$((failed + 1)); \
 	done; \
 	echo "mutant proofs: $$failed of $(words $(MUTANT_NAMES)) did not end as expected (exit 0, or 1 for $(or $(MUTANT_UNEQUAL),none))"; \
