@@ -197,14 +197,89 @@ task automatic config_pairs();
   end
 endtask
 
+// Requests of the configured maker at each offset from the port's close for the drain
+// ahead of its configuration, through the application and the configuration record to
+// past the resumption of issue. The configuration lowers the contracts limit to one above
+// the maker's total, so the first request (quantity 2) trips the maker and the two behind
+// it are refused.
+localparam int CONFIG_TRIP_OFFSETS = 32;
+
+function automatic int trip_slot(int maker, int index);
+  return slot_of(170 + 3 * ((maker - 30) / NUM_BANKS) + index, (maker - 30) % NUM_BANKS);
+endfunction
+
+task automatic wait_granted();
+  while (request_queue.size() != 0 || exec_req_valid || model.requests.size() != 0 ||
+         quote_queue.size() != 0 || quote_tvalid || model.stream_queue.size() != 0) begin
+    @(stepped);
+  end
+endtask
+
+task automatic config_then_trip(int maker, int offset);
+  int config_id;
+  int start;
+  longint contracts;
+  longint percentage;
+  int series;
+  model.window_totals(maker, model.tick_count, contracts, percentage, series);
+  send_config(maker, 1, contracts + 1, FULL_LIMIT, 511, config_id);
+  while (quote_queue.size() != 0 || exec_req_ready) @(stepped);
+  start = cycle;
+  while (cycle < start + offset) @(stepped);
+  send_request(maker, trip_slot(maker, 0), 1, 41, 2);
+  send_request(maker, trip_slot(maker, 0), 0, 40, 1);
+  send_request(maker, trip_slot(maker, 1), 0, 40, 1);
+  wait_granted();
+  if (model.message_outcome(config_id) != OUTCOME_APPLIED) fail("configuration lowering a limit not applied");
+  expect_tripped(maker, 1, $sformatf("quantity 2 at %0d cycles from a limit one above the total", offset));
+endtask
+
+task automatic config_trip_window();
+  entry_t list[$];
+  for (int offset = 0; offset < CONFIG_TRIP_OFFSETS; offset++) enable_maker(30 + offset, FULL_LIMIT, FULL_LIMIT, 511);
+  wait_idle();
+  for (int offset = 0; offset < CONFIG_TRIP_OFFSETS; offset++) begin
+    int maker;
+    maker = 30 + offset;
+    list = {make_entry(trip_slot(maker, 0), 40, 100, 41, 100),
+            make_entry(trip_slot(maker, 1), 40, 100, 41, 100)};
+    quote(maker, list);
+  end
+  wait_idle();
+  for (int offset = 0; offset < CONFIG_TRIP_OFFSETS; offset++) begin
+    send_request(30 + offset, trip_slot(30 + offset, 1), 1, 41, 10);
+  end
+  wait_idle();
+  for (int offset = 0; offset < CONFIG_TRIP_OFFSETS; offset++) config_then_trip(30 + offset, offset);
+
+  // every maker stays tripped once its walk is over, and an enabling restores it
+  wait_idle();
+  for (int offset = 0; offset < CONFIG_TRIP_OFFSETS; offset++) begin
+    expect_tripped(30 + offset, 1, "after the walk of a trip behind a configuration");
+    send_request(30 + offset, trip_slot(30 + offset, 1), 1, 41, 1);
+  end
+  wait_idle();
+  for (int offset = 0; offset < CONFIG_TRIP_OFFSETS; offset++) enable_maker(30 + offset, 5, FULL_LIMIT, 511);
+  for (int offset = 0; offset < CONFIG_TRIP_OFFSETS; offset++) begin
+    int maker;
+    maker = 30 + offset;
+    list = {make_entry(trip_slot(maker, 2), 40, 100, 41, 100)};
+    quote(maker, list);
+    send_request(maker, trip_slot(maker, 2), 0, 40, 5);
+  end
+  wait_idle();
+  for (int offset = 0; offset < CONFIG_TRIP_OFFSETS; offset++) expect_tripped(30 + offset, 0, "enabled again, at the new limit");
+endtask
+
 localparam int SERVICE_GRANTS = 32;
+localparam int SERVICE_GRANTS_MAX = 41;
 
 // Six messages of maker 2 wait while maker 3 offers a request in every cycle. At most two
 // messages commit back to back, and the waiting requests are then served before the next
 // one until the port is idle for a cycle, or for 32 cycles (interface, Latency and rate).
 // The port is never idle here, so that service takes 32 cycles, a request is accepted in
 // each, and each is granted before the next packet's first record: of any two gaps
-// between the packets at least one holds 32 grants.
+// between the packets at least one holds 32 grants, and none holds more than 41.
 task automatic service_between_messages();
   entry_t slots[$];
   int gaps[$];
@@ -235,6 +310,10 @@ task automatic service_between_messages();
   wait_idle();
   for (int k = 1; k + 1 < gaps.size(); k++) begin
     $display("service: gaps %0d and %0d", gaps[k], gaps[k + 1]);
+    if (gaps[k] > SERVICE_GRANTS_MAX) begin
+      fail($sformatf("%0d grants between two message packets, with a request offered in every cycle and messages waiting",
+                     gaps[k]));
+    end
     if (gaps[k] < SERVICE_GRANTS && gaps[k + 1] < SERVICE_GRANTS) begin
       fail($sformatf("%0d and %0d grants between three messages in a row, with a request offered in every cycle",
                      gaps[k], gaps[k + 1]));
@@ -447,5 +526,6 @@ task automatic run_ordering();
 
   run_pipeline_cases();
   config_pairs();
+  config_trip_window();
   service_between_messages();
 endtask
