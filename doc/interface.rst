@@ -476,6 +476,22 @@ while the trip event queue is full. Up to two waiting mass quotes commit
 back to back. Waiting requests are then served until the request port is idle for a
 cycle, or for 32 cycles at most, before the next message.
 
+Once ``exec_req_ready`` has fallen for the drain ahead of a commit, the request port
+accepts exactly two requests until issue resumes in the commit's tail, and these wait in
+its buffer. With a request offered in every cycle, ``book_tready`` high and a message
+waiting, at least 32 and at most 41 grants leave between the last record of one message
+packet and the first record of the next, unless the two messages are chained, in which
+case no grant leaves between their packets.
+
+The upper figure follows from the scheduler (Pelmo-MMP units, section
+``commit_scheduler``). The tail releases issue at edge E+2, where E is the edge at which
+the commit's last operation is picked, and the commit ends once the last bank's credits
+are home, by edge E+8. The two held requests issue first, so the port takes at most five
+more requests in the tail. Execute mode then lasts 33 cycles, as the service count runs
+from 0 to 32, and the port takes a request in each of them and in the first cycle of the
+drain, because ``exec_req_ready`` is registered. Every request accepted up to the drain
+is granted before the next message's first record, which gives 2 + 5 + 34 = 41.
+
 With ``book_tready`` and ``trip_ready`` high, no tick in progress and no enabling being
 applied, every request is granted within 200 cycles of its acceptance, plus the bank
 excess of each mass quote that commits after the acceptance or is committing at it. A
