@@ -259,16 +259,20 @@ task automatic config_trip_window();
     send_request(30 + offset, trip_slot(30 + offset, 1), 1, 41, 1);
   end
   wait_idle();
-  for (int offset = 0; offset < CONFIG_TRIP_OFFSETS; offset++) enable_maker(30 + offset, 5, FULL_LIMIT, 511);
   for (int offset = 0; offset < CONFIG_TRIP_OFFSETS; offset++) begin
     int maker;
     maker = 30 + offset;
+    enable_maker(maker, 5, FULL_LIMIT, 511);
     list = {make_entry(trip_slot(maker, 2), 40, 100, 41, 100)};
     quote(maker, list);
-    send_request(maker, trip_slot(maker, 2), 0, 40, 5);
   end
   wait_idle();
-  for (int offset = 0; offset < CONFIG_TRIP_OFFSETS; offset++) expect_tripped(30 + offset, 0, "enabled again, at the new limit");
+  for (int offset = 0; offset < CONFIG_TRIP_OFFSETS; offset++) begin
+    send_request(30 + offset, trip_slot(30 + offset, 2), 0, 40, 5);
+    wait_idle();
+    if (model.last_status != 0) fail($sformatf("maker %0d enabled again: status %0d, not 0", 30 + offset, model.last_status));
+    expect_tripped(30 + offset, 0, "enabled again, at a total equal to the new limit");
+  end
 endtask
 
 localparam int SERVICE_GRANTS = 32;
