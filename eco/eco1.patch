@@ -88,7 +88,7 @@ index 5732f9d..09319a5 100644
    assign prot_trip = granted && cause != 3'd0;
  
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 18b242e..b365033 100644
+index 718515b..78a96cf 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -12,6 +12,10 @@ two such registers through a 2:1 select driven by a flip-flop, so that ``book_tr
@@ -128,7 +128,7 @@ index 18b242e..b365033 100644
  
  A tick in cycle t applies to every request accepted after cycle t. Requests accepted in
  or before cycle t count in the bucket before the tick. ``exec_req_ready`` is low from cycle
-@@ -499,10 +506,10 @@ resets one cycle later. ``rst_n`` must stay low for at least 8 cycles.
+@@ -515,10 +522,10 @@ resets one cycle later. ``rst_n`` must stay low for at least 8 cycles.
  A reset drops every accepted request whose grant has not been transferred, every quote
  packet that has not committed, and every book record, trip event and grant not yet
  transferred. After ``rst_n`` rises, an initialization walk clears every slot, counter,
@@ -212,7 +212,7 @@ index 6bfaed6..e284bae 100644
        end else if (!slot_exists(slot) || !slots[slot].valid || slots[slot].maker != maker || quoted == 0) begin
          status = 2;
 diff --git a/tests/cases/ordering.svh b/tests/cases/ordering.svh
-index d35fc21..2978d1f 100644
+index 60d7c7a..e0bf1da 100644
 --- a/tests/cases/ordering.svh
 +++ b/tests/cases/ordering.svh
 @@ -82,7 +82,7 @@ task automatic forwarded_trip(int maker, int spacing, bit between);
