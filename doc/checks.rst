@@ -100,6 +100,30 @@ tripped, hundreds of cycles after reset, and the proof ends without an answer at
 budget of 1,200 seconds. The check takes a verdict of not equivalent or no answer as the
 expected failure, and fails on a pass, a refused job or a checker that could not run.
 
+Since that pair ends without an answer, it does not show that the proof finds a difference.
+``make equivalence-planted`` therefore copies the final netlist of Release 1.3 and swaps two
+inputs of one gate (``scripts/plant_difference.py``). The script follows ``exec_req_ready``
+back through its output buffer and inverter to the port register and swaps inputs A1 and B
+of the AOI21 cell that drives the register's data pin. It fails if the path holds any other
+cell or the gate's cell has no listed pair. The proof of the copy against the RTL must end
+not equivalent (exit 1) with a counterexample in the checker's report, which names the port
+and the cycle at which it differs. A pass, no answer or a report without a counterexample
+fails. On the final netlist of Release 1.4 the copy differed at ``exec_req_ready`` in frame
+17 of the counterexample, which counts the 8 cycles of reset, after a proof of about two
+minutes (``build/equivalence_final/planted`` of the Release 1.4 build).
+
+Assertions
+----------
+
+The RTL holds six immediate assertions, in the slot banks, the commit scheduler and the trip
+sequencer. The sign-off command runs the testbench in Verilator without them, so ``make
+bench`` and ``make bench-eco1`` run the twelve bench runs of each level in the project's
+simulator, which fails a run on a failed assertion. Both run in continuous integration and
+in ``make signoff``, and take about 20 seconds each. ``make bench-assertion-planted`` copies
+the RTL, changes the slot banks' first assertion so that every execution read violates it
+(``tests/cases/assertion_planted.patch``), and requires the ``latency`` run to fail on that
+assertion. It runs in continuous integration.
+
 ECO levels
 ----------
 
