@@ -320,7 +320,8 @@ logic, and the testbench must catch 26 and 14 of them. Draws 11 to 20 were taken
 where the bench was weak. Each of draws 13 to 21 was first run as a held-out draw, against
 which no test had been written, and the survivors of draws 13 to 20 were then answered with
 cases and bench rules written from the interface and the units chapter. Draw 21 is the last
-held-out draw, and it passes both bars.
+held-out draw, and it passes both bars. The benches of Release 1.5 and their results stand in
+Cases and proofs of Release 1.5, at the end of this section.
 
 .. list-table:: Each draw when first held out
    :header-rows: 1
@@ -886,8 +887,8 @@ Cases added for the survivors of draw 18 are these:
 - With a request offered in every cycle, one of any two gaps between message packets
   must now hold 32 grants, the interface's 32 cycles of service, where it held 16 before
   (``ordering``). The RTL gives 40 or 41. Mutant 100 of draw 18 (bit 4 of
-  ``service_count`` inverted) lengthens the service to 55 grants, and the bench does not
-  judge the upper end, so it survives.
+  ``service_count`` inverted) lengthens the service to 55 grants. It survived until the
+  interface gave the upper end (see Cases and proofs of Release 1.5 below).
 
 Cases added for the survivors of draw 19 are these (``validation``):
 
@@ -1064,9 +1065,10 @@ none was proved.
        of the last beat taken, which that word already holds.
    * - ``credit_one`` compared with 0 in place of 1 (draw 19, control, two banks), and
        ``credit_one`` of bank 11 stuck at 0 in ``credits_home`` (draw 19, control)
-     - A bank then takes its second entry only with a ``commit_done`` pulse, so its credit
-       never falls to 0 and dispatch is only slower; in ``credits_home`` the commit's end
-       waits a cycle longer. The interface bounds neither beyond the grant bound.
+     - A bank then takes its second entry only with a ``commit_done`` pulse, so dispatch
+       is only slower; in ``credits_home`` the commit's end waits a cycle longer. The
+       interface bounds neither beyond the grant bound. Note that a bank's credit does
+       fall to 0 when two picks in a row see a credit of 2.
    * - the hold of protection's ``init_done`` stuck at 0 in the initialization state (draw
        20)
      - ``init_done`` is 0 throughout that state, so holding it and clearing it are the
@@ -1087,16 +1089,9 @@ none was proved.
 The survivors that can change an output and that the bench does not catch yet are these:
 
 - draw 11: ``!cfg_done`` stuck at 1 in ``config_accept``. Protection then takes the same
-  configuration again in its own done cycle and applies it a second time about nine
-  cycles later. This changes the state only if the maker trips before the second
-  application ends, and issue resumes only after the configuration record has left the
-  pins. The configuration pairs of ``ordering``, with requests at every delay from 0 to 11
-  cycles, did not reach that window.
-- draw 12: ``restart`` cut off in bank 9, and bit 0 of ``credit[bank]`` inverted in
-  ``credit_one``. The first needs an execution's write-back to the slot
-  that a walk row is merging, which only a scrub of an expired record can meet, and no case
-  aims at it in every bank. The second lets a bank with no credit take a third operation,
-  and no case fills that bank's FIFO before the third one arrives.
+  configuration again in its own done cycle and applies it a second time. This changes the
+  state only if the maker trips before the second application ends. The case written for
+  it in Release 1.5 does not reach that window (see Cases and proofs of Release 1.5).
 - draw 13: ``hold_done`` stuck at 0 in ``walk_done`` of bank 14. A walk row of bank 14 that
   is held behind an execution then never completes, but no case held a walk write in that
   bank.
@@ -1134,11 +1129,6 @@ The survivors that can change an output and that the bench does not catch yet ar
 - draw 18: ``!credit_two`` stuck at 1 in the scheduler's ``bank_busy``. Executions in a
   commit's tail then wait for the whole commit, which only delays their grants within the
   grant bound.
-- draw 18: bit 4 of ``service_count`` inverted. The service between messages then lasts
-  55 grants where the RTL gives 40 or 41, so it runs past the interface's 32 cycles. The
-  bench judges the service from below (32 grants) but not from above, since the interface
-  does not state how many requests the port takes during a commit. This is a weakness of
-  the bench.
 - draw 20, control: ``!init_active`` stuck at 1 in the trip sequencer's ``can_start``.
   ``start_sweep`` then also rises with every row of the initialization walk, which
   raises ``row_active`` but starts the same clearing row, and no scrub or sweep is due
@@ -1151,11 +1141,11 @@ The survivors that can change an output and that the bench does not catch yet ar
   only the timing of executions on other banks can change. The same three traces
   matched those of the RTL cycle for cycle.
 
-The default draw, which every full sign-off run uses, leaves these survivors. Their
-numbers are those of ``build/signoff/pelmo_mmp/mutants/mutants.csv`` and
-``build/signoff/pelmo_mmp_eco1/mutants/mutants.csv`` of the clean-checkout ``make signoff``
-of signoff-30 and signoff-31; the readings come from the RTL, and none was proved or tried
-in a simulation.
+The default draw, which every full sign-off run uses, left these survivors on the benches
+of Release 1.4. Their numbers are those of ``build/signoff/pelmo_mmp/mutants/mutants.csv``
+and ``build/signoff/pelmo_mmp_eco1/mutants/mutants.csv`` of the clean-checkout ``make
+signoff`` of signoff-30 and signoff-31. The readings come from the RTL. Mutants 15 and 25
+are caught since Release 1.5, and mutant 4 ended undecided in its proof (see below).
 
 - default draw, mutant 4 (both levels): bit 6 of the running value stuck at 0 at the OR
   of ``first_item`` in the scheduler. The OR only takes ``window[place]`` into
@@ -1169,22 +1159,17 @@ in a simulation.
   quoted size is read only in the stale test (``side.quoted == 0``), so an output changes
   only where that ask was quoted with 256 contracts, which becomes 0 and refuses a
   request with status 2, or was not quoted, which becomes 256 and refuses with status 3
-  or 4 in place of 2. No case holds a scrub write in bank 5 over such a slot. This is a
-  weakness of both benches.
+  or 4 in place of 2. No case of Release 1.4 held a scrub write in bank 5 over such a
+  slot.
 - default draw, mutant 25 (Release 1.3 level only): bit 0 of the stamp stuck at 1 in the
   walk's age test of bank 12. For an even stamp the age reads one less, so a record is
   taken as expired at 17 ticks in place of 16, which the next scrub visit clears well
   before the tick number wraps, and a record stamped in the current tick reads as 511
   ticks old and loses its valid record. An execution on that slot later in the same tick
   then counts a new series where the RTL counts the same one, which can trip the maker
-  on its series limit earlier. No case of the Release 1.3 bench meets a walk row over a
+  on its series limit earlier. No case of the Release 1.3 bench met a walk row over a
   record of the current tick in bank 12 followed by a second execution on it; the ECO
-  level's bench catches the same mutant in ``validation``. This is a weakness of the
-  Release 1.3 bench.
-
-No better test was written for mutants 15 and 25: each level's bench is part of its
-signed-off release, Release 1.3's is frozen, and a new case would change the ECO level
-after its release commit. They stay listed as open in the README.
+  level's bench of Release 1.4 caught the same mutant in ``validation``.
 
 The grant bound first did not hold as the interface stated it, a flat 200 cycles, when
 waiting messages put a large share of their entries on one bank. ``+test=hot_bank`` keeps
@@ -1212,6 +1197,228 @@ interface now derives the bound from the stream's two records a beat (16 cycles 
 ``book_tready`` but not for executions. All eleven runs pass with it
 (``signoff run signoff/pelmo_mmp.toml --only lock,design,bench``, out folder
 ``build/lead_bench``).
+
+Cases and proofs of Release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 answers the survivors above that can change an output with cases in the
+benches of both levels, written from the interface and reaching each situation in every
+bank. They go into existing runs, so the twelve runs stay as they were:
+
+- ``latency``: eight makers hold records 16 ticks old on nearly every slot, and a sweep of
+  maker 50 is held at one row of one bank at a time by a refused request in every cycle
+  to that bank. In each bank, two rows get a held merge write over an ask quoted with 256
+  contracts, two over an absent ask, and two an execution write-back in the cycle in which
+  the walk row merges the slot. Each slot is then asked for one contract of its ask
+  (granted for 256, stale when absent) and for its remaining bid and one more. The run
+  grows from 3,846 to 49,245 cycles.
+- ``hot_bank``: maker 20 executes each of its 60 slots, three or four in every bank, twice
+  in one tick, with a whole sweep of maker 21 between the two, at an even and an odd tick.
+  Its series limit equals its slot count, so a series counted twice trips it. Then, for
+  each bank, three messages put half their entries on that bank in runs of four while
+  requests go to the bank, so that its two-place commit queue is full while a further
+  entry waits, and every slot is probed at its full size. The run grows from 3,858 to
+  27,783 cycles.
+- ``ordering``: 32 makers each get a configuration that lowers the contracts limit to one
+  above their total, with three requests at each offset from 0 to 31 cycles after
+  ``exec_req_ready`` falls for the drain ahead of that configuration. The first must trip
+  the maker and the two behind it must be refused; after the walk an enabling with a new
+  limit must grant an execution at exactly that limit. The service case now also fails on
+  more than 41 grants between two message packets (Pelmo-MMP interface, section Latency
+  and rate).
+
+The three readings of the ``restart`` term of ``hold_load`` in the slot banks, set side by
+side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect
+     - output
+   * - draw 12, ``restart`` cut off in bank 9; default draw, mutant 100, ``restart`` stuck
+       at 0 in ``!restart`` in bank 4
+     - When an execution writes back to the row in its merge cycle, ``port_free`` is low,
+       so ``hold_load`` takes the merge of the word read before the write-back, and the
+       next free cycle writes that stale word over it. The remaining size comes back and
+       the execution's record is lost.
+     - changes, by a scrub or a sweep row over an expired record (the earlier reading
+       named the scrub alone)
+   * - default draw, mutant 109, ``stage_read && !restart && merge_write`` stuck at 0 in
+       bank 1
+     - A merge write that meets an access is neither written nor held, and the row starts
+       again from its read, so only the time at which the walk row completes changes.
+     - none found; the interface leaves pauses of a walk for executions free
+   * - draw 11, ``hold_load`` cut off in bank 4; draw 17, the same in bank 9
+     - as mutant 109
+     - none found
+
+Each survivor listed for Release 1.5, its case or proof, and the mutant run of its draw on
+the final benches of commit c246ba5 (``--only lock,design,bench,mutants``, 2 jobs, out
+folders ``build/mut15/NAME``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - case or proof
+     - verdict
+     - run
+   * - default draw, 15 (bank 5, held ask size)
+     - ``latency``, held writes over an ask of 256 and an absent ask
+     - caught by ``latency`` at both levels
+     - ``default``, ``eco1_default``
+   * - default draw, 25 (bank 12, age test)
+     - ``hot_bank``, a series twice in one tick around a sweep
+     - caught by ``hot_bank`` (by ``validation`` first at the ECO level)
+     - ``default``
+   * - default draw, 100 (bank 4, ``restart``)
+     - ``latency``, write-backs in the merge cycle
+     - caught by ``latency`` at both levels
+     - ``default``, ``eco1_default``
+   * - default draw, 109 (bank 1, ``hold_load``)
+     - ``latency``, the same rows
+     - survives at both levels; changes only timing, by reading
+     - ``default``, ``eco1_default``
+   * - draw 12, 15 (bank 9, ``restart``)
+     - ``latency``, write-backs in the merge cycle
+     - caught by ``latency``
+     - ``seed12``
+   * - draw 12, 16 and 93 (``credit_one``)
+     - ``hot_bank``, each bank's queue full while a further entry waits
+     - both survive; they change only timing (see below)
+     - ``seed12``
+   * - draw 11, 6 (``!cfg_done``)
+     - ``ordering``, requests at each offset around a configuration
+     - survives; the case's earliest trip comes two edges after the second application ends
+     - ``seed11``
+   * - draw 18, 100 (``service_count`` bit 4)
+     - ``ordering``, at most 41 grants between packets
+     - caught by ``ordering``, with 55 grants between two packets
+     - ``seed18``
+
+The mutant runs of the final benches gave these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - level
+     - all modules
+     - control logic
+     - run
+   * - default
+     - Release 1.3
+     - 29 of 30 (97%)
+     - 16 of 20 (80%)
+     - ``default``
+   * - default
+     - ECO 1
+     - 29 of 30 (97%)
+     - 16 of 20 (80%)
+     - ``eco1_default``
+   * - 11
+     - Release 1.3
+     - 26 of 30 (87%)
+     - 15 of 20 (75%)
+     - ``seed11``
+   * - 12
+     - Release 1.3
+     - 27 of 30 (90%)
+     - 16 of 20 (80%)
+     - ``seed12``
+   * - 17
+     - Release 1.3
+     - 28 of 30 (93%)
+     - 13 of 20 (65%), one short of the bar
+     - ``seed17``
+   * - 18
+     - Release 1.3
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - ``seed18``
+   * - 21, held out
+     - Release 1.3
+     - 26 of 30 (87%)
+     - 19 of 20 (95%)
+     - ``seed21``
+   * - 21, held out
+     - ECO 1
+     - 26 of 30 (87%)
+     - 19 of 20 (95%)
+     - ``eco1_seed21``
+
+Draw 12's ``credit_one`` mutants change only timing, by simulation and reading. A pick that
+sees a credit of 2 twice in a row takes a bank's credit to 0, and the mutant then
+dispatches a third entry at a credit of 0, but that entry reaches the bank about two
+cycles later, after the bank has emptied one place. A copy of the scheduler with the
+mutation, run under the project's simulator on ``hot_bank``, ``slots`` and ``workload``,
+never held three entries in a queue; the scheduler's credit assertion fired, which the
+sign-off bench does not build. The only outcome seen at the ports was a lower quote rate,
+1.190 entries a cycle in that copy against the 1.2 of the requirement, while the draw's
+own build gave 1.227 to 1.239, so the rate check does not catch it reliably. Draw 11's
+mutant applies the configuration a second time from the cycle after its done cycle and
+writes the flags and done at edge D+9, where D is the done edge of the first application.
+The configuration record is on the pins from D+3 and issue resumes at D+7, and the
+earliest trip flag that the case produced was set at D+11, so the second application
+rewrites the same limits and flags and no port differs. A tick or a second configuration
+right behind misses the window by a cycle, by reading of the scheduler.
+
+``make mutant-proofs`` writes survivors that are read as changing no output into copies of
+the RTL (``tests/mutants/``), synthesizes each copy and proves it against the RTL with
+``scan_en`` at 0 and a budget of 600 seconds, two at a time with 4 threads. For a mutant
+in or at a 64x64 register file, the register-file model is kept as logic on both sides,
+which an unchanged copy proved equal in 32 seconds. A patch that inverts a grant status
+bit must end not equal, and did in 77 seconds at ``exec_grant_data[16]``. The proofs ran
+on the RTL of commit eafd62a, which Release 1.5 keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - verdict
+     - seconds
+   * - default draw, 4 (``first_item``)
+     - undecided
+     - 578
+   * - default draw, 94 (counter file read enable)
+     - undecided
+     - 582
+   * - default draw, 95 (odd staging write data)
+     - undecided
+     - 587
+   * - default draw, 98 (limit file write enable)
+     - undecided
+     - 580
+   * - draw 17, 90 (``sweep_covered``)
+     - undecided
+     - 589
+   * - draw 17, 92 (result capture gate)
+     - undecided with the register files as logic; not equal with them as boxes, first at
+       the counter file's write address while its write enable is low
+     - 566
+   * - draw 17, 94 (limit file read)
+     - undecided
+     - 586
+   * - draw 17, 99 (``hold_load``, bank 9)
+     - not equal, first at bank 9's write enable in frame 1,152, at no port
+     - 532
+   * - draw 17, 100 (``!tail``)
+     - undecided
+     - 572
+   * - draw 17, 104 (reset of ``config_index``)
+     - undecided
+     - 563
+   * - draw 17, 108 (``commit_a_valid``, bank 13)
+     - undecided
+     - 583
+
+Every undecided proof ended with the checker's budget spent and no relation found between
+the registers, so these readings stay unproved, and the target fails until every proof
+ends as expected. Mutant 99 changes the bank's write sequence, as its reading says (the
+row starts again from its read), and no port difference was found. No case was written for
+these mutants, since none showed an output change. Draw 17 stays at 13 of 20 in control
+logic (``build/mut15/seed17``), one short of its bar.
 
 Limits of the checks
 --------------------

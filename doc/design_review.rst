@@ -9,7 +9,8 @@ M are the counterexamples of the protocol models (Protocol models, section Findi
 decisions), one for each disproved reading of the documents. Row T1 comes from the mutant
 draws of the testbench, and its fix lies in the testbench. Rows T2 and T3 are bounds of
 the specification that the testbench showed to be wrong. Rows E come from the review of the
-plan of ECO 1, and row F1 from a review of Release 1.3 as landed. Every other fix now stands
+plan of ECO 1, row F1 from a review of Release 1.3 as landed, and rows G from a review of
+Release 1.4 as landed. Every other fix now stands
 in the specification, Pelmo-MMP interface or Pelmo-MMP units.
 
 The covering runs are those of the top-level testbench, selected by ``+test=``, the model
@@ -447,3 +448,99 @@ and rebuilt once from a clean checkout.
        both final netlists proved EQUIVALENT, and the mismatched pair ended without an
        answer at its budget, as expected.
 
+
+Review of Release 1.4
+---------------------
+
+Release 1.4 was rebuilt once from a clean checkout of commit 48e6440, and its testbench, its
+checks and the survivors of the mutant draws were read against the statement of work. Rows
+G1 to G6 are the faults found. None of them changes the RTL, a constraint, a flow script or
+a layout, and the fixes of G1 and G2 go into the testbench of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - Survivors that can change an output by their reading in the RTL were caught by no
+       case: default-draw mutants 15 (a held ask size, bank 5) and 25 (the walk's age
+       test, bank 12), draw 11's ``!cfg_done`` stuck at 1 in ``config_accept``, and draw
+       12's ``restart`` cut off in bank 9 and bit 0 of ``credit[bank]`` inverted in
+       ``credit_one``. The default draw's survivors 100 and 109 act on the same
+       ``restart`` term of ``hold_load`` as draw 12's and were read the other way.
+     - medium
+     - Cases in every bank: held walk writes over an ask of 256 contracts and over an
+       absent ask, and execution write-backs in the merge cycle of a walk row
+       (``latency``); a series executed twice in one tick around a whole sweep, and each
+       bank's commit queue full while a further entry waits (``hot_bank``); requests of a
+       configured maker at each offset around its configuration (``ordering``). The
+       three ``restart`` readings were set side by side (Pelmo-MMP project checks,
+       section Testbench mutants).
+     - mutant runs of the default draw at both levels and of draws 11 and 12
+     - Run, partly met. In the mutant runs of the final benches (record "Release 1.5")
+       the default draw's mutants 15, 25 and 100 are caught at both levels and draw 12's
+       ``restart`` of bank 9 is caught. Mutant 109 and draw 12's ``credit_one`` mutants
+       survive and are read, and seen in simulation, as changing only timing. Draw 11's
+       survives: the case's earliest trip comes two edges after the second application.
+   * - G2
+     - The bench judged the service between messages only from below, and the interface
+       gave no upper end, so draw 18's mutant 100 (55 grants between packets) passed.
+     - low
+     - The interface states that the request port accepts two requests over a commit and
+       that 32 to 41 grants leave between unchained packets, with the derivation from the
+       scheduler (Pelmo-MMP interface, section Latency and rate). ``ordering`` fails on
+       more than 41.
+     - mutant run of draw 18
+     - Run. Draw 18's mutant 100 is caught by ``ordering`` with 55 grants between
+       two packets (``build/mut15/seed18``).
+   * - G3
+     - The final-netlist proof had been seen to fail only as no answer, on a pair that
+       differs after the 265-cycle initialization walk. A proof that never finds a
+       difference shows nothing.
+     - medium
+     - ``make equivalence-planted`` proves a copy of the final netlist with two inputs of
+       the ``exec_req_ready`` register's data gate swapped, found by query, and requires
+       not equivalent with a counterexample.
+     - ``make signoff``
+     - Run. In the clean-checkout ``make signoff`` (signoff-32 and 33) the copy
+       differed at ``exec_req_ready`` in frame 17 of the counterexample, and the
+       mismatched pair ended without an answer as before.
+   * - G4
+     - The RTL's assertions fire only in the project's simulator, and the main bench ran
+       there neither in CI nor in ``make signoff``.
+     - medium
+     - ``make bench`` and ``make bench-eco1`` run the twelve runs of each level in the
+       project's simulator in CI and in ``make signoff``; ``make
+       bench-assertion-planted`` requires a copy with one planted assertion violation to
+       fail on it.
+     - CI and ``make signoff``
+     - Run. Both levels' twelve runs passed in the project's simulator on the release
+       commit, and the planted assertion failed the ``latency`` run as required.
+   * - G5
+     - Survivors read as changing no output rested on readings alone: draw 17's seven
+       control survivors, the default draw's control survivors 94, 95 and 98, and
+       default-draw mutant 4.
+     - low
+     - ``make mutant-proofs`` writes each into a copy of the RTL, synthesizes it and
+       proves it against the RTL with ``scan_en`` at 0 and a budget of 600 seconds, with
+       the 64x64 register files kept as logic where the mutant lies in or at them.
+     - ``make mutant-proofs``
+     - Run, open. Ten proofs ended undecided at their budget, and draw 17's mutant 99
+       differs only at a bank macro's write enable. The readings stay unproved, and draw
+       17 stays at 13 of 20 in control logic.
+   * - G6
+     - ``make signoff`` judged both levels side by side with 7 jobs each, and the kernel
+       killed the ECO level's run for memory on a machine of 47 GB.
+     - high
+     - The levels are judged one after the other, and each run's time and peak memory are
+       recorded (``build/signoff_NAME.mem``).
+     - the clean-checkout ``make signoff``
+     - Run. Alone, the ECO level's run peaked at 25.5 GB over its process tree and
+       the Release 1.3 level's at 20.6 GB (signoff-32 and 33); ``make signoff`` passed as
+       a whole in 2 hours 24 minutes.

@@ -50,5 +50,6 @@ slack, overflow and area, and each run that decided something has its own record
 synthesis and the bank count, Pin access of a mirrored bank, Placement at the slow corner,
 Clock tree and routing, First full sign-off run, Second sign-off run and the routed seam,
 Power grid on M7 and the third sign-off run, Hold margin, DRC draws and the
-clean-checkout sign-off, and ECO 1 and Release 1.4. The tools that run each step, and their
+clean-checkout sign-off, ECO 1 and Release 1.4, and Release 1.5: the testbench, its proofs
+and the sign-off in sequence. The tools that run each step, and their
 versions, are given in Tools.

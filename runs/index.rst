@@ -617,3 +617,38 @@ The record of these runs is "Placement at the slow corner".
      - SIGNOFF PASS, 31 checks passed, frozen among them (1 cell added, none removed or
        moved, 4 nets routed again); mutants 28 of 30 and 15 of 20. Own checks and the
        equivalence proofs of both final netlists passed in the same run.
+   * - meas-1
+     - sign-off of the ECO level of Release 1.4, alone, 7 jobs
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531.5 of cells
+     - Memory measurement on the build of commit 073ec23, with other runs on the machine:
+       SIGNOFF PASS in 4,282 s, 25.6 GB over the process tree, 15.9 GB in the largest
+       process (record "Release 1.5").
+   * - signoff-32
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, Release 1.3 level
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531 of cells, 57.4% with macros
+     - Release commit c246ba5, 8 threads, the flow rebuilt from synthesis, levels one
+       after the other: SIGNOFF PASS at the release bars, 30 checks passed, the final DEF
+       of Release 1.4; mutants 29 of 30 and 16 of 20; 3,525 s and 20.6 GB.
+   * - signoff-33
+     - the same ``make signoff``, ECO level
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531.5 of cells
+     - SIGNOFF PASS at the release bars, 31 checks passed, frozen among them (1 cell added,
+       none removed or moved, 4 nets routed again), the final DEF of Release 1.4; mutants
+       29 of 30 and 16 of 20; 3,192 s and 25.5 GB. Own checks, the four proofs and the
+       bench of both levels in the project's simulator passed; ``make signoff`` passed as
+       a whole in 8,624 s.
