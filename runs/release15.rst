@@ -198,6 +198,19 @@ Release 1.3 level.
      - ``latency`` 39 to 67 s, ``hot_bank`` 18 to 24 s, ``ordering`` 127 to 183 s
      - ``latency`` 37 to 40 s, ``hot_bank`` 19 to 23 s, ``ordering`` 78 to 86 s
 
+Lines of the two sign-off runs (``build/signoff_pelmo_mmp.out`` and
+``build/signoff_pelmo_mmp_eco1.out``)::
+
+   PASS  gatesim      24 of 24 items passed, 2573 s
+   PASS  drc          3 of 3 items passed, 3420 s
+   PASS  mutants      2 of 2 items passed, 3509 s
+   SIGNOFF PASS pelmo_mmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  frozen       6 of 6 items passed, 426 s
+   PASS  gatesim      24 of 24 items passed, 2693 s
+   PASS  mutants      2 of 2 items passed, 3177 s
+   SIGNOFF PASS pelmo_mmp_eco1: 31 passed; not applicable: antenna, levels, faults
+
 A gate-level run is given 20 minutes, doubled by ``patience = 2``, so the slowest run used
 44% of its 40 minutes. The new cases lengthened ``latency`` from about 3 s to at most 67 s
 and ``hot_bank`` from about 3 s to at most 24 s at gate level.
