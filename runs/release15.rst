@@ -238,5 +238,8 @@ Not run: ``signoff run --release`` apart from ``make signoff``, since both sign-
 ``make signoff`` were release runs, each with its own out folder
 (``build/signoff/pelmo_mmp`` and ``build/signoff/pelmo_mmp_eco1``). No plain run of either
 level was made from this checkout; the plain mutant runs above cover the default draw at
-both levels. CI of the release commit had not run when this was written.
+both levels. CI of the release commit had not run when this was written. ``make ci`` from a clean clone
+of commit 46e9fce with an empty build folder, with an empty ``HOME``, passed in 1,102 s on
+the same machine, with the bench of both levels in the project's simulator and the planted
+assertion failing as it must.
 
