@@ -12,33 +12,40 @@ include tools/tools.mk
 
 RTL := rtl/pelmo_pkg.sv $(filter-out rtl/pelmo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# level
+# The released block takes the defaults. The speed grade's make passes its own RTL copy,
+# constraints and settings file (see the section of the speed grade below).
+SYNTH_RTL ?= $(RTL)
+CONSTRAINTS ?= constraints
+LEVEL_SETTINGS ?=
+
 # content keys
 # Each stage leaves a stamp named by a hash of its input files, its settings and the key of the
 # stage before, so that a stage is redone when a content changes, never for a file date alone.
 key = $(shell cat $(1) | sha256sum | cut -c1-8)$(shell echo '$(2)' | sha256sum | cut -c1-8)
 
-SYNTH_KEY := $(call key,$(RTL) constraints/func.sdc tools/synth.tcl,$(NUM_BANKS) $(SYNTH))
-FLOORPLAN_KEY := $(call key,flow/settings.tcl flow/floorplan.tcl,$(SYNTH_KEY) $(PNR))
-SCAN_KEY := $(call key,flow/settings.tcl flow/scan_swap.tcl,$(FLOORPLAN_KEY))
-PDN_KEY := $(call key,flow/settings.tcl flow/pdn.tcl,$(SCAN_KEY))
-PLACE_KEY := $(call key,flow/settings.tcl flow/place.tcl tools/place_checks.tcl,$(PDN_KEY) $(PNR_PLACE))
+SYNTH_KEY := $(call key,$(SYNTH_RTL) $(CONSTRAINTS)/func.sdc tools/synth.tcl,$(NUM_BANKS) $(SYNTH))
+FLOORPLAN_KEY := $(call key,flow/settings.tcl $(LEVEL_SETTINGS) flow/floorplan.tcl,$(SYNTH_KEY) $(PNR))
+SCAN_KEY := $(call key,flow/settings.tcl $(LEVEL_SETTINGS) flow/scan_swap.tcl,$(FLOORPLAN_KEY))
+PDN_KEY := $(call key,flow/settings.tcl $(LEVEL_SETTINGS) flow/pdn.tcl,$(SCAN_KEY))
+PLACE_KEY := $(call key,flow/settings.tcl $(LEVEL_SETTINGS) flow/place.tcl tools/place_checks.tcl,$(PDN_KEY) $(PNR_PLACE))
 
 SYNTH_DONE := $(BUILD)/synth/done.$(SYNTH_KEY)
 FLOORPLAN_DONE := $(BUILD)/flow/floorplan.done.$(FLOORPLAN_KEY)
 SCAN_DONE := $(BUILD)/flow/scan_swap.done.$(SCAN_KEY)
 PDN_DONE := $(BUILD)/flow/pdn.done.$(PDN_KEY)
 PLACE_DONE := $(BUILD)/flow/place.done.$(PLACE_KEY)
-CTS_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/fences.tcl flow/cts.tcl tools/layout_options.tcl,$(PLACE_KEY))
-ROUTE_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/fences.tcl flow/route.tcl,$(CTS_KEY))
-ECO_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/fences.tcl flow/eco.tcl tools/layout_options.tcl,$(ROUTE_KEY))
-FINISH_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/finish.tcl tools/layout_options.tcl,$(ECO_KEY))
+CTS_KEY := $(call key,flow/settings.tcl $(LEVEL_SETTINGS) flow/corners.tcl flow/fences.tcl flow/repair.tcl flow/cts.tcl tools/layout_options.tcl,$(PLACE_KEY))
+ROUTE_KEY := $(call key,flow/settings.tcl $(LEVEL_SETTINGS) flow/corners.tcl flow/fences.tcl flow/repair.tcl flow/route.tcl,$(CTS_KEY))
+ECO_KEY := $(call key,flow/settings.tcl $(LEVEL_SETTINGS) flow/corners.tcl flow/fences.tcl flow/repair.tcl flow/eco.tcl tools/layout_options.tcl,$(ROUTE_KEY))
+FINISH_KEY := $(call key,flow/settings.tcl $(LEVEL_SETTINGS) flow/corners.tcl flow/finish.tcl tools/layout_options.tcl,$(ECO_KEY))
 CTS_DONE := $(BUILD)/flow/cts.done.$(CTS_KEY)
 ROUTE_DONE := $(BUILD)/flow/route.done.$(ROUTE_KEY)
 ECO_DONE := $(BUILD)/flow/eco.done.$(ECO_KEY)
 FINISH_DONE := $(BUILD)/flow/finish.done.$(FINISH_KEY)
 
-FLOW_ENV := PELMO_NETLIST=$(BUILD)/synth/pelmo_mmp.v PELMO_SDC=constraints/func.sdc \
-  PELMO_FLOW_DIR=$(BUILD)/flow PELMO_THREADS=$(THREADS)
+FLOW_ENV := PELMO_NETLIST=$(BUILD)/synth/pelmo_mmp.v PELMO_SDC=$(CONSTRAINTS)/func.sdc \
+  PELMO_FLOW_DIR=$(BUILD)/flow PELMO_THREADS=$(THREADS) PELMO_LEVEL_SETTINGS=$(LEVEL_SETTINGS)
 
 .PHONY: all tools lint bench synth floorplan place netlist early equivalence check-floorplan picture model ci signoff clean cts route eco finish gds views final-picture
 
@@ -58,6 +65,7 @@ lint:
 # BENCH_DESIGN names the files, include folders and runs of the level.
 BENCH_DIR ?= $(BUILD)/bench
 BENCH_DESIGN ?= design.json
+BENCH_PERIOD ?= 0.941
 bench_list = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join($(1)))' $(BENCH_DESIGN)
 
 bench:
@@ -68,7 +76,7 @@ bench:
 	failed=0; \
 	while read -r args; do \
 	  log=$(BENCH_DIR)/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_' | sed 's/^_*//').log; \
-	  if $(SIM) -f $(BENCH_DIR)/files.f $$includes $$args +period_ns=0.941 > $$log 2>&1 \
+	  if $(SIM) -f $(BENCH_DIR)/files.f $$includes $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
 	     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 	    echo "PASS $$args"; \
 	  else \
@@ -101,8 +109,8 @@ synth: $(SYNTH_DONE)
 $(SYNTH_DONE):
 	rm -rf $(BUILD)/synth/done.* $(BUILD)/synth/stages
 	mkdir -p $(BUILD)/synth
-	printf '%s\n' $(RTL) > $(BUILD)/synth/rtl.f
-	$(SYNTH) $(BUILD)/synth $(NUM_BANKS) $(THREADS) $(BUILD)/synth/rtl.f constraints/func.sdc \
+	printf '%s\n' $(SYNTH_RTL) > $(BUILD)/synth/rtl.f
+	$(SYNTH) $(BUILD)/synth $(NUM_BANKS) $(THREADS) $(BUILD)/synth/rtl.f $(CONSTRAINTS)/func.sdc \
 	  > $(BUILD)/synth/synth.log 2>&1 || { tail -n 20 $(BUILD)/synth/synth.log; exit 1; }
 	$(call synth_summary,$(BUILD)/synth/synth.log)
 	cat $(BUILD)/synth/vt.txt
@@ -155,7 +163,7 @@ EQ_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence
 equivalence: $(BUILD)/flow/place.v
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	$(EQ_REF) -G NUM_BANKS=$(NUM_BANKS) --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) \
+	$(EQ_REF) -G NUM_BANKS=$(NUM_BANKS) --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(SYNTH_RTL) \
 	  > $(EQ_DIR)/ref.out 2>&1 || { tail -n 20 $(EQ_DIR)/ref.out; exit 1; }
 	python3 tools/drop_port.py $(BUILD)/flow/place.v $(EQ_DIR)/in/net.v scan_out
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
@@ -164,7 +172,8 @@ equivalence: $(BUILD)/flow/place.v
 	tail -n 1 $(EQ_DIR)/equivalence.out
 
 # Utilization is judged on the floorplan, the rest on the placed design, and the planted faults
-# must fail exactly the five items that they break.
+# must fail exactly the five items that they break. A level with a utilization bound must fail
+# it once its floorplan has grown by UTILIZATION_FAULT.
 check-floorplan: $(PLACE_DONE)
 	$(FLOW_ENV) PELMO_CHECK_STAGE=floorplan $(PNR) flow/checks.tcl | grep -E '^(FAIL|PASS) +utilization|^floorplan check'
 	$(FLOW_ENV) PELMO_CHECK_STAGE=place $(PNR) flow/checks.tcl
@@ -173,6 +182,9 @@ check-floorplan: $(PLACE_DONE)
 	[ "$$(grep -c '^FAIL' $(BUILD)/flow/check_faults.out)" -eq 5 ] \
 	  || { grep '^FAIL' $(BUILD)/flow/check_faults.out; echo "planted floorplan faults not caught as expected"; exit 1; }
 	grep '^FAIL' $(BUILD)/flow/check_faults.out | sed 's/^/planted: /'
+	$(if $(UTILIZATION_FAULT),! $(FLOW_ENV) PELMO_CHECK_STAGE=floorplan PELMO_CHECK_EDIT=$(UTILIZATION_FAULT) $(PNR) flow/checks.tcl \
+	  > $(BUILD)/flow/check_utilization_fault.out 2>&1)
+	$(if $(UTILIZATION_FAULT),grep -E '^FAIL +utilization' $(BUILD)/flow/check_utilization_fault.out | sed 's/^/planted: /')
 
 picture: $(PLACE_DONE)
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
@@ -234,7 +246,7 @@ $(GDS): $(FINISH_DONE)
 	! grep -i 'warn\|error' $(BUILD)/flow/gds.out | grep -v 'DEF UNITS does not match\|Matches GDS_ALLOW_EMPTY'
 
 # hand-off views: LEF, and Liberty for each corner
-VIEWS_DONE := $(BUILD)/flow/views/done.$(call key,flow/views.tcl constraints/func.sdc,$(FINISH_KEY))
+VIEWS_DONE := $(BUILD)/flow/views/done.$(call key,flow/views.tcl $(CONSTRAINTS)/func.sdc,$(FINISH_KEY))
 
 views: $(VIEWS_DONE)
 
@@ -281,8 +293,8 @@ handoff-level:
 	cmp $(HANDOFF_FLOW)/views/pelmo_mmp.lef views/pelmo_mmp.lef
 	cp $(HANDOFF_FLOW)/pelmo_mmp.gds $(HANDOFF_FLOW)/pelmo_mmp.v $(HANDOFF_FLOW)/pelmo_mmp.spef \
 	  $(addprefix $(HANDOFF_FLOW)/views/,$(VIEW_FILES)) doc/pin_order.rst $(HANDOFF_DIR)/
-	cp constraints/func.sdc $(HANDOFF_DIR)/pelmo_mmp_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/pelmo_mmp_shift.sdc
+	cp $(CONSTRAINTS)/func.sdc $(HANDOFF_DIR)/pelmo_mmp_func.sdc
+	cp $(CONSTRAINTS)/shift.sdc $(HANDOFF_DIR)/pelmo_mmp_shift.sdc
 	cp $(HANDOFF_FLOW)/pelmo_mmp.sdc $(HANDOFF_DIR)/pelmo_mmp_func_written.sdc
 	{ echo "level $(HANDOFF_LEVEL)"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
@@ -328,18 +340,19 @@ final-picture: $(FINISH_DONE)
 BANK_DIR ?= $(BUILD)/flow
 BANK_RUN ?= local
 BANK_COMMIT ?= $(shell git rev-parse --short HEAD)
+BANK_DOC ?= doc/bank_paths.rst
 
 bank-table: $(FINISH_DONE)
 	mkdir -p $(BANK_DIR)/fault
 	for session in slow:func fast:func fast:shift; do \
 	  corner=$${session%:*}; mode=$${session#*:}; log=$(BANK_DIR)/bank_report_$${corner}_$$mode; \
 	  $(FLOW_ENV) PELMO_REPORT_DIR=$(BANK_DIR) PELMO_CORNER=$$corner PELMO_MODE=$$mode \
-	    PELMO_SDC=constraints/$$mode.sdc $(PNR) -log $$log.log flow/bank_report.tcl > $$log.out 2>&1 \
+	    PELMO_SDC=$(CONSTRAINTS)/$$mode.sdc $(PNR) -log $$log.log flow/bank_report.tcl > $$log.out 2>&1 \
 	    || { tail -n 20 $$log.out; exit 1; }; \
 	done
 	python3 scripts/bank_table.py $(BANK_DIR)/bank_paths_slow.txt $(BANK_DIR)/bank_paths_fast.txt \
 	  --database $(BUILD)/flow/final.odb --run '$(BANK_RUN)' --commit '$(BANK_COMMIT)' \
-	  --output doc/bank_paths.rst
+	  --output $(BANK_DOC)
 	cat $(foreach list,func_slow func_fast shift_fast,$(BANK_DIR)/worst_paths_$(list).txt)
 	! $(FLOW_ENV) PELMO_REPORT_DIR=$(BANK_DIR)/fault PELMO_SDC=tests/cases/bank_paths_false.sdc \
 	  $(PNR) flow/bank_report.tcl > $(BANK_DIR)/fault/bank_report.out 2>&1
@@ -349,14 +362,25 @@ bank-table: $(FINISH_DONE)
 	  > $(BANK_DIR)/fault/bank_table.out
 	grep -q 'unparsed line: 5 MY' $(BANK_DIR)/fault/bank_table.out
 
+# worst setup slack of each path class, on the placed and the final database
+.PHONY: class-report
+
+class-report: $(FINISH_DONE)
+	for stage in place final; do \
+	  $(FLOW_ENV) PELMO_STAGE=$$stage $(PNR) -log $(BUILD)/flow/class_report_$$stage.log flow/class_report.tcl \
+	    > $(BUILD)/flow/class_report_$$stage.out 2>&1 || { tail -n 20 $(BUILD)/flow/class_report_$$stage.out; exit 1; }; \
+	done
+	cat $(BUILD)/flow/class_slack_place.txt $(BUILD)/flow/class_slack_final.txt
+
 # checks of the project that the sign-off command does not make
 # CHECK_NETLIST is the netlist under test, the placed one until a routed netlist exists.
 .PHONY: own-checks pin-order scan-check reset-check vt-check
 
 CHECK_DIR ?= $(BUILD)/checks
+UTILIZATION_FAULT ?=
 CHECK_NETLIST ?= $(BUILD)/flow/place.v
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
-RESET_RTL ?= $(RTL)
+RESET_RTL ?= $(SYNTH_RTL)
 
 own-checks:
 	$(MAKE) -k check-floorplan pin-order scan-check reset-check vt-check
@@ -508,7 +532,7 @@ EQ_FINAL_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence_final
 .PHONY: equivalence-final equivalence-final-eco1 equivalence-mismatch equivalence-planted
 
 equivalence-final: $(FINISH_DONE)
-	$(call prove_equal,$(BUILD)/flow/pelmo_mmp.v,$(RTL),$(BUILD)/synth/stages,$(EQ_FINAL_DIR)/pelmo_mmp) \
+	$(call prove_equal,$(BUILD)/flow/pelmo_mmp.v,$(SYNTH_RTL),$(BUILD)/synth/stages,$(EQ_FINAL_DIR)/pelmo_mmp) \
 	  || { tail -n 5 $(EQ_FINAL_DIR)/pelmo_mmp/equivalence.out; exit 1; }
 	tail -n 1 $(EQ_FINAL_DIR)/pelmo_mmp/equivalence.out
 
@@ -530,6 +554,43 @@ equivalence-planted: $(FINISH_DONE)
 	mkdir -p $(EQ_FINAL_DIR)
 	python3 scripts/plant_difference.py $(BUILD)/flow/pelmo_mmp.v $(PLANTED_PORT) $(EQ_FINAL_DIR)/planted.v
 	$(call prove_different,$(EQ_FINAL_DIR)/planted.v,$(RTL),$(BUILD)/synth/stages,$(EQ_FINAL_DIR)/planted)
+
+# the 1.15 GHz speed grade
+# The speed grade is the ECO level's patched copy implemented again at 870 ps, through the
+# stages above in a build folder of its own. Its constraints stand in constraints/pelmo_mmp_1150
+# and its differences from the released stages in flow/pelmo_mmp_1150.tcl, so that the
+# released levels build exactly as before. Any stage target of the block runs for the speed
+# grade with the suffix -1150 (make place-1150, make gds-1150).
+SPEED_BUILD := $(BUILD)/1150
+SPEED_CONFIG := signoff/pelmo_mmp_1150.toml
+SPEED_MAKE = $(MAKE) BUILD=$(SPEED_BUILD) SYNTH_RTL="$(ECO1_RTL)" CONSTRAINTS=constraints/pelmo_mmp_1150 \
+  LEVEL_SETTINGS=flow/pelmo_mmp_1150.tcl BANK_DOC=doc/bank_paths_1150.rst SIGNOFF_CONFIG=$(SPEED_CONFIG) \
+  UTILIZATION_FAULT=tests/cases/utilization_grown.tcl
+
+.PHONY: bench-1150 views-commit-1150 handoff-1150 released-defs
+
+%-1150: $(ECO1_SRC_DONE)
+	$(SPEED_MAKE) $*
+
+# the locked bench of the ECO level at the speed grade's period, in the project's simulator
+bench-1150: $(ECO1_SRC_DONE)
+	$(MAKE) bench BENCH_DESIGN=designs/pelmo_mmp_1150.json BENCH_DIR=$(BUILD)/bench_1150 BENCH_PERIOD=0.870
+
+# The chip places the speed grade by the committed LEF of Release 1.3, so only its Liberty
+# views are committed, in a folder of their own.
+views-commit-1150: views-1150
+	mkdir -p views/pelmo_mmp_1150
+	cp $(addprefix $(SPEED_BUILD)/flow/views/,$(filter %.lib,$(VIEW_FILES))) views/pelmo_mmp_1150/
+
+handoff-1150: gds-1150 views-1150
+	$(SPEED_MAKE) handoff-level HANDOFF_LEVEL=pelmo_mmp_1150 HANDOFF_DIR=$(BUILD)/handoff_1150 \
+	  SIGNOFF_OUT=$(BUILD)/signoff/pelmo_mmp_1150
+
+# Release 1.4's final DEFs, which the released levels must rebuild byte for byte. A list with
+# one digest changed must fail the same comparison.
+released-defs: $(FINISH_DONE) $(ECO1_DONE)
+	sed 's| build/| $(BUILD)/|' signoff/release14_defs.md5 | md5sum -c -
+	! sed 's| build/| $(BUILD)/|; 1s/^./0/' signoff/release14_defs.md5 | md5sum -c - > /dev/null 2>&1
 
 # mutant proofs
 # Each patch in tests/mutants/ writes one surviving mutant of the testbench into a copy of
@@ -608,6 +669,8 @@ ci: tools
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	signoff run $(SPEED_CONFIG) --only lock,design,bench
+	$(MAKE) place-1150 early-1150 check-floorplan-1150
 
 # The levels are judged one after the other, since the sign-off command's own process holds
 # about 17 GB on this block, each job up to about 2 GB more, and two levels side by side ran

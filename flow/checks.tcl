@@ -70,7 +70,10 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {$used / (double([$core dx]) * [$core dy])}]
-if {$stage eq "floorplan"} {
+if {$stage eq "floorplan" && $utilization_bound ne ""} {
+  result utilization [expr {$utilization <= $utilization_bound}] \
+    [format "%.2f%% of the core, at most %.1f%% in the given outline" [expr {100 * $utilization}] [expr {100 * $utilization_bound}]]
+} elseif {$stage eq "floorplan"} {
   result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
     [format "%.2f%% of the core, target %.0f%% within one point" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 } else {

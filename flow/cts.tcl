@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] fences.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 read_db $build_dir/place.odb
 source [file join [file dirname [info script]] corners.tcl]
@@ -173,8 +174,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set cts_setup_margin 10
 set hold_margin 5
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing_held -setup -setup_margin $cts_setup_margin
+repair_timing_held -hold -hold_margin $hold_margin
 puts "repair cells joined to fences: [join_fences $block $placed_cells]"
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] fences.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 read_db $build_dir/route.odb
 source [file join [file dirname [info script]] corners.tcl]
@@ -46,7 +47,10 @@ repair_design {*}$repair_design_options
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $build_dir/routed.spef
-repair_timing -hold -hold_margin $hold_margin
+if {$extracted_setup_margin ne ""} {
+  repair_timing_held -setup -setup_margin $extracted_setup_margin
+}
+repair_timing_held -hold -hold_margin $hold_margin
 
 # port hold margin
 # Input ports meet hold at the fast corner by a few ps, and those ps rest on the neighbour's
@@ -55,7 +59,7 @@ repair_timing -hold -hold_margin $hold_margin
 set port_hold_margin 12
 set internal_starts [concat [all_registers] [get_cells -filter "ref_name =~ fake*"]]
 set_false_path -hold -from $internal_starts
-repair_timing -hold -hold_margin $port_hold_margin
+repair_timing_held -hold -hold_margin $port_hold_margin
 unset_path_exceptions -hold -from $internal_starts
 report_worst_slack -min
 puts "repair cells joined to fences: [join_fences $block $routed_cells]"

@@ -57,7 +57,10 @@ set b_term [expr {$margin2 * ($aspect + 1)}]
 set die_height [expr {($b_term + sqrt($b_term ** 2 - 4 * $aspect * ($margin2 ** 2 - $core_target))) / (2 * $aspect)}]
 set die_height [expr {round($die_height / $die_step) * $die_step}]
 set die_width [expr {$aspect * $die_height}]
-if {abs($die_width - $frozen_die_width) > 0.001 || abs($die_height - $frozen_die_height) > 0.001} {
+if {$outline_given} {
+  set die_width $frozen_die_width
+  set die_height $frozen_die_height
+} elseif {abs($die_width - $frozen_die_width) > 0.001 || abs($die_height - $frozen_die_height) > 0.001} {
   error [format "outline %.3f x %.3f um differs from the frozen %.3f x %.3f um" \
     $die_width $die_height $frozen_die_width $frozen_die_height]
 }

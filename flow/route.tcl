@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] fences.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 read_db $build_dir/cts.odb
 source [file join [file dirname [info script]] corners.tcl]
@@ -24,8 +25,8 @@ set setup_margin 5
 set hold_margin 5
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing_held -setup -setup_margin $setup_margin
+repair_timing_held -hold -hold_margin $hold_margin
 puts "repair cells joined to fences: [join_fences $block $placed_cells]"
 detailed_placement
 check_placement -verbose

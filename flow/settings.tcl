@@ -47,6 +47,10 @@ set die_step 0.54
 # area shows at once.
 set frozen_die_width 324.810
 set frozen_die_height 216.540
+set outline_given 0
+# A level that takes the outline as given holds its starting utilization under this bound in
+# place of the specification's 52% within one point (none when empty).
+set utilization_bound {}
 set core_margin 2.16
 # Macro corners snap to 0.432 um in x (site and M5 track grid) and to 2.16 um in y (row and M4
 # track grid), except where a macro stacks on another one.
@@ -115,3 +119,18 @@ set sync_patterns {*rst*sync* *reset_sync*sync_first* *reset_sync*sync_second*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M8 M9}
+
+# repair
+# Enable inputs whose fan-out, and registers whose D nets, timing repair leaves alone, and the
+# setup margin of a repair on extracted wires ahead of the last hold repair (none when empty).
+set hold_held_enables {}
+set hold_held_registers {}
+set extracted_setup_margin {}
+
+# level
+# A level's own settings file, named by the make level, changes values above; without one
+# every stage runs as released.
+set level_settings [env_or PELMO_LEVEL_SETTINGS ""]
+if {$level_settings ne ""} {
+  source $level_settings
+}
