@@ -154,7 +154,7 @@ $(BUILD)/flow/place.v: $(PLACE_DONE)
 
 # checks of the placed design
 early: $(PLACE_DONE)
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/early
 
 # The checker refuses a path through a link and inputs in its working folder, so it runs in the
 # real build folder with its inputs one level down.
@@ -669,40 +669,46 @@ ci: tools
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	signoff run $(SPEED_CONFIG) --only lock,design,bench
+	signoff run $(SPEED_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci/pelmo_mmp_1150
 	$(MAKE) place-1150 early-1150 check-floorplan-1150
 
 # The levels are judged one after the other, since the sign-off command's own process holds
 # about 17 GB on this block, each job up to about 2 GB more, and two levels side by side ran
-# out of a 47 GB machine. Each run's time and peak
-# memory go to build/signoff_NAME.mem. Then each final netlist gets the project's own checks
-# and its equivalence proof. SIGNOFF_FLAGS=--release judges both levels at the release bars.
-# Every step runs, and the target fails at the end if any failed.
+# out of a 47 GB machine. Each run's time and peak memory go to build/signoff_NAME.mem. Then
+# each final netlist gets the project's own checks and its equivalence proof, and the released
+# levels' final DEFs are compared with those of Release 1.4. SIGNOFF_FLAGS=--release judges
+# every level at the release bars. Every step runs, and the target fails at the end if any
+# failed.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 MEM_PEAK := python3 scripts/mem_peak.py
+LEVELS := pelmo_mmp pelmo_mmp_eco1 pelmo_mmp_1150
 
-signoff: gds views eco1-gds eco1-views eco1-synth
+signoff: gds views eco1-gds eco1-views eco1-synth gds-1150 views-1150
 	failed=""; \
-	$(MEM_PEAK) $(BUILD)/signoff_pelmo_mmp.mem -- signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  > $(BUILD)/signoff_pelmo_mmp.out 2>&1 || failed="$$failed signoff:pelmo_mmp"; \
-	cat $(BUILD)/signoff_pelmo_mmp.out; \
-	$(MEM_PEAK) $(BUILD)/signoff_pelmo_mmp_eco1.mem -- signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  > $(BUILD)/signoff_pelmo_mmp_eco1.out 2>&1 || failed="$$failed signoff:pelmo_mmp_eco1"; \
-	cat $(BUILD)/signoff_pelmo_mmp_eco1.out; \
+	for config in $(SIGNOFF_CONFIG) $(ECO1_CONFIG) $(SPEED_CONFIG); do \
+	  level=$$(basename $$config .toml); \
+	  $(MEM_PEAK) $(BUILD)/signoff_$$level.mem -- signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(BUILD)/signoff_$$level.out 2>&1 || failed="$$failed signoff:$$level"; \
+	  cat $(BUILD)/signoff_$$level.out; \
+	done; \
 	$(MAKE) own-checks CHECK_NETLIST=$(BUILD)/flow/pelmo_mmp.v PIN_ORDER_DEF=$(BUILD)/flow/final.def \
 	  || failed="$$failed own-checks:pelmo_mmp"; \
 	$(MAKE) own-checks CHECK_DIR=$(ECO1_DIR)/checks CHECK_NETLIST=$(ECO1_FLOW)/pelmo_mmp.v \
 	  PIN_ORDER_DEF=$(ECO1_FLOW)/final.def RESET_RTL="$(ECO1_RTL)" || failed="$$failed own-checks:pelmo_mmp_eco1"; \
+	$(MAKE) own-checks-1150 CHECK_NETLIST=$(SPEED_BUILD)/flow/pelmo_mmp.v PIN_ORDER_DEF=$(SPEED_BUILD)/flow/final.def \
+	  || failed="$$failed own-checks:pelmo_mmp_1150"; \
 	$(MAKE) equivalence-final || failed="$$failed equivalence:pelmo_mmp"; \
 	$(MAKE) equivalence-final-eco1 || failed="$$failed equivalence:pelmo_mmp_eco1"; \
+	$(MAKE) equivalence-final-1150 || failed="$$failed equivalence:pelmo_mmp_1150"; \
 	$(MAKE) equivalence-mismatch || failed="$$failed equivalence:mismatch"; \
 	$(MAKE) equivalence-planted || failed="$$failed equivalence:planted"; \
-	$(MAKE) bench bench-eco1 || failed="$$failed bench:simulator"; \
+	$(MAKE) released-defs || failed="$$failed released-defs"; \
+	$(MAKE) bench bench-eco1 bench-1150 || failed="$$failed bench:simulator"; \
 	echo "sign-off runs, time and peak memory:"; \
-	for level in pelmo_mmp pelmo_mmp_eco1; do echo "$$level $$(cat $(BUILD)/signoff_$$level.mem || echo no figure)"; done; \
+	for level in $(LEVELS); do echo "$$level $$(cat $(BUILD)/signoff_$$level.mem || echo no figure)"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: both levels and every own check passed"
+	echo "make signoff: every level and every own check passed"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/lint $(BUILD)/model $(BUILD)/checks
