@@ -1,0 +1,184 @@
+The 1.15 GHz speed grade: placement, repair and closure
+=======================================================
+
+The speed grade ``pelmo_mmp_1150`` is the ECO level's patched copy of the RTL synthesized and
+laid out again at 870 ps, in the outline and pin field of Release 1.3, with the stages of
+``flow/`` and the settings of ``flow/pelmo_mmp_1150.tcl``. Every run below is ``make
+gds-1150`` with 8 threads, from synthesis on, into ``build/1150``. The figures of the layout
+come from the flow's own extraction (``final_slack.txt``), at the slow corner (SS) for setup
+and the fast corner (FF) for hold, unless a sign-off run is named.
+
+Synthesis and placement by class
+--------------------------------
+
+Synthesis at 870 ps gave 60,030 cells (59,247 at 941 ps), 15,937 registers and 35,011.9 um2
+with the macros, and estimated the clock as missed by 68 ps before layout. The estimate's
+worst path ran from the egress stage to ``book_tdata``, which placement then met with 77.6
+ps. In the outline of Release 1.3 the netlist gives a starting utilization of 52.72% (taps
+included), against 52.53% for Release 1.3, under the speed grade's bound of 53.0%.
+
+``make class-report-1150`` gives the worst setup slack of each class at the slow corner in
+functional mode, and the place stage gives the bank paths. On the placed database (ideal
+clocks, wires estimated from placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst path
+     - slack (ps)
+     - fix planned
+   * - commit scheduler
+     - ``place_entry[3]`` of slot 8 to ``pick_second[14]``
+     - +17.6
+     - none beyond synthesis at the period; SLVT along its cone if the tree takes the slack
+   * - bank request
+     - hub to bank 0's slice
+     - +74.9
+     - none; sizing and Vt in the slice if the tree takes the slack
+   * - bank merge
+     - bank 10's read data into its slice
+     - +33.3
+     - none; sizing and Vt in the slice logic, the macros' 60 ps early clock kept
+   * - bank return
+     - bank 0's read data to the hub
+     - +94.9
+     - none
+   * - ports
+     - ``tick`` in, ``book_tdata[220]`` out
+     - +119.9 in, +77.6 out
+     - hold repair on the data branch only at the quote beat registers
+   * - protection forwarding
+     - ``check_request_maker[1]`` to ``tripped[1]``
+     - +19.5
+     - none
+   * - scan
+     - ``scan_in[10]`` into its first flop
+     - +291.2
+     - none
+   * - block
+     - ``return_request[54]`` to ``check_percentage[21]``
+     - +13.2
+     - none
+
+Placement met 870 ps in every class. The plan's scheduler figure (about -38 ps, the routed
+Release 1.3 block less 71 ps) does not appear, since synthesis at the period builds the
+second-message choice anew. Global routing ended without overflow, so the clock tree and
+routing followed at once.
+
+Runs to the routed layout
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - beat D pins behind a hold buffer
+   * - grade-1
+     - outline as given, nothing else
+     - -31.4
+     - +19.5
+     - +7.7
+     - not counted
+   * - grade-2
+     - setup repaired on extracted wires before the last hold repair, hold repair held off
+       the ``quote_tvalid`` fan-out and the beat registers' D nets
+     - +26.4
+     - +22.6
+     - +7.5
+     - 16 of 512
+   * - grade-3
+     - setup repair held off the same nets
+     - +34.7
+     - +20.4
+     - +7.7
+     - 0 of 512
+
+Grade-1 missed by 31.4 ps on two paths of the return multiplexer::
+
+   u_bank_crossbar.read_bank[0]$_DFFE_PP_/QN  ->  u_exec_pipeline.return_slot[111]$_DFF_P_/D
+     139.19  758.07 ^ load_slew30386/Y (BUFx3_ASAP7_75t_R)
+     123.39  881.45 ^ load_slew30387/Y (BUFx3_ASAP7_75t_R)
+     -31.35   slack (VIOLATED)
+
+The select's fan-out met setup on the global routes (+21.1 ps) and on the first extraction
+(+7.2 ps). The slew repair on extracted wires then put two small buffers in series on it,
+and no setup repair followed. The speed grade repairs setup on the extracted wires, with a
+5 ps margin, before its last hold repair (``extracted_setup_margin``). The same repair
+lifted ``scan_in[15]``, which missed its 435 ps budget by 3.4 ps.
+
+In grade-1 the setup path from ``quote_tvalid`` ran through two hold buffers at the D pin of
+a beat register, inserted for the hold of its data bit, and through a third on the enable's
+own fan-out (+14.7 ps). Grade-2 held that fan-out and the 512 beat registers' D nets out of
+hold repair (``hold_held_enables``, ``hold_held_registers``), yet 16 D pins still had a hold
+buffer, because the setup repair on global routes also inserts hold buffers where it slows a
+path. Grade-3 holds the same nets out of setup repair. Its hold buffers for the quote data
+stand ahead of the port buffers, and the enable's worst path has no hold buffer (+78.9 ps)::
+
+   435.00  750.65 v input external delay
+    41.73  793.75 v input17730/Y (BUFx4_ASAP7_75t_R)
+    46.31  994.33 ^ _080640_/Y (AO32x1_ASAP7_75t_R)
+     0.04  994.36 ^ u_quote_ingress.beat_data[0][113]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+    78.87   slack (MET)
+
+The released levels run the same scripts with empty settings. After these changes both were
+rebuilt from their synthesized netlists, and ``make released-defs`` found their final DEFs
+equal to those of Release 1.4 (MD5 aac39328 and 395f7197).
+
+Grade-3 by class
+----------------
+
+On the routed database of grade-3, with its extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - slack (ps)
+   * - commit scheduler
+     - +44.6
+   * - bank request, merge, return
+     - in the bank table of the floorplan document
+   * - ports
+     - +70.2 in (``trip_ready``), +84.4 out (``book_tdata``)
+   * - protection forwarding
+     - +44.3
+   * - scan
+     - +29.8 (``scan_in[15]``), +141.9 out
+   * - block
+     - +29.8
+
+The tree's mean insertion delay at the slow corner is 292.7 ps (323.2 ps in Release 1.3),
+its skew 20.9 ps, the 1,302 port registers lie within 11.0 ps of the mean, and the macros'
+clock pins 59 to 67 ps ahead of it.
+
+Threshold mix
+-------------
+
+``scripts/vt_share.py`` on each netlist that the flow writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - SLVT
+   * - synthesis
+     - 60,030
+     - 8.5%
+   * - placement
+     - 69,992
+     - 9.8%
+   * - routed (grade-3)
+     - 79,726
+     - 14.1%
+   * - routed, Release 1.3
+     - 80,773
+     - 8.0%
+
+The share stays far under 35%. The repair after the tree and routing takes SLVT where a path
+needs it, and hold at FF stays at +7.7 ps, as in Release 1.3.
