@@ -2,7 +2,8 @@ Pelmo-MMP documents
 ===================
 
 Pelmo-MMP is the mass-quote and market-maker protection engine of the options exchange
-matching chip, one flat hard block, ``pelmo_mmp``, in ASAP7 at 941 ps. Its documents are
+matching chip, one flat hard block, ``pelmo_mmp``, in ASAP7 at 941 ps, and at 870 ps as the
+speed grade ``pelmo_mmp_1150`` of a faster chip. Its documents are
 listed below in reading order. The specification derives the design from its targets, the
 interface and units chapters are the contracts that the RTL and the testbench are written
 to, the remaining chapters cover the layout, the timing constraints and the checks, and
@@ -44,12 +45,14 @@ the integration notes give the chip what it needs to place the block.
      - hand-off views, pins, supply and top layers, keep-out, clock insertion delay, port
        budgets and timing, reset, tick, scan, power and static drop, and the figures that
        are estimates
+   * - Pelmo-MMP releases
+     - what each release changed, with its figures and runs
 
 The run records are kept apart from these chapters. Runs lists every run with its stage,
 slack, overflow and area, and each run that decided something has its own record: First
 synthesis and the bank count, Pin access of a mirrored bank, Placement at the slow corner,
 Clock tree and routing, First full sign-off run, Second sign-off run and the routed seam,
 Power grid on M7 and the third sign-off run, Hold margin, DRC draws and the
-clean-checkout sign-off, ECO 1 and Release 1.4, and Release 1.5: the testbench, its proofs
-and the sign-off in sequence. The tools that run each step, and their
-versions, are given in Tools.
+clean-checkout sign-off, ECO 1 and Release 1.4, Release 1.5: the testbench, its proofs
+and the sign-off in sequence, and The 1.15 GHz speed grade: placement, repair and closure.
+The tools that run each step, and their versions, are given in Tools.

@@ -1,0 +1,162 @@
+Pelmo-MMP releases
+==================
+
+Pelmo-MMP is released as levels that ``make signoff`` rebuilds from a clean checkout and
+judges one after the other. Release 1.3 is the frozen block ``pelmo_mmp``, Release 1.4 adds
+the ECO level ``pelmo_mmp_eco1`` on its routed database, and Release 1.5 changes the
+testbench and the sign-off of both levels but neither layout.
+
+Release 1.6
+-----------
+
+Release 1.6 adds the 1.15 GHz speed grade ``pelmo_mmp_1150``, the design of Release 1.4
+implemented again at 870 ps in the same outline and pins, as a level of its own beside the
+released levels. Its figures stand in the targets table of the README and in its run
+records.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit c246ba5. It keeps the RTL, constraints, flow and layouts of Release
+1.4. Both final DEFs are byte for byte those of Release 1.4, and the patched copy of the ECO
+level has the RTL of Release 1.4. The release adds cases to the testbench of both levels for
+survivors of the mutant draws, an upper end of the service between messages in the
+interface, which the bench judges, proofs of mutated copies of the RTL, the bench in the
+project's simulator with the RTL's assertions, a final-netlist proof that must find a
+planted difference, and a ``make signoff`` that judges the levels one after the other
+(Pelmo-MMP project checks, sections Equivalence of the final netlists, Assertions and
+Testbench mutants, and Pelmo-MMP design review, section Review of Release 1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+     - run
+   * - verdicts at the release bars
+     - SIGNOFF PASS at both levels
+     - Release 1.3 level SIGNOFF PASS (30 checks), ECO level SIGNOFF PASS (31 checks, frozen
+       6 of 6, goals 8 of 8), both at ``--release``
+     - signoff-32 and signoff-33
+   * - ``make signoff`` from a clean checkout
+     - passes, within the machine's 47 GB
+     - passed as a whole in 2 hours 24 minutes with 8 threads, and the sign-off runs peaked
+       at 20.6 and 25.5 GB over their process trees, one after the other
+     - signoff-32 and signoff-33
+   * - final DEFs
+     - those of Release 1.4
+     - byte for byte (MD5 aac39328... and 395f7197...), with 1 cell added, none moved and
+       4 nets routed again at the ECO level
+     - signoff-32 and signoff-33
+   * - mutants of the default draw
+     - 26 of 30 and 14 of 20 at both levels
+     - 29 of 30 and 16 of 20 at both levels (Release 1.4: 27 or 28 of 30 and 15 of 20),
+       held-out draw 21 26 of 30 and 19 of 20 at both levels
+     - mutant runs ``build/mut15/default`` and ``eco1_default`` (record "Release 1.5")
+   * - slowest gate-level run
+     - well inside its time-out
+     - ``window`` on the final netlist, 1,048 s of its 40 minutes
+     - signoff-32 and signoff-33
+   * - CI
+     - about 20 minutes
+     - ``make ci`` from an empty build folder on commit 46e9fce passed in 1,102 s on the
+       machine of signoff-32 (CI of the landing of 48e6440: 978 s)
+     - local ``make ci``
+
+What was open at Release 1.5, or rested on estimates, is listed below. Draw 17, draw 11 and
+the mutant proofs also stand as the project's own rows of ``signoff/pending``.
+
+- Timing through the SRAMs, power and IR drop rest on the typical-only macro views and are
+  estimates.
+- DRC is judged on a draw of windows. Sixteen draws, the default and seeds 1 to 15, found
+  no judged marker. The default draw with seeds 5 to 8 judged 342 of the die's 726
+  windows (47%), with seeds 9 to 11 it judged 307 (42%), and with seeds 12 to 15 it judged
+  347 (48%). No union over all draws was kept, and the rest of the die was not judged.
+- Draw 17 stays at 13 of 20 in control logic, one short of its bar. Its seven survivors
+  there were each tried in a proof of 600 seconds. Six ended undecided and one (mutant 99)
+  differs only at a bank macro's write enable, at no port. Their readings stay unproved.
+- The default draw's survivors 4, 94, 95 and 98 ended undecided in their proofs, and
+  survivor 109 and draw 12's ``credit_one`` survivors are read, and seen in simulation, as
+  changing only timing. None of them is proved.
+- Draw 11's ``!cfg_done`` survivor is not caught. The case that aims at it trips the maker
+  two cycles after the second application of the configuration ends.
+- The proof on the mismatched pair ends without an answer at its budget. The proof on the
+  planted difference shows that the proof finds a difference near reset.
+- Survivors of the mutant draws that change no output include the clock gates' test
+  enable, so clock-gate activity is not judged by the bench.
+- ``make mutant-proofs`` fails while any of its proofs ends undecided.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 073ec23. It is Release 1.3 with ECO 1, which refuses an execution of a
+tripped maker with status 5 where Release 1.3 gave status 1 (Pelmo-MMP interface, section
+Release 1.4, and ECO 1). The change is a patch in ``eco/`` applied to a copy, and a scripted
+stage on the routed database of Release 1.3 that adds one AO21 cell on three fill cells'
+sites and routes four nets again. Release 1.3 stays the frozen base, and ``make signoff``
+rebuilds and signs off both levels, ``pelmo_mmp`` and ``pelmo_mmp_eco1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+     - run
+   * - verdicts
+     - SIGNOFF PASS at both levels
+     - Release 1.3 level SIGNOFF PASS (30 checks), ECO level SIGNOFF PASS (31 checks,
+       frozen among them), in one ``make signoff`` from a clean checkout that passed as a
+       whole
+     - signoff-30 and signoff-31
+   * - release bars
+     - SIGNOFF PASS at both levels
+     - ECO level SIGNOFF PASS (31 checks), Release 1.3 level SIGNOFF PASS (30 checks)
+     - signoff-26 and signoff-27
+   * - cells added, removed, moved
+     - at most 3, 6 and 0
+     - 1, 0 (fill cells are not counted) and 0
+     - signoff-23, signoff-26
+   * - nets routed again
+     - at most 16
+     - 4
+     - signoff-23, signoff-26
+   * - equivalence of the final netlists
+     - proved at both levels, and the mismatched pair must not pass
+     - both EQUIVALENT, the mismatched pair without an answer at its budget, as expected
+     - the ``make signoff`` of signoff-30 and signoff-31
+   * - grant-status path
+     - 941 ps at SS, hold at FF
+     - setup +157.3 ps (was +182.8), hold +89.1 ps (was +78.7)
+     - ``make eco1``
+   * - block slack
+     - as Release 1.3
+     - setup +32.6 ps at SS, hold +7.7 ps at FF, unchanged
+     - signoff-23, signoff-26
+   * - mutants of the ECO level
+     - 26 of 30 and 14 of 20
+     - 28 of 30 and 15 of 20 (at ``--release`` too)
+     - signoff-23, signoff-26
+
+The LEF of Release 1.4 is byte for byte that of Release 1.3, and its Liberty views are
+committed in ``views/eco1``. ``make handoff-eco1`` collects the views of the ECO level.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 64b1f09, the frozen block whose figures stand in the targets table of
+the README. It has the layout of Releases 1.0 to 1.2 (commits a54cae1, df5dbba and
+c9db74b), a testbench that also judges the edge at which the readys rise after reset and
+the delay of a trip event, the interface that states both, and a sign-off configuration
+with every time-out doubled. The RTL, constraints and flow are those of Release 1.1.
+``make signoff`` from a clean checkout of it with 8 threads gave SIGNOFF PASS in run
+signoff-19 (record "Hold margin, DRC draws and the clean-checkout sign-off"), with 30
+checks passed, among them lock, rebuilt and record, and frozen, antenna, levels and faults
+not applicable. The project's own checks passed on the routed netlist, and ``signoff run
+--release`` gave SIGNOFF PASS on the same build (run signoff-20). Later commits add only
+run records and documents. ``make handoff`` collects the GDS, netlist, LEF, Liberty of
+three corners, SPEF, constraints and pin order with a manifest, and the LEF and Liberty
+views are committed in ``views/``.
+
+What was open at Release 1.3 and still is stands in the list under Release 1.5.
