@@ -240,6 +240,45 @@ too many SLVT cells. A fault is written and checked by two commands, for example
      - ``vt-check``
      - fails at 40.00%, which would read 33% if the tap and filler were counted
 
+Speed grade
+-----------
+
+``make own-checks-1150`` runs the same checks on the speed grade ``pelmo_mmp_1150``: the
+floorplan check on its floorplan and placed design, the others on its routed netlist
+(``build/1150/flow/pelmo_mmp.v``) and final DEF, with the ECO level's patched RTL in the RTL
+view of the reset check. ``make signoff`` runs it after the sign-off
+command. The floorplan check judges the utilization against the level's bound of 53.0% in
+place of 52% within one point, and runs once more on a floorplan grown by about 300 um2 of
+cells (``tests/cases/utilization_grown.tcl``), which must fail that item.
+
+.. list-table:: Own checks of the speed grade, run grade-3
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - ``check-floorplan``
+     - pass
+     - utilization 52.72% on the floorplan, at most 53.0%, the grown floorplan fails at
+       53.16%, and the five planted faults each fail their item
+   * - ``pin-order``
+     - pass
+     - the final DEF matches Pelmo-MMP pin order
+   * - ``scan-check``
+     - pass
+     - 16 chains shift through on the routed netlist
+   * - ``reset-check``, RTL and netlist
+     - pass
+     - readys up 265 cycles after ``rst_n`` rose
+   * - ``vt-check``
+     - pass
+     - SLVT 14.07% of 79,726 cells
+
+The speed grade's constraints set no slew limit on clock paths either (no
+``set_max_transition -clock_path``), so the statement of work's check of clock-path slew on
+the final layout does not apply to it, and the sign-off electrical check judges the clock
+slew against Liberty's limits.
+
 Grant latency by bank
 ---------------------
 

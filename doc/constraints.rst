@@ -227,3 +227,70 @@ It holds the files to the specification's clock, uncertainty, derates and port b
 drivers and loads above, and the exceptions, and it fails on a name that matches nothing or
 an endpoint without a constraint. Slack is judged only by the full sign-off run on the routed
 layout.
+
+Speed grade
+-----------
+
+The speed grade ``pelmo_mmp_1150`` is timed in the same two modes, by
+``constraints/pelmo_mmp_1150/func.sdc`` and ``constraints/pelmo_mmp_1150/shift.sdc``. Both
+files are arranged as the block's, and they differ from it only in the functional period, the
+port budgets and the bound on ``rst_n``. The uncertainty, the derates, the drivers and loads
+and the exceptions on ``scan_en`` are those of the block.
+
+The functional clock has a period of 870 ps (1.15 GHz). The shift clock stays at 10,000 ps.
+
+Each port budget keeps the neighbour's share of the period, rounded up to the next
+picosecond (Pelmo-MMP specification, section Speed grade). The budgets count from the mean
+clock arrival at the registers, as in the block. The block's share of a port path is
+therefore the period less the budget and the setup uncertainty, for the grant 870 - 389 -
+28 = 453 ps, and the clock tree's insertion delay is not part of it.
+
+.. list-table:: Functional mode of the speed grade
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - direction
+     - outside
+     - inside
+   * - quote stream
+     - ``quote_tvalid``, ``quote_tdata``, ``quote_tlast``, and ``quote_tready`` out
+     - in
+     - 435 ps
+     - 407 ps
+   * - execution request
+     - ``exec_req_valid``, ``exec_req_data``, and ``exec_req_ready`` out
+     - in
+     - 352 ps
+     - 490 ps
+   * - grant or refusal
+     - ``exec_grant_valid``, ``exec_grant_data``
+     - out
+     - 389 ps
+     - 453 ps
+   * - book-update stream
+     - ``book_tvalid``, ``book_tdata``, ``book_tlast``, and ``book_tready`` in
+     - out
+     - 352 ps
+     - 490 ps
+   * - trip event
+     - ``trip_valid``, ``trip_data``, and ``trip_ready`` in
+     - out
+     - 435 ps
+     - 407 ps
+   * - window tick
+     - ``tick``
+     - in
+     - 435 ps
+     - 407 ps
+   * - scan chains
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 435 ps
+     - 407 ps
+
+In shift mode the scan chains keep 4,000 ps each way, and the functional ports keep the
+budgets of the table above, with over 9,500 ps inside.
+
+``rst_n`` is bounded by ``set_max_delay 870 -ignore_clock_latency`` in both modes, one
+functional period, and its hold check is removed as in the block.

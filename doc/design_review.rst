@@ -10,8 +10,9 @@ decisions), one for each disproved reading of the documents. Row T1 comes from t
 draws of the testbench, and its fix lies in the testbench. Rows T2 and T3 are bounds of
 the specification that the testbench showed to be wrong. Rows E come from the review of the
 plan of ECO 1, row F1 from a review of Release 1.3 as landed, and rows G from a review of
-Release 1.4 as landed. Every other fix now stands
-in the specification, Pelmo-MMP interface or Pelmo-MMP units.
+Release 1.4 as landed. Rows S come from the review of the speed grade's plan, and their
+fixes stand in its flow settings and in Pelmo-MMP specification, section Speed grade. Every
+other fix now stands in the specification, Pelmo-MMP interface or Pelmo-MMP units.
 
 The covering runs are those of the top-level testbench, selected by ``+test=``, the model
 runs of ``make model``, and the project's own checks. Every testbench run that the design
@@ -544,3 +545,97 @@ a layout, and the fixes of G1 and G2 go into the testbench of both levels.
      - Run. Alone, the ECO level's run peaked at 25.5 GB over its process tree and
        the Release 1.3 level's at 20.6 GB (signoff-32 and 33); ``make signoff`` passed as
        a whole in 2 hours 24 minutes.
+
+
+Review of the speed grade plan
+------------------------------
+
+The plan of the speed grade ``pelmo_mmp_1150`` was reviewed once, by reading, against the
+statement of work, the rest of the plan, the level's locked limits, the sign-off command's
+description of port budgets and clocks, and the records of the signed-off block. The port
+budgets, the port-register skew limit of 43.5 ps, the scaled macro powers, the die-area
+goal, the threshold share, shift mode and the testbench at 870 ps held. Rows S1 to S5 are
+the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - The floorplan script solves the die from the netlist's cell area at 52% and stops
+       when the result differs from the frozen outline. The die height moves in steps of
+       0.54 um, so about 39 um2 (0.43%) more cell area already gives another die, and the
+       planned size of about 61,000 cells (about 9,566 um2) gives a height of 217.62 um.
+       Forced into the frozen outline, it then fails the floorplan check's 52% within one
+       point at about 53.1%.
+     - high
+     - The speed grade takes the outline of Release 1.3 as given. Its starting utilization
+       is what its netlist gives there, under a bound of 53.0% derived in Pelmo-MMP
+       specification, section Speed grade, and held by the level's floorplan check.
+     - the speed grade's floorplan check in CI and in ``make signoff``, with a planted
+       growth of 300 um2 (``tests/cases/utilization_grown.tcl``) that must fail it
+     - Run and passed on run grade-3: 52.72% under the bound, and the planted growth
+       fails at 53.16%.
+   * - S2
+     - The plan put the merge paths above zero at 870 ps, but banks 8, 10 and 12 had +44.0,
+       +45.9 and +50.8 ps at 941 ps, so -27 to -20 ps at 870 ps. The worst request paths
+       are set by logic (a clock-gate enable captured at 178 ps, 20 to 25 gates of
+       ``delete_maker``), not by wire, so repeaters gain little. Moving the macros' early
+       clock helps the merges by what it takes from the requests that capture at the
+       macro.
+     - medium
+     - Merge paths are a class of their own, fixed in the slice logic. Request paths are
+       fixed in their own logic. The 60 ps macro offset stays unless both classes are
+       timed again.
+     - the bank table of the speed grade at 870 ps, run grade-3 (Pelmo-MMP floorplan,
+       section Speed grade)
+     - Run. Every bank's request and merge paths have positive slack, the worst +50.0 and
+       +34.7 ps at bank 12, with the macros' early clock kept.
+   * - S3
+     - The fixes sit in scripts that the released levels also run (the port hold pass, the
+       macro clock offset, the placement and repeater settings). Changed there, Release
+       1.3 is rebuilt with ``quote_tvalid``'s setup arc about 50 ps different, which fails
+       its rebuilt Liberty check, and the ECO level starts from another database, so its
+       final DEF changes.
+     - medium
+     - Every difference of the speed grade stands behind a setting of the level whose
+       default leaves each released stage unchanged.
+     - ``make released-defs``, which requires both released final DEFs to equal those of
+       Release 1.4 and fails on a list with one digest changed, alone and in ``make
+       signoff``
+     - Run and passed after the flow changes, both final DEFs equal to those of Release
+       1.4.
+   * - S4
+     - The plan took the tree's 323 ps insertion delay out of the grant's output budget and
+       planned an early clock to the port registers. The sign-off command counts port
+       budgets from the mean clock arrival at the registers, so the block's share is 870 -
+       389 - 28 = 453 ps with no insertion delay in it. An early clock on the port
+       registers would break their skew limit of 43.5 ps and take time from the input
+       paths.
+     - medium
+     - Port paths are budgeted from the mean arrival and the port registers stay at the
+       mean. The integration notes give the new mean insertion delay as the clock advance.
+       Hold repair at the quote beat registers acts on the data branch only.
+     - the speed grade's timing and clocks checks in sign-off run signoff-34, and run
+       grade-3
+     - Run grade-3: the worst path of the ``quote_tvalid`` enable has no hold buffer
+       (+78.9 ps), and the port registers lie within 11.0 ps of the mean after the tree.
+       In run signoff-34 the timing and clocks checks gave a pass of both (slack 36 of 36 items, clocks 10 of 10), with the
+       port registers within 18.8 ps of the mean.
+   * - S5
+     - The plan's motive put both grades in one chip, which would need two hard blocks
+       under the one cell name ``pelmo_mmp`` in the netlist, LEF, Liberty and GDS.
+     - medium
+     - The grades run on different core clocks and never share a chip. The faster chip
+       carries eight instances of the speed grade, the cell name stays ``pelmo_mmp``, which
+       the locked testbench instantiates, and the speed grade's views stand in a folder of
+       their own.
+     - the hand-off manifest of ``make handoff-1150``, and ``views/pelmo_mmp_1150/``
+     - The Liberty views of the speed grade stand in ``views/pelmo_mmp_1150/``. The
+       hand-off requires the SIGNOFF PASS of run signoff-34.

@@ -381,3 +381,53 @@ file failed the five items that it names. The routed block has 80,773 cells at 5
 the core, no router violation, setup slack of +32.6 ps at the slow corner and hold slack of
 +7.7 ps at the fast corner in both modes (run signoff-9). The per-bank slacks are those of
 the included table.
+
+Speed grade
+-----------
+
+The speed grade ``pelmo_mmp_1150`` takes the outline of Release 1.3 as given. Its floorplan
+script still solves a die from the netlist's cells and macros, then sets the frozen width
+and height in its place (``outline_given`` in ``flow/pelmo_mmp_1150.tcl``). The
+bank fields, the macro positions and the pin field are those of Release 1.3, and the LEF
+written from the routed layout is byte for byte the LEF of Release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells in the netlist at 870 ps
+     - 9,327.7 um2
+   * - macros (16 x 256x128, 4 x 256x64, 4 x 64x64)
+     - 26,217.0 um2
+   * - die, as given
+     - 324.810 x 216.540 um (70,334 um2)
+   * - core
+     - 320.490 x 212.220 um (68,014 um2)
+   * - utilization at the floorplan, taps included
+     - 52.72%
+   * - bound on that utilization
+     - 53.0%
+
+The bound is derived in Pelmo-MMP specification, section Speed grade. The floorplan check of
+the level judges the utilization against it in place of 52% within one point, and every
+other item as for the block. ``tests/cases/utilization_grown.tcl`` adds about 300 um2 of
+flip-flops to the floorplan, and the check must then fail the utilization item.
+
+The table below is generated like the one in Banks, from the routed database of run grade-3
+at 870 ps. The macros' early clock of about 60 ps is kept.
+
+.. include:: bank_paths_1150.rst
+
+.. image:: images/pelmo_mmp_1150_small.png
+   :width: 640
+   :alt: routed speed grade, cells and pins only, with the banks, macros and pin field of Release 1.3
+
+The picture shows the routed speed grade of run grade-3 with wires, grid and fill hidden
+(``make small-picture-1150``).
+
+Every bank's request, return and merge paths have positive setup slack at 870 ps. The worst
+are those of bank 12, with +50.0 ps on its request paths, +34.7 ps on its merge paths and
++138.0 ps on its return paths. The merge paths of banks 8, 10 and 12, which the block's
+slacks put below zero at this period, have +44.9, +48.8 and +34.7 ps. The smallest hold
+slack is +26.3 ps, on the request paths of bank 5.

@@ -434,6 +434,94 @@ are committed in ``views/eco1``. They differ from those of Release 1.3 in the ce
 ``clk``, ``tick``, ``exec_req_valid``, ``scan_in[6]`` and ``exec_grant_data[29:16]``, whose
 wires were extracted again beside the new cell. The port timing of Release 1.3 still holds.
 
+Speed grade
+-----------
+
+The faster chip, with its core clock at 1.15 GHz, carries eight instances of the speed grade
+``pelmo_mmp_1150``. It is the function of Release 1.4 laid out again for ``clk`` at 870 ps,
+in the same outline and with the same pins, supply pins and keep-out. Its LEF is byte for
+byte the committed LEF of Release 1.3, and ``make handoff-1150`` stops if it differs. The
+ports behave as those of Release 1.4 cycle for cycle. The grant is on the port 6 cycles
+after its request is accepted, 5.22 ns at 870 ps. The two grades never share a chip. The
+speed grade keeps the cell name ``pelmo_mmp``, and its Liberty views stand in a folder of
+their own.
+
+.. list-table:: Views of the speed grade
+   :header-rows: 1
+
+   * - view
+     - where
+   * - layout, netlist, parasitics
+     - ``pelmo_mmp.gds``, ``pelmo_mmp.v`` and ``pelmo_mmp.spef`` of ``build/1150/flow``
+   * - abstract
+     - ``views/pelmo_mmp.lef``, the LEF of Release 1.3
+   * - timing, SS, TT and FF
+     - committed in ``views/pelmo_mmp_1150/``, renewed by ``make views-commit-1150``
+   * - constraints by mode
+     - ``constraints/pelmo_mmp_1150/func.sdc`` and ``shift.sdc``
+
+``make handoff-1150`` collects these views, the resolved functional constraints and the pin
+order in ``build/handoff_1150``. Its manifest names the level, the commit, the state of the
+work tree, the sign-off run and its verdict, and the checksum of every file, and the
+hand-off stops unless that run is SIGNOFF PASS on the same GDS.
+
+The port budgets count from the mean clock arrival at the block's registers, as in the
+block, with the neighbour's driver and load unchanged.
+
+.. list-table:: Port budgets of the speed grade
+   :header-rows: 1
+
+   * - interface
+     - direction
+     - outside (ps)
+   * - quote stream, and ``quote_tready`` out
+     - in
+     - 435
+   * - execution request, and ``exec_req_ready`` out
+     - in
+     - 352
+   * - grant
+     - out
+     - 389
+   * - book update, and ``book_tready`` in
+     - out
+     - 352
+   * - trip event, and ``trip_ready`` in
+     - out
+     - 435
+   * - window tick
+     - in
+     - 435
+   * - scan chains, functional mode
+     - in, out
+     - 435
+   * - scan chains, shift mode
+     - in, out
+     - 4,000
+
+The chip's tree should deliver ``clk`` to the speed grade's pin one mean insertion delay
+ahead of the clock at the neighbours' registers, as for the block.
+
+.. list-table:: Insertion delay of the speed grade from the ``clk`` pin
+   :header-rows: 1
+
+   * - figure
+     - SS (0.63 V, 100 C)
+     - TT
+     - FF
+   * - mean arrival at the registers
+     - 293.6 ps
+     - 217.0 ps
+     - 174.6 ps
+
+The figures come from sign-off run signoff-34. The flow's own estimate after the clock tree
+was 292.7 ps at SS and 174.3 ps at FF, against 323.0 ps and 194.4 ps for the block. The
+1,302 port registers lie within 18.8 ps of the mean, against the 43.5 ps (5% of the
+period) that the sign-off clocks check allows. The macros' own tree clocks them
+59 to 67 ps ahead of the register mean in the flow's estimate at SS. The reset and the tick
+are those of the block, counted in cycles of ``clk``, and the chains shift at 100 MHz as in
+the block.
+
 Estimates
 ---------
 

@@ -121,7 +121,7 @@ Memories
      - macro
      - count
      - size (um)
-     - area (um²)
+     - area (um2)
      - access per execution
      - access per committed entry
    * - quote slots, 256 per bank
@@ -160,7 +160,7 @@ Memories
      - none
      - 1 write at ingress, 1 read at commit
 
-At 16 banks the macros cover 26,217 um², and at 12 banks 20,599 um². The slot banks hold
+At 16 banks the macros cover 26,217 um2, and at 12 banks 20,599 um2. The slot banks hold
 86% of it.
 
 Every macro has a single Liberty view, characterized at 0.7 V and 25 C, which is used at
@@ -222,17 +222,17 @@ height to 0.54 um, so that the width stays on the 0.054 um site grid.
    * - quantity
      - value
    * - standard cells in the netlist
-     - 9,200.7 um²
-   * - macros, 16 banks
-     - 26,217.0 um²
+     - 9,200.7 um2
+   * - macros (16 banks, 4 snapshot and 4 register-file macros)
+     - 26,217.0 um2
    * - core target at 52%
-     - 68,111 um²
+     - 68,111 um2
    * - core margin m
      - 2.16 um (8 rows)
    * - die (frozen)
-     - 324.810 x 216.540 um (70,334 um²)
+     - 324.810 x 216.540 um (70,334 um2)
    * - core
-     - 320.490 x 212.220 um (68,014 um²)
+     - 320.490 x 212.220 um (68,014 um2)
 
 The outline was frozen at RTL freeze from the synthesized netlist of the frozen RTL. The
 floorplan script still solves it from the netlist and stops when the result differs from
@@ -682,9 +682,9 @@ specification counts each macro at a fixed power:
 
 which is 114 mA at 0.7 V. The sign-off adds these figures to the power of each macro's
 Liberty view, and the standard cells add the power of the workload run's activity on the
-final netlist. At the specification's figures alone a bank draws 2.85 uW/um² over its own
-area and a register file 6.4 uW/um², against the block's average macro density of
-1.23 uW/um². With the Liberty power added a register file draws 7.5 mW (32 uW/um²), so
+final netlist. At the specification's figures alone a bank draws 2.85 uW/um2 over its own
+area and a register file 6.4 uW/um2, against the block's average macro density of
+1.23 uW/um2. With the Liberty power added a register file draws 7.5 mW (32 uW/um2), so
 the largest drop appears at the register files.
 
 .. list-table::
@@ -717,10 +717,133 @@ The self-checking testbench compares every grant, book record and trip event wit
 reference model. Its runs are listed in Pelmo-MMP design review against the cases that
 they cover, and all of them pass in ``signoff run --only lock,design,bench``.
 
+Speed grade
+-----------
+
+A faster version of the matching chip runs its core clock at 1.15 GHz and carries eight
+instances of the speed grade ``pelmo_mmp_1150``. The speed grade is the design of Release
+1.4, with ECO 1 applied, synthesized and laid out again at a period of 870 ps. Its RTL is
+the ECO level's patched copy, unchanged. The outline, the pins, the 24 macros and the 16
+banks are those of Release 1.3. The two grades run on different core clocks and never sit
+in one chip. The speed grade therefore keeps the cell name ``pelmo_mmp``, which the locked
+testbench instantiates.
+
+.. list-table:: Targets of the speed grade
+   :header-rows: 1
+
+   * - target
+     - value
+     - checked by
+   * - core clock
+     - 870 ps (1.15 GHz) at SS, 0.63 V, 100 C, hold also at FF
+     - sign-off timing
+   * - clock uncertainty
+     - setup 28 ps, hold 8 ps
+     - sign-off timing
+   * - derates
+     - 5% early and late on cells and wires, 10% on the SRAM macros, as in the block
+     - sign-off timing
+   * - port budgets
+     - the table below
+     - sign-off timing
+   * - static IR drop
+     - within 3% per rail, with 4.33 mW per 256x128, 2.71 mW per 256x64 and 1.63 mW per
+       64x64 macro, the block's figures scaled by 941/870
+     - sign-off power grid
+   * - outline
+     - 324.810 x 216.540 um, the outline of Release 1.3, taken as given
+     - sign-off die area, floorplan check
+   * - starting utilization
+     - at most 53.0%
+     - floorplan check
+   * - threshold voltage mix
+     - SLVT at most 35% of cells
+     - own check on the netlist
+
+The modes, the 7-cycle grant, the sustained rate, the pins and the layers are the targets of
+the block.
+
+The clock structure is that of the block (Clocking). The port registers stay at the mean
+clock arrival, within 5% of the period (43.5 ps), and the macros' own tree stays about 60 ps
+ahead of the flops, because moving it would help the merge paths by what it takes from the
+request paths that capture at the macro.
+
+Each neighbour keeps its share of the period, rounded up to the next picosecond. The quote
+stream's 470 ps of 941 become 470/941 x 870 = 434.5 ps, which rounds to 435 ps, and every
+other port follows in the same way. The budgets count from the mean clock arrival at the
+registers.
+
+.. list-table:: Port budgets in functional mode
+   :header-rows: 1
+
+   * - interface
+     - block at 941 ps
+     - speed grade at 870 ps
+   * - quote stream
+     - 470 ps
+     - 435 ps
+   * - execution request
+     - 380 ps
+     - 352 ps
+   * - grant or refusal
+     - 420 ps
+     - 389 ps
+   * - book update
+     - 380 ps
+     - 352 ps
+   * - trip event
+     - 470 ps
+     - 435 ps
+   * - window tick
+     - 470 ps
+     - 435 ps
+   * - scan chains
+     - 470 ps
+     - 435 ps
+
+In shift mode the functional ports keep these budgets and the scan chains get 4 ns each way
+of the 10 ns period, as in the block.
+
+The outline is not solved again. It was solved at 52% for the netlist of Release 1.3 and is
+now fixed. The speed grade's netlist is larger, and its starting utilization can only be 52%
+or more. The bound of 53.0% keeps it inside the one-point tolerance that the released
+floorplan check allows. At that bound the netlist may grow by about 2%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - core
+     - 68,014.4 um2
+   * - cells and macros at 53.0% of the core
+     - 36,047.6 um2
+   * - macros (16 banks, 4 snapshot and 4 register-file macros)
+     - 26,217.0 um2
+   * - tap cells
+     - about 310 um2
+   * - standard cells allowed
+     - about 9,521 um2
+   * - standard cells in the netlist
+     - 9,327.7 um2
+   * - starting utilization, taps included
+     - 52.72%
+
+The floorplan, the macro positions and the pin field of Release 1.3 are kept, and the LEF
+written from the speed grade's layout is byte for byte the LEF of Release 1.3. Pelmo-MMP
+floorplan, section Speed grade, gives each bank's distance and slacks at 870 ps.
+
+The ports of the speed grade behave as those of Release 1.4 cycle for cycle (Pelmo-MMP
+interface, section Release 1.4). The grant leaves 6 cycles after its request, 5.22 ns at
+870 ps, and the rate per cycle is the same. The locked testbench runs at 870 ps from the
+level's design description, and ``signoff run signoff/pelmo_mmp_1150.toml --only
+lock,design,bench`` reports ``quote_entries_per_cycle`` 1.242 and an uncontended grant of 6
+cycles.
+
 Status
 ------
 
-RTL freeze is declared. The frozen outline is 324.810 x 216.540 um (70,334 um²), 3:2 with
+RTL freeze is declared. The frozen outline is 324.810 x 216.540 um (70,334 um2), 3:2 with
 its long edge north, and the pin order is that of Pelmo-MMP pin order. Later changes to
 the RTL or the tests go in as patches of an ECO.
 

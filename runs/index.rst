@@ -652,3 +652,51 @@ The record of these runs is "Placement at the slow corner".
        29 of 30 and 16 of 20; 3,192 s and 25.5 GB. Own checks, the four proofs and the
        bench of both levels in the project's simulator passed; ``make signoff`` passed as
        a whole in 8,624 s.
+   * - grade-1
+     - routed and streamed to GDS
+     - -31.4
+     - not read
+     - +7.7
+     - 0
+     - 0
+     - not read
+     - The speed grade ``pelmo_mmp_1150`` at 870 ps, ``make gds-1150`` with 8 threads from
+       synthesis into ``build/1150``: the ECO level's patched RTL in the outline of Release
+       1.3, taken as given, and nothing else changed. Two paths of the return multiplexer
+       missed, their select slowed by two small buffers in series from the slew repair on
+       extracted wires. Slacks from the flow's extraction (setup slow, hold fast). Its record
+       is "The 1.15 GHz speed grade: placement, repair and closure".
+   * - grade-2
+     - routed and streamed to GDS
+     - +26.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - not read
+     - grade-1 with setup repaired on extracted wires before the last hold repair, and hold
+       repair held off the ``quote_tvalid`` fan-out and the beat registers' D nets. 16 of
+       512 beat D pins still behind a hold buffer from the setup repair on global routes.
+   * - grade-3
+     - routed and streamed to GDS
+     - +34.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - not read
+     - grade-2 with setup repair held off the same nets: no beat D pin behind a hold buffer,
+       ``quote_tvalid``'s worst path +78.9 ps, 79,726 cells, SLVT 14.1%. The speed grade's
+       layout, on which its bank table and own checks were run.
+   * - signoff-34
+     - full sign-off of the speed grade
+     - +28.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 12,432.6 of cells, 57.3% with macros
+     - ``signoff run signoff/pelmo_mmp_1150.toml -j 7 --record`` on the layout of grade-3:
+       SIGNOFF PASS, 29 checks passed; setup +28.4 ps at SS, hold +6.5 ps at FF; mutants
+       29 of 30 and 16 of 20; 204.6 mW on the workload, IR drop 1.63%; 2,872 s and 21.4 GB
+       over its process tree. Its figures are the speed grade's rows of ``runs/signoff.csv``.

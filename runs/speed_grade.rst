@@ -182,3 +182,58 @@ Threshold mix
 
 The share stays far under 35%. The repair after the tree and routing takes SLVT where a path
 needs it, and hold at FF stays at +7.7 ps, as in Release 1.3.
+
+Sign-off of grade-3
+-------------------
+
+Run signoff-34 judged the layout of grade-3 with every check (``signoff run
+signoff/pelmo_mmp_1150.toml -j 7 --record``, under ``scripts/mem_peak.py``)::
+
+   PASS  slack        36 of 36 items passed, 1246 s
+   PASS  clocks       10 of 10 items passed, 2393 s
+   PASS  ir           2 of 2 items passed, 2161 s
+   PASS  drc          ... the deck ran on 146 of the die's 726 windows
+   PASS  mutants      29 of 30 caught; 16 of 20 caught
+   SIGNOFF PASS pelmo_mmp_1150: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   mem_peak: ... peak_tree_gb 21.4 peak_process_gb 12.1 ... elapsed_s 2872 exit 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup slack, functional mode
+     - +28.4 ps
+     - +162.0 ps
+     - +225.1 ps
+   * - hold slack, both modes
+     - +20.7 ps
+     - +14.2 ps
+     - +6.5 ps
+   * - setup slack, shift mode
+     - +680.8 ps
+     - +745.4 ps
+     - +781.5 ps
+   * - mean clock arrival at the registers
+     - 293.6 ps
+     - 217.0 ps
+     - 174.6 ps
+   * - port registers from the mean (limit 43.5 ps)
+     - 18.8 ps
+     - 13.3 ps
+     - 13.8 ps
+
+The clock skew is 41.1 ps and the worst clock-pin slew 27.7 ps at TT (limit 60 ps). On the
+workload at 870 ps the block draws 204.6 mW (Release 1.3: 189.0 mW at 941 ps), with 3.27 mW
+of leakage at TT (3.22 mW), and the static drop is 1.63% on VDD (11.4 mV) and 1.35% on VSS
+against 3%, both at the staging macros. The DRC deck found no judged marker on the default
+draw, which covers 146 of the die's 726 windows. The router left no violation. Synthesis in
+the sign-off run counted 60,006 cells. Timing through the macros, power and IR drop rest on
+the macros' typical-only views and are estimates.
+
+Separately, on the same layout, ``make own-checks-1150`` passed (utilization 52.72% under
+53.0%, the planted growth failing at 53.16%, 16 chains shifting through, the reset run on RTL
+and netlist, SLVT 14.07%), and ``make equivalence-final-1150`` proved the final netlist
+equal to the patched RTL with ``scan_en`` at 0.
