@@ -233,6 +233,15 @@ draw, which covers 146 of the die's 726 windows. The router left no violation. S
 the sign-off run counted 60,006 cells. Timing through the macros, power and IR drop rest on
 the macros' typical-only views and are estimates.
 
+About twelve minutes into signoff-34, ``make small-picture-1150 THREADS=4`` rebuilt the
+speed grade's stages in the same folder, because every stage key holds the thread count, so
+the checks that started after it read the final DEF, netlist and parasitics of a 4-thread
+run. The GDS was not rebuilt. The DEF that signoff-34 hashed among its inputs equals the one
+that the 8-thread stages wrote again afterwards, and the pictures drawn from the 4-thread
+and the 8-thread layouts are byte for byte equal, but the two layouts were not compared in
+full. The clean-checkout ``make signoff`` of this release judges the speed grade again in a
+build of its own.
+
 Separately, on the same layout, ``make own-checks-1150`` passed (utilization 52.72% under
 53.0%, the planted growth failing at 53.16%, 16 chains shifting through, the reset run on RTL
 and netlist, SLVT 14.07%), and ``make equivalence-final-1150`` proved the final netlist
