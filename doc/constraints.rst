@@ -235,7 +235,7 @@ The speed grade ``pelmo_mmp_1150`` is timed in the same two modes, by
 ``constraints/pelmo_mmp_1150/func.sdc`` and ``constraints/pelmo_mmp_1150/shift.sdc``. Both
 files are arranged as the block's, and they differ from it only in the functional period, the
 port budgets and the bound on ``rst_n``. The uncertainty, the derates, the drivers and loads
-and the exceptions on ``scan_en`` are those of the block.
+and the case analysis on ``scan_en`` are those of the block.
 
 The functional clock has a period of 870 ps (1.15 GHz). The shift clock stays at 10,000 ps.
 

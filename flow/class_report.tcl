@@ -48,6 +48,7 @@ foreach port [all_outputs] {
 set scheduler [get_cells u_commit_scheduler.*]
 set protection [get_cells u_protection.*]
 set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+set grant_status [get_cells {u_exec_pipeline.exec_grant_data\[18\]*}]
 
 set report [open $build_dir/class_slack_$stage.txt w]
 puts $report "class worst_slack_ps start end ($stage, SS, func)"
@@ -61,7 +62,8 @@ foreach {label args} [list \
   port_outputs [list -to $data_outputs] \
   scan_inputs [list -from [get_ports {scan_in[*]}]] \
   scan_outputs [list -to [get_ports {scan_out[*]}]] \
-  scan_hops [list -to $scan_inputs]] {
+  scan_hops [list -to $scan_inputs] \
+  grant_status [list -to $grant_status]] {
   puts $report "$label [worst {*}$args]"
 }
 close $report

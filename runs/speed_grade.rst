@@ -149,6 +149,8 @@ On the routed database of grade-3, with its extracted wires:
      - +44.3
    * - scan
      - +29.8 (``scan_in[15]``), +141.9 out
+   * - grant status of ECO 1 (``exec_grant_data[18]``)
+     - +223.3
    * - block
      - +29.8
 
