@@ -622,12 +622,12 @@ the faults found.
      - Port paths are budgeted from the mean arrival and the port registers stay at the
        mean. The integration notes give the new mean insertion delay as the clock advance.
        Hold repair at the quote beat registers acts on the data branch only.
-     - the speed grade's timing and clocks checks in sign-off run signoff-34, and run
-       grade-3
+     - the speed grade's timing and clocks checks in sign-off runs signoff-34 and 37, and
+       run grade-3
      - Run grade-3: the worst path of the ``quote_tvalid`` enable has no hold buffer
        (+78.9 ps), and the port registers lie within 11.0 ps of the mean after the tree.
-       In run signoff-34 the timing and clocks checks gave a pass of both (slack 36 of 36 items, clocks 10 of 10), with the
-       port registers within 18.8 ps of the mean.
+       In signoff-34 and at the release bars in signoff-37 the slack (36 of 36 items) and
+       clocks (10 of 10) checks passed, with the port registers within 18.8 ps of the mean.
    * - S5
      - The plan's motive put both grades in one chip, which would need two hard blocks
        under the one cell name ``pelmo_mmp`` in the netlist, LEF, Liberty and GDS.
@@ -637,5 +637,6 @@ the faults found.
        the locked testbench instantiates, and the speed grade's views stand in a folder of
        their own.
      - the hand-off manifest of ``make handoff-1150``, and ``views/pelmo_mmp_1150/``
-     - The Liberty views of the speed grade stand in ``views/pelmo_mmp_1150/``. The
-       hand-off requires the SIGNOFF PASS of run signoff-34.
+     - The Liberty views of the speed grade stand in ``views/pelmo_mmp_1150/``. After
+       signoff-37, ``make handoff-1150`` wrote its views to ``build/handoff_1150`` with a
+       manifest that names the level, commit ba4d542, a clean work tree and SIGNOFF PASS.

@@ -514,7 +514,7 @@ ahead of the clock at the neighbours' registers, as for the block.
      - 217.0 ps
      - 174.6 ps
 
-The figures come from sign-off run signoff-34. The flow's own estimate after the clock tree
+The figures come from sign-off runs signoff-34 and 37, which gave the same values. The flow's own estimate after the clock tree
 was 292.7 ps at SS and 174.3 ps at FF, against 323.0 ps and 194.4 ps for the block. The
 1,302 port registers lie within 18.8 ps of the mean, against the 43.5 ps (5% of the
 period) that the sign-off clocks check allows. The macros' own tree clocks them

@@ -9,10 +9,58 @@ testbench and the sign-off of both levels but neither layout.
 Release 1.6
 -----------
 
-Release 1.6 adds the 1.15 GHz speed grade ``pelmo_mmp_1150``, the design of Release 1.4
-implemented again at 870 ps in the same outline and pins, as a level of its own beside the
-released levels. Its figures stand in the targets table of the README and in its run
-records.
+Release 1.6 is commit ba4d542. It adds the 1.15 GHz speed grade ``pelmo_mmp_1150``, the
+design of Release 1.4 implemented again at 870 ps as a level of its own beside the released
+levels. Its RTL is the ECO level's patched copy, unchanged, in the outline, pin field and
+macro positions of Release 1.3. Synthesis, scan, floorplan, power grid, placement, clock
+tree, routing, hold repair, fill, GDS and views run again with the released scripts, and
+every difference stands behind a setting in ``flow/pelmo_mmp_1150.tcl`` whose default leaves
+the released stages as they were (Pelmo-MMP specification, section Speed grade, and
+Pelmo-MMP design review, section Review of the speed grade plan). The README now holds one
+targets table with a column for each level, and the release sections moved here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+     - run
+   * - verdicts at the release bars
+     - SIGNOFF PASS at every level
+     - Release 1.3 level SIGNOFF PASS (30 checks), ECO level SIGNOFF PASS (31 checks,
+       frozen 6 of 6, goals 8 of 8), speed grade SIGNOFF PASS (30 checks, record 17 of 17)
+     - signoff-35 to 37
+   * - ``make signoff`` from a clean checkout
+     - passes, within the machine's 47 GB
+     - passed as a whole in 11,545 s with 8 threads, the sign-off runs one after the
+       other, 26.9 GB over a run's process tree at the peak
+     - signoff-35 to 37
+   * - released final DEFs
+     - those of Release 1.4
+     - byte for byte (MD5 aac39328 and 395f7197), ``make released-defs``
+     - signoff-35 and 36
+   * - speed grade, setup and hold
+     - 870 ps at SS, hold at FF
+     - setup +28.4 ps at SS (TT +162.0), hold +6.5 ps at FF (SS +20.7)
+     - signoff-37
+   * - speed grade, port registers and clock
+     - within 43.5 ps of the mean arrival
+     - within 18.8 ps, mean arrival 293.6 ps at SS, skew 41.1 ps
+     - signoff-37
+   * - speed grade, LEF
+     - the pins of Release 1.3
+     - the LEF of Release 1.3, byte for byte
+     - ``make handoff-1150`` after signoff-37
+   * - speed grade, own checks and proof
+     - pass
+     - floorplan check (52.72% under 53.0%), 16 chains, reset run, SLVT 14.07%, final
+       netlist EQUIVALENT
+     - the ``make signoff`` of signoff-35 to 37
+   * - speed grade, power and drop
+     - 3% per rail
+     - 204.6 mW on the workload at 870 ps, 1.63% on VDD, 1.35% on VSS
+     - signoff-37
 
 Release 1.5
 -----------

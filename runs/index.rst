@@ -700,3 +700,34 @@ The record of these runs is "Placement at the slow corner".
        SIGNOFF PASS, 29 checks passed; setup +28.4 ps at SS, hold +6.5 ps at FF; mutants
        29 of 30 and 16 of 20; 204.6 mW on the workload, IR drop 1.63%; 2,872 s and 21.4 GB
        over its process tree. Its figures are the speed grade's rows of ``runs/signoff.csv``.
+   * - signoff-35
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, Release 1.3 level
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531.4 of cells, 57.4% with macros
+     - Commit ba4d542, 8 threads, every level rebuilt from synthesis and judged one after
+       the other: SIGNOFF PASS at the release bars, 30 checks passed, final DEF MD5
+       aac39328 as in Release 1.4; 3,075 s and 21.0 GB over its process tree.
+   * - signoff-36
+     - the same ``make signoff``, ECO level
+     - +32.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,531.5 of cells
+     - SIGNOFF PASS at the release bars, 31 checks passed, frozen among them, final DEF
+       MD5 395f7197 as in Release 1.4; 3,131 s and 26.9 GB.
+   * - signoff-37
+     - the same ``make signoff``, speed grade
+     - +28.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 12,432.6 of cells, 57.3% with macros
+     - SIGNOFF PASS at the release bars, 30 checks passed, record among them; the final
+       DEF of signoff-34 and grade-3, byte for byte, and its figures; 3,276 s and 22.5 GB.

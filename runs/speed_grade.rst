@@ -248,3 +248,29 @@ Separately, on the same layout, ``make own-checks-1150`` passed (utilization 52.
 53.0%, the planted growth failing at 53.16%, 16 chains shifting through, the reset run on RTL
 and netlist, SLVT 14.07%), and ``make equivalence-final-1150`` proved the final netlist
 equal to the patched RTL with ``scan_en`` at 0.
+
+Clean-checkout sign-off
+-----------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran from a clean checkout of commit
+ba4d542 with the lock beside it and an empty build folder, and passed as a whole in 11,545 s.
+The three levels were judged one after the other (signoff-35, 36 and 37)::
+
+   SIGNOFF PASS pelmo_mmp: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS pelmo_mmp_eco1: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS pelmo_mmp_1150: 30 passed; not applicable: frozen, antenna, levels, faults
+   pelmo_mmp peak_tree_gb 21.0 peak_process_gb 16.0 ... elapsed_s 3075 exit 0
+   pelmo_mmp_eco1 peak_tree_gb 26.9 peak_process_gb 16.2 ... elapsed_s 3131 exit 0
+   pelmo_mmp_1150 peak_tree_gb 22.5 peak_process_gb 13.0 ... elapsed_s 3276 exit 0
+   build/flow/final.def: OK
+   build/eco1/flow/final.def: OK
+   make signoff: every level and every own check passed
+
+The speed grade's final DEF is byte for byte that of grade-3 and signoff-34, and every
+recorded figure came out equal (record 17 of 17). The own checks of every level, the three
+final-netlist proofs (EQUIVALENT), the mismatched pair (INCONCLUSIVE at its budget, as
+expected), the planted difference (``exec_req_ready`` differs in frame 17) and the testbench
+of every level in the project's simulator passed. ``make handoff-1150`` then collected the
+speed grade's views with a manifest that names commit ba4d542, a clean work tree, SIGNOFF
+PASS and the LEF of Release 1.3.
+
