@@ -156,9 +156,9 @@ The share left inside is the period less the outside share and the setup uncerta
 A ready or other return signal takes the budget of its interface, because the same
 neighbour's logic uses that share of the cycle.
 
-``tick`` comes from the chip's window timer. It is registered at its pin, so the block needs
-only a flip-flop's setup of the cycle, and the timer gets the largest share that any
-interface has.
+``tick`` comes from the chip's window timer, which gets the largest share that any
+interface has. The pin drives ``port_close`` into the ``exec_req_ready`` flip-flop and the
+scheduler's tick state in the same cycle, and that path is timed against the 470 ps budget.
 
 ``scan_in`` and ``scan_out`` carry nothing while ``scan_en`` is low. They keep a budget in
 functional mode all the same, so that every port of the block is timed in every mode and no

@@ -321,18 +321,28 @@ The rest of the logic resets one cycle after the ready and valid outputs fall. A
 drops every accepted request whose grant has not been transferred, every uncommitted quote
 packet, and every book record, trip event and grant not yet transferred. Every maker starts
 disabled and the tick number at 0. A transfer in the first cycle after the readys rise is
-served normally. The four-state reset simulation on the routed netlist of run signoff-9
-saw the readys rise 265 cycles after ``rst_n`` rose, and no control output unknown from the
-fourth edge on.
+served normally. A tick that comes before the readys rise holds ``exec_req_ready`` low until
+its walk ends (Pelmo-MMP interface, section Reset). The four-state reset simulation on the
+routed netlist of run signoff-9 saw the readys rise 265 cycles after ``rst_n`` rose, and no
+control output unknown from the fourth edge on.
+
+The block can be reset alone, but the gateway and the book cannot tell its reset from a
+long tick walk. The chip must reset the gateway's quote stream and the book's copy of the
+block's slots together with the block, or tell them of the reset, so that the first beat
+after the readys rise is a header and the book holds no quote of the block.
 
 Window tick
 -----------
 
-``tick`` is a one-cycle pulse synchronous to ``clk``, registered at its pin, with the
-outside budget of 470 ps. Ticks must be at least 2,048 cycles apart. A tick in cycle t
-closes the window's current bucket for every request accepted after cycle t, and
-``exec_req_ready`` is low from cycle t+1 until the tick's walk ends, at most 400 cycles
-later. No clock is derived from ``tick``.
+``tick`` is a one-cycle pulse synchronous to ``clk``, with the outside budget of 470 ps.
+The pin drives ``port_close`` into the ``exec_req_ready`` flip-flop and the scheduler's tick
+state in the same cycle, and that path is timed against the budget. Ticks must be at least
+2,048 cycles apart. A tick in cycle t closes the window's current bucket for every request
+accepted after cycle t, and ``exec_req_ready`` is low from cycle t+1 until the tick's walk
+ends. With no other tick waiting, and with issue held neither by the trip event queue
+(``trip_ready``) nor by a commit that waits for ``book_tready``, the walk ends at most 400
+cycles after cycle t. Ticks that come while issue is held are counted and walked in turn.
+No clock is derived from ``tick``.
 
 Scan
 ----

@@ -5,12 +5,15 @@ Pelmo-MMP holds the live quotes of up to 64 market makers in 4,096 quote slots a
 checks every execution against the slot and against the maker's protection limits.
 Quotes and configuration arrive on one AXI4-Stream from the gateway router. The order
 book sends execution requests and receives a grant or refusal for each, and it receives
-every change of a slot on the book-update stream. Trip events go to the gateway.
+every change of a slot on the book-update stream, except the clearing of every slot at a
+reset (see Reset). Trip events go to the gateway.
 
 Every data port is registered next to its pin. The book-update stream's outputs come from
 two such registers through a 2:1 select driven by a flip-flop, so that ``book_tready`` can
 be registered at its pin too. Every ready output comes from a flip-flop. All ports are
 synchronous to ``clk``.
+
+Where earlier releases differ from this chapter, Pelmo-MMP releases gives the differences.
 
 Ports
 -----
@@ -90,7 +93,8 @@ A slot number has 12 bits: the bank in bits [3:0] and the row in bits [11:4]. Th
 is built with ``NUM_BANKS`` banks (16 unless stated), so a slot whose bank field is
 ``NUM_BANKS`` or more does not exist. A slot is empty, or it belongs to one maker and
 holds for each side (bid and ask) a price, the quoted size and the remaining size.
-A side with size 0 is absent.
+A side whose quoted size is 0 is absent. A side whose remaining size has reached 0 stays
+present.
 
 Quote stream
 ------------
@@ -198,8 +202,12 @@ of this list that applies:
      - mass quote from a maker that has tripped
 
 When ``quote_tlast`` comes early, the packet ends there. When it is missing on the last
-beat, beats are discarded up to and including the next beat with ``quote_tlast``. Reasons
-1 to 4 are decided as the packet arrives. Reasons 5 and 6 are decided when the message
+beat, beats are discarded up to and including the next beat with ``quote_tlast``. A packet
+of unknown type ends at its first beat with ``quote_tlast``.
+
+Reasons 1 to 4 are decided as the packet arrives. A reject record for one of them leaves
+once the reason is known, possibly before the packet's last beat, and may pass the records
+of earlier packets that still wait to commit. Reasons 5 and 6 are decided when the message
 reaches its turn in stream order, just before it commits, so a configuration ahead of it
 in the stream has taken effect.
 
@@ -219,7 +227,8 @@ Configuration
 ~~~~~~~~~~~~~
 
 A valid configuration packet is applied in stream order with the mass quotes around it,
-and a book record of kind 4 marks the point at which it takes effect.
+and a book record of kind 4 marks the point at which it takes effect. When it disables a
+maker, the delete records of the sweep follow its kind 4 record on the book-update stream.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +243,10 @@ and a book record of kind 4 marks the point at which it takes effect.
    * - enabled and not tripped
      - writes the limits; counters and the window are kept
      - writes the limits, disables the maker and sweeps all its slots
+
+A configuration with enable 0 leaves a tripped maker tripped. Its executions are refused
+with status 5, and its mass quotes are rejected with reason 6, until a configuration enables
+it.
 
 No execution is granted while a configuration is applied. Mass quotes behind a
 configuration in the stream wait for it, including its wait for a sweep. An enabling that
@@ -290,8 +303,10 @@ The status is the first of these that applies:
 
    * - status
      - meaning
+   * - 5
+     - refused, tripped: the maker's trip flag is set
    * - 1
-     - refused: the maker is not enabled or has tripped
+     - refused: the maker is not enabled, and its trip flag is clear
    * - 2
      - refused, stale: the slot does not exist, is empty, belongs to another maker, or the
        named side is absent
@@ -314,17 +329,18 @@ the 15 before it. A tick closes the current bucket and opens the next, so the ol
 bucket leaves the window.
 
 - Contracts: the sum of the granted quantities.
-- Percentage: the sum of quantity x R(quoted size) / 16, where R is the reciprocal below,
-  in units of 1/2048 of the quoted size of the executed side.
+- Percentage: the sum over executions of floor(quantity x R(quoted size) / 16), where R is
+  the reciprocal below, in units of 1/2048 of the quoted size of the executed side.
 - Series: the number of distinct slots of the maker with a granted execution in the window.
 
 A series counts once, in the bucket of its latest execution. Each slot keeps the tick
 number (9 bits) of its latest granted execution and a valid bit. An execution on a slot
 whose recorded tick lies in the window moves its count to the current bucket. An execution
-on a slot with no valid record, or with one older than the window, adds a series. Records
-older than the window are cleared by a background scrub, which visits one row of every
-bank at each tick, so every record is cleared within 256 ticks of leaving the window, well
-before the 9-bit tick number wraps.
+on a slot with no valid record, or with one older than the window, adds a series. A slot
+that another maker has owned since the maker's last execution on it counts as a new series.
+Records older than the window are cleared by a background scrub, which visits one row of
+every bank at each tick, so every record is cleared within 256 ticks of leaving the window,
+well before the 9-bit tick number wraps.
 
 The reciprocal of a quoted size s (1 to 1023) is computed from its seven leading bits,
 which rounds it up. Let e be the position of the leading one of s (0 to 9), m be s shifted
@@ -332,14 +348,22 @@ so that its leading one is bit 6 (low bits dropped when e > 6), and T(m) = floor
 Then R(s) = floor(T(m) / 2^e). An execution of the whole quoted size adds about 2048.
 
 A granted execution whose new totals exceed any of its maker's limits trips the maker: its
-grant has the trip bit, the maker's trip flag is set, a trip event is queued, and all its
-slots are swept. Every later execution of that maker is refused with status 1, including
-the one in the next cycle. A total equal to its limit does not trip.
+grant has status 0 and the trip bit, the maker's trip flag is set, a trip event is queued,
+and all its slots are swept. Every later execution of that maker is refused with status 5,
+including the one in the next cycle, until an enabling clears the flag. A total equal to
+its limit does not trip.
 
 A tick in cycle t applies to every request accepted after cycle t. Requests accepted in
 or before cycle t count in the bucket before the tick. ``exec_req_ready`` is low from cycle
-t+1 until the tick's walk ends, at most 400 cycles later. Ticks must be at least 2,048
-cycles apart.
+t+1 until the tick's walk ends. With no other tick waiting, and with issue held neither by
+the trip event queue (``trip_ready``) nor by a commit that waits for ``book_tready``, the
+walk ends at most 400 cycles after cycle t. Ticks must be at least 2,048 cycles apart.
+
+Ticks that come while issue is held, by ``trip_ready`` low with two trip events waiting or
+by a commit that waits for ``book_tready``, are counted, and none is lost. Their walks run
+one after the other, each after the requests accepted before its tick have issued.
+``exec_req_ready`` stays low from the cycle after the first of these ticks until the last
+walk ends. The tick number counts every tick, modulo 512.
 
 Sweep
 ~~~~~
@@ -348,11 +372,11 @@ A sweep walks all rows and deletes every slot of each maker being swept, in all 
 A maker that trips or is disabled while a walk is under way joins it, and the walk goes
 round until it has covered every row for every maker that joined. A delete record (kind 2)
 goes out on the book-update stream for every valid slot deleted. A sweep pauses while a
-mass quote commits. A row takes 8 cycles when it holds no delete. Its deletes leave on the
-book-update stream at two records a beat, so a row whose 16 slots are all deleted holds
-the walk for 8 more beats. A full walk of 256 rows at 16 cycles a row therefore ends
-within 4,200 cycles of the last join, plus its pauses for commits, executions and
-``book_tready``.
+mass quote commits. A row takes at most 8 cycles when it holds no delete. Its deletes
+leave on the book-update stream at two records a beat, so a row whose 16 slots are all
+deleted holds the walk for 8 more beats. A full walk of 256 rows at 16 cycles a row
+therefore ends within 4,200 cycles of the last join, plus its pauses for commits,
+executions and ``book_tready``.
 
 Trip event
 ~~~~~~~~~~
@@ -411,22 +435,23 @@ Each beat carries two 128-bit records: record 0 in bits [127:0] and record 1 in 
    * - [63:32]
      - message identifier (kinds 1, 3 and 4), else zero
    * - [79:64]
-     - bid price (kind 1)
+     - bid price (kind 1), else zero
    * - [89:80]
-     - bid size (kind 1)
+     - bid size (kind 1), else zero
    * - [95:90]
      - zero
    * - [111:96]
-     - ask price (kind 1)
+     - ask price (kind 1), else zero
    * - [121:112]
-     - ask size (kind 1)
+     - ask size (kind 1), else zero
    * - [127:122]
      - zero
 
 A mass quote's update records are one packet, with ``book_tlast`` on its last beat. Every
 other beat is a packet of its own, with ``book_tlast`` high. Delete records go two to a
-beat when two are waiting. The records of one slot leave in the order in which the slot
-was written.
+beat when two are waiting. Two records share a beat only when both are update records of
+one message or both are deletes. A reject or configuration record goes alone, in record 0.
+The records of one slot leave in the order in which the slot was written.
 
 Ordering where requests meet
 ----------------------------
@@ -501,8 +526,9 @@ excess of 3m - ceil(n/2) cycles where that is positive, and 0 otherwise. Message
 random slots have little or none. An enabling that still waits for a sweep is not being
 applied, so requests accepted during that wait are granted within the same bound.
 
-The sustained rate is at least 1.2 quote entries per cycle over 64-entry messages on
-random slots, with one execution request every four cycles.
+At 16 banks the sustained rate is at least 1.2 quote entries per cycle over 64-entry
+messages on random slots from 64 makers, with one granted execution every four cycles.
+A 12-bank build sustains at least 1.18 entries per cycle on the same workload.
 
 Reset
 -----
@@ -515,10 +541,23 @@ resets one cycle later. ``rst_n`` must stay low for at least 8 cycles.
 A reset drops every accepted request whose grant has not been transferred, every quote
 packet that has not committed, and every book record, trip event and grant not yet
 transferred. After ``rst_n`` rises, an initialization walk clears every slot, counter,
-snapshot and limit. Every maker starts disabled, the tick number at 0. The ready outputs
-rise together when the walk ends, at the 265th rising edge of ``clk`` after ``rst_n`` rises
-(the 266th when the first sample of the rise is metastable), and a transfer in the first
-cycle after that is served normally.
+snapshot and limit. Every maker starts disabled with its trip flag clear, and the tick
+number at 0. The ready outputs rise together when the walk ends, at the 265th rising edge
+of ``clk`` after ``rst_n`` rises (the 266th when the first sample of the rise is
+metastable), and a transfer in the first cycle after that is served normally.
+
+A tick while ``rst_n`` is low, or at the first three rising edges after ``rst_n`` rises, is
+ignored. A tick after that and before the readys rise is counted. Its walk runs when the
+initialization walk ends, ``quote_tready`` rises at the 265th rising edge as usual, and
+``exec_req_ready`` rises when that walk ends, at most 400 cycles after the 265th rising
+edge.
+
+Ingress takes the first beat after the readys rise as a header, and the initialization walk
+clears the slots without delete records. The gateway and the book cannot tell a reset of
+the block from a long tick walk. The chip must therefore reset the gateway's quote stream
+and the book's copy of the block's slots together with the block, or tell them of the
+reset, so that the first beat after the readys rise is a header and the book holds no
+quote of the block.
 
 Scan
 ----
@@ -526,28 +565,3 @@ Scan
 With ``scan_en`` high, the 16 chains shift from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz.
 Chain flip-flops hold inverted values, since the scan cells have only an inverting output.
 In functional mode ``scan_en`` is 0 and ``scan_out`` carries no function.
-
-Release 1.4
------------
-
-Release 1.4 is Release 1.3 with ECO 1, which refuses an execution of a tripped maker with
-status 5. The status of a grant is then the first of these that applies:
-
-.. list-table::
-   :header-rows: 1
-
-   * - status
-     - meaning in Release 1.4
-   * - 5
-     - refused, tripped: the maker's trip flag is set
-   * - 1
-     - refused: the maker is not enabled, and its trip flag is clear
-   * - 2, 3, 4, 0
-     - as in Release 1.3
-
-A configuration that disables a tripped maker leaves its trip flag set, so the maker is
-refused with status 5 until a configuration enables it again, which clears the flag. The
-execution in the cycle after a tripping grant is refused with status 5, and the tripping
-grant keeps status 0 with its trip bit. After reset every maker is disabled with its trip
-flag clear, so it is refused with status 1. Ports, pins, latency, the trip event and the
-book-update stream are those of Release 1.3.

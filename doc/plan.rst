@@ -44,7 +44,7 @@ Targets
      - latency run (``+test=latency``)
    * - sustained rate
      - 1.2 quote entries a cycle over 64-entry messages on random slots, with one
-       execution request every four cycles
+       granted execution every four cycles, at 16 banks
      - workload run (``+test=workload``)
    * - size
      - about 50,000 cells (estimate) and 24 SRAM macros, 12 to 16 slot banks
@@ -178,17 +178,21 @@ Bank count
 and the bank count). Sixteen banks give 58,673 cells, 15,934 of them registers,
 17% over the estimate of 50,000 and well inside the size check. Twelve banks give 50,868
 cells, about 1,951 fewer a bank, and come nearest to the estimate. The rate decides
-against them. The workload on the whole RTL sustains 1.207 entries a cycle at 12 banks,
-within 0.6% of the target, which leaves no room for the testbench's measurement window or
-for later changes to the commit path, against 1.238 at 16 banks. The frozen RTL gives
-59,223 cells at 16 banks, 15,937 of them registers (run signoff-9).
+against them. The workload run (``+test=workload``, 16 makers with quoted sizes of 500 to
+1023) sustains 1.207 entries a cycle at 12 banks and 1.238 at 16 banks on the whole RTL,
+and these figures hold for that workload only. On 64-entry messages on random slots from
+64 makers, with sizes of 1 to 1023 and one granted execution every four cycles, a 12-bank
+build sustains 1.18 to 1.19 entries a cycle (1.21 to 1.22 when the requests are refused)
+and 16 banks sustain 1.235 to 1.247. The rate of 1.2 is therefore the figure at 16 banks,
+and a 12-bank build meets at least 1.18. The frozen RTL gives 59,223 cells at 16 banks,
+15,937 of them registers (run signoff-9).
 
 .. list-table::
    :header-rows: 1
 
    * - ``NUM_BANKS``
      - cells
-     - entries a cycle
+     - entries a cycle, workload run
    * - 12
      - 50,868
      - 1.207
@@ -641,9 +645,9 @@ finds every flop in reset together, whatever the start state.
 After release, two initialization walks run at once. The trip sequencer clears every slot,
 256 rows in every bank in lockstep, and protection clears every counter, snapshot and limit
 word. Every maker starts disabled and the tick number at 0. The ready outputs rise together
-when both walks end. The four-state reset simulation sees them rise 265 cycles after
-``rst_n`` rises, on the RTL and on the routed netlist of run signoff-9 (Pelmo-MMP project
-checks), against the interface's bound of 400.
+when both walks end, unless a tick comes first (Pelmo-MMP interface, section Reset). The
+four-state reset simulation sees them rise 265 cycles after ``rst_n`` rises, on the RTL and
+on the routed netlist of run signoff-9 (Pelmo-MMP project checks), as the interface gives.
 
 Scan
 ----
@@ -834,7 +838,7 @@ written from the speed grade's layout is byte for byte the LEF of Release 1.3. P
 floorplan, section Speed grade, gives each bank's distance and slacks at 870 ps.
 
 The ports of the speed grade behave as those of Release 1.4 cycle for cycle (Pelmo-MMP
-interface, section Release 1.4). The grant leaves 6 cycles after its request, 5.22 ns at
+releases, section Release 1.4). The grant leaves 6 cycles after its request, 5.22 ns at
 870 ps, and the rate per cycle is the same. The locked testbench runs at 870 ps from the
 level's design description, and ``signoff run signoff/pelmo_mmp_1150.toml --only
 lock,design,bench`` reports ``quote_entries_per_cycle`` 1.242 and an uncontended grant of 6

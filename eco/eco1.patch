@@ -87,62 +87,6 @@ index 5732f9d..09319a5 100644
    assign granted = check_valid && check_slot_ok && !prot_refuse;
    assign prot_trip = granted && cause != 3'd0;
  
-diff --git a/doc/interface.rst b/doc/interface.rst
-index 718515b..78a96cf 100644
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -12,6 +12,10 @@ two such registers through a 2:1 select driven by a flip-flop, so that ``book_tr
- be registered at its pin too. Every ready output comes from a flip-flop. All ports are
- synchronous to ``clk``.
- 
-+This is the interface of Release 1.4. It differs from Release 1.3 only by ECO 1, which
-+refuses an execution of a tripped maker with a status of its own (5) where Release 1.3 gave
-+status 1.
-+
- Ports
- -----
- 
-@@ -290,8 +294,10 @@ The status is the first of these that applies:
- 
-    * - status
-      - meaning
-+   * - 5
-+     - refused, tripped: the maker's trip flag is set
-    * - 1
--     - refused: the maker is not enabled or has tripped
-+     - refused: the maker is not enabled, and its trip flag is clear
-    * - 2
-      - refused, stale: the slot does not exist, is empty, belongs to another maker, or the
-        named side is absent
-@@ -332,9 +338,10 @@ so that its leading one is bit 6 (low bits dropped when e > 6), and T(m) = floor
- Then R(s) = floor(T(m) / 2^e). An execution of the whole quoted size adds about 2048.
- 
- A granted execution whose new totals exceed any of its maker's limits trips the maker: its
--grant has the trip bit, the maker's trip flag is set, a trip event is queued, and all its
--slots are swept. Every later execution of that maker is refused with status 1, including
--the one in the next cycle. A total equal to its limit does not trip.
-+grant has status 0 and the trip bit, the maker's trip flag is set, a trip event is queued,
-+and all its slots are swept. Every later execution of that maker is refused with status 5,
-+including the one in the next cycle, until an enabling clears the flag. A configuration
-+that disables the maker leaves the flag set. A total equal to its limit does not trip.
- 
- A tick in cycle t applies to every request accepted after cycle t. Requests accepted in
- or before cycle t count in the bucket before the tick. ``exec_req_ready`` is low from cycle
-@@ -515,10 +522,10 @@ resets one cycle later. ``rst_n`` must stay low for at least 8 cycles.
- A reset drops every accepted request whose grant has not been transferred, every quote
- packet that has not committed, and every book record, trip event and grant not yet
- transferred. After ``rst_n`` rises, an initialization walk clears every slot, counter,
--snapshot and limit. Every maker starts disabled, the tick number at 0. The ready outputs
--rise together when the walk ends, at the 265th rising edge of ``clk`` after ``rst_n`` rises
--(the 266th when the first sample of the rise is metastable), and a transfer in the first
--cycle after that is served normally.
-+snapshot and limit. Every maker starts disabled with its trip flag clear, and the tick
-+number at 0. The ready outputs rise together when the walk ends, at the 265th rising edge
-+of ``clk`` after ``rst_n`` rises (the 266th when the first sample of the rise is
-+metastable), and a transfer in the first cycle after that is served normally.
- 
- Scan
- ----
 diff --git a/tb/pelmo_mmp_tb.sv b/tb/pelmo_mmp_tb.sv
 index a567552..c9e2636 100644
 --- a/tb/pelmo_mmp_tb.sv

@@ -62,7 +62,7 @@
       "+test=hot_bank"
     ]
   },
-  "spec": "build/eco1/src/doc/interface.rst",
+  "spec": "doc/interface.rst",
   "model": "build/eco1/src/tb/pelmo_model.sv",
   "macros": [
     "fakeram_256x128",
