@@ -1,26 +1,26 @@
 {
   "top": "pelmo_mmp",
   "files": [
-    "build/eco1/src/rtl/pelmo_pkg.sv",
-    "build/eco1/src/rtl/bank_crossbar.sv",
-    "build/eco1/src/rtl/book_egress.sv",
-    "build/eco1/src/rtl/clock_gate.sv",
-    "build/eco1/src/rtl/commit_scheduler.sv",
-    "build/eco1/src/rtl/exec_pipeline.sv",
-    "build/eco1/src/rtl/message_stage.sv",
-    "build/eco1/src/rtl/pelmo_mmp.sv",
-    "build/eco1/src/rtl/protection.sv",
-    "build/eco1/src/rtl/quote_ingress.sv",
-    "build/eco1/src/rtl/reciprocal.sv",
-    "build/eco1/src/rtl/reset_sync.sv",
-    "build/eco1/src/rtl/slot_bank.sv",
-    "build/eco1/src/rtl/sram_1r1w_64x64.sv",
-    "build/eco1/src/rtl/sram_sp_256x128.sv",
-    "build/eco1/src/rtl/sram_sp_256x64.sv",
-    "build/eco1/src/rtl/trip_sequencer.sv",
-    "build/eco1/src/rtl/macros/fakeram_256x128.sv",
-    "build/eco1/src/rtl/macros/fakeram_256x64.sv",
-    "build/eco1/src/rtl/macros/fakeregfile_64x64.sv"
+    "build/eco2/src/rtl/pelmo_pkg.sv",
+    "build/eco2/src/rtl/bank_crossbar.sv",
+    "build/eco2/src/rtl/book_egress.sv",
+    "build/eco2/src/rtl/clock_gate.sv",
+    "build/eco2/src/rtl/commit_scheduler.sv",
+    "build/eco2/src/rtl/exec_pipeline.sv",
+    "build/eco2/src/rtl/message_stage.sv",
+    "build/eco2/src/rtl/pelmo_mmp.sv",
+    "build/eco2/src/rtl/protection.sv",
+    "build/eco2/src/rtl/quote_ingress.sv",
+    "build/eco2/src/rtl/reciprocal.sv",
+    "build/eco2/src/rtl/reset_sync.sv",
+    "build/eco2/src/rtl/slot_bank.sv",
+    "build/eco2/src/rtl/sram_1r1w_64x64.sv",
+    "build/eco2/src/rtl/sram_sp_256x128.sv",
+    "build/eco2/src/rtl/sram_sp_256x64.sv",
+    "build/eco2/src/rtl/trip_sequencer.sv",
+    "build/eco2/src/rtl/macros/fakeram_256x128.sv",
+    "build/eco2/src/rtl/macros/fakeram_256x64.sv",
+    "build/eco2/src/rtl/macros/fakeregfile_64x64.sv"
   ],
   "inc": [],
   "clocks": [
@@ -38,11 +38,11 @@
   "bench": {
     "top": "pelmo_mmp_tb",
     "files": [
-      "build/eco1/src/tb/pelmo_model.sv",
-      "build/eco1/src/tb/pelmo_mmp_tb.sv"
+      "build/eco2/src/tb/pelmo_model.sv",
+      "build/eco2/src/tb/pelmo_mmp_tb.sv"
     ],
     "inc": [
-      "build/eco1/src/tests/cases"
+      "build/eco2/src/tests/cases"
     ],
     "data": [],
     "seconds": 10,
@@ -59,11 +59,21 @@
       "+test=mix +seed=1 +cycles=100000",
       "+test=mix +seed=2 +cycles=100000",
       "+test=slots +cycles=120000",
-      "+test=hot_bank"
+      "+test=hot_bank",
+      "+test=tick_queue +cycles=150000",
+      "+test=tick_queue +part=book",
+      "+test=tick_queue +part=four",
+      "+test=commit_order",
+      "+test=commit_order +part=paced",
+      "+test=commit_order +part=trip",
+      "+test=commit_order +part=deletes",
+      "+test=config_order +cycles=800000",
+      "+test=config_order +part=walk +cycles=800000",
+      "+test=reset_tick +cycles=100000"
     ]
   },
-  "spec": "build/eco1/src/doc/interface.rst",
-  "model": "build/eco1/src/tb/pelmo_model.sv",
+  "spec": "doc/interface.rst",
+  "model": "build/eco2/src/tb/pelmo_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

@@ -542,15 +542,15 @@ A reset drops every accepted request whose grant has not been transferred, every
 packet that has not committed, and every book record, trip event and grant not yet
 transferred. After ``rst_n`` rises, an initialization walk clears every slot, counter,
 snapshot and limit. Every maker starts disabled with its trip flag clear, and the tick
-number at 0. The ready outputs rise together when the walk ends, at the 265th rising edge
-of ``clk`` after ``rst_n`` rises (the 266th when the first sample of the rise is
-metastable), and a transfer in the first cycle after that is served normally.
+number at 0. Without a tick, the ready outputs rise together when the walk ends, at the
+265th rising edge of ``clk`` after ``rst_n`` rises (the 266th when the first sample of the
+rise is metastable), and a transfer in the first cycle after that is served normally.
 
 A tick while ``rst_n`` is low, or at the first three rising edges after ``rst_n`` rises, is
-ignored. A tick after that and before the readys rise is counted. Its walk runs when the
-initialization walk ends, ``quote_tready`` rises at the 265th rising edge as usual, and
-``exec_req_ready`` rises when that walk ends, at most 400 cycles after the 265th rising
-edge.
+ignored. A tick after that and before the readys rise is counted, and its walk runs when
+the initialization walk ends. ``quote_tready`` then rises at the 265th rising edge as
+usual, and ``exec_req_ready`` when the tick's walk ends, at most 137 cycles later (at the
+393rd rising edge for a tick up to the 256th).
 
 Ingress takes the first beat after the readys rise as a header, and the initialization walk
 clears the slots without delete records. The gateway and the book cannot tell a reset of

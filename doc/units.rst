@@ -177,8 +177,9 @@ one snapshot word over three cycles. It yields to an issue read of the same snap
 macro, and it runs only while protection is idle, draining for a tick or waiting to apply
 a configuration.
 
-A tick walk starts when the scheduler pulses ``tick_start`` and, in protection, once the
-decrement queue is empty. For each maker in turn it reads the counter and the current and
+A tick walk starts when protection is idle and sees ``tick_start``, which the scheduler holds
+until ``tick_done``, so a request raised during the initialization walk is taken when that
+walk ends. The walk itself waits for an empty decrement queue. For each maker in turn it reads the counter and the current and
 oldest snapshots, writes the current bucket's series count into its snapshot, writes the
 cumulative counters as the start of the next bucket, and subtracts the expiring bucket's
 series count from the window count. The walk takes 130 cycles and ends with
@@ -213,7 +214,7 @@ own done pulse.
      - registered: nine or more series moves wait
    * - ``tick_start``, ``tick_done``
      - in, out
-     - tick walk, both pulses
+     - tick walk, the request held until the done pulse
    * - ``cfg_valid``, ``cfg_maker``, ``cfg_enable``, ``cfg_limits``
      - in
      - configuration, held by the scheduler through ``cfg_done``
@@ -258,10 +259,11 @@ no row is in progress.
 
 After reset the sequencer runs the initialization walk, 256 rows of ``clear`` in every bank
 at once, which no pause stops. A scrub row is requested after each tick walk and starts
-ahead of any sweep row. ``scrub_pending`` holds one request until its row starts. Scrub
-requests must never be lost, because every row must be visited within 256 ticks. One
-pending bit suffices while the row starts within the 2,048 cycles before the next tick, and
-a row or a commit can block it that long only while ``book_tready`` is held low. No tick
+ahead of any sweep row. ``scrub_count`` counts requests until their rows start. Scrub
+requests must never be lost, because every row must be visited within 256 ticks. Requests
+come only after tick walks, which never run while a commit or a configuration record
+pauses the sweeps, so a row starts within a walk's time of its request and the count stays
+far below its limit of 15, which an assertion checks. No tick
 waits for a scrub row, because a tick that waited for one behind a commit's pause would
 deadlock.
 
@@ -334,15 +336,22 @@ quotes in stream order.
      - One reject record is sent and the staging buffer is released.
    * - configuration, configuration record
      - ``cfg_valid`` is held until ``cfg_done``. One kind 4 record follows, and it must
-       leave the pins before issue resumes.
+       leave the pins before issue resumes. ``sweep_pause`` is high from ``cfg_done`` until
+       egress has taken the record, so the deletes of a disabling configuration's sweep
+       follow it.
    * - tick drain, tick walk
      - ``port_close`` is high. Requests accepted up to the tick issue and the pipeline
-       empties. ``tick_start`` is then pulsed, and after ``tick_done`` the scheduler pulses
-       ``scrub_request`` and opens the port.
+       empties. ``tick_start`` is then raised and held until ``tick_done``, after which the
+       scheduler pulses ``scrub_request``. The port opens when no further tick waits.
 
-A tick that comes during a drain or a wait takes precedence, and the packet is taken up
-again afterwards. A tick during a commit, or while a configuration is applied, waits for it
-to finish. The port closes in the cycle after the tick in every case.
+Ticks are counted while they wait, in ten bits, because issue can be held for any number of
+tick intervals (by ``trip_ready`` or by a commit that waits for ``book_tready``). Each gets
+its walk in turn, with the port closed from the first tick until the last walk ends. Past
+1023 waiting ticks the count drops by 512, which keeps at least 16 walks, so every bucket
+leaves the window, and keeps the tick number modulo 512. A tick that comes during a drain
+or a wait takes precedence, and the packet is taken up again afterwards. A tick during a
+commit, or while a configuration is applied, waits for it to finish. The port closes in the
+cycle after the tick in every case.
 
 A commit starts on ``pipe_decided``. The last execution's write-back lands at the next edge,
 before any commit operation reaches a bank.
@@ -365,8 +374,8 @@ maker is enabled and not tripped and no tick waits. Its entries follow the first
 into the window, and its records form their own packet behind the first one's. At most two
 messages commit back to back.
 
-Once every entry has been sent, every record handed to egress and the first record of
-each packet has left the pins, and either a second message has been chained or none waits,
+Once every entry has been sent, every record has left the record store for egress, the
+first record of each packet has left the pins, and either a second message has been chained or none waits,
 the commit enters its tail. ``issue_hold`` falls and ``bank_busy`` marks the banks that have
 not yet returned both credits. A request to any other bank reads its slot after the
 message's writes to that bank. The last operation, picked at edge E, is written by edge
