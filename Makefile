@@ -13,8 +13,8 @@ include tools/tools.mk
 RTL := rtl/pelmo_pkg.sv $(filter-out rtl/pelmo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # level
-# The released block takes the defaults. The speed grade's make passes its own RTL copy,
-# constraints and settings file (see the section of the speed grade below).
+# Release 1.3, the frozen base, takes the defaults. The levels in use pass their own RTL copy,
+# constraints and settings file (see the sections of the repair and the speed grade below).
 SYNTH_RTL ?= $(RTL)
 CONSTRAINTS ?= constraints
 LEVEL_SETTINGS ?=
@@ -86,7 +86,7 @@ bench:
 	echo "bench $(BENCH_DESIGN): $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: bench-eco1 bench-assertion-planted
+.PHONY: bench-assertion-planted
 
 # A copy of the RTL with one assertion that every execution violates must fail its bench run
 # on that assertion, which shows that the simulator fires the RTL's assertions.
@@ -261,24 +261,15 @@ $(VIEWS_DONE): $(FINISH_DONE)
 # hand-off to chip integration
 # The manifest carries the verdict of the sign-off run named by SIGNOFF_OUT, which must have judged
 # exactly this GDS. The mode constraints place their port budgets through the sign-off's SDC helper,
-# so the functional constraints as the finish stage wrote them, with the reference pins resolved,
-# go along for a chip without that helper.
-.PHONY: handoff handoff-eco1 handoff-level views-commit port-timing small-picture
+# so both modes' constraints as the final database resolves them go along for a chip without that
+# helper (make written-sdc).
+.PHONY: handoff-level views-commit port-timing small-picture
 
 VIEW_FILES := pelmo_mmp.lef $(foreach corner,slow typical fast,pelmo_mmp_$(corner).lib)
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_FLOW ?= $(BUILD)/flow
 HANDOFF_LEVEL ?= pelmo_mmp
 SIGNOFF_OUT ?= $(BUILD)/signoff/pelmo_mmp
-
-handoff: gds views
-	$(MAKE) handoff-level
-
-ECO1_SIGNOFF_OUT ?= $(BUILD)/signoff/pelmo_mmp_eco1
-
-handoff-eco1: eco1-gds eco1-views
-	$(MAKE) handoff-level HANDOFF_LEVEL=pelmo_mmp_eco1 HANDOFF_FLOW=$(ECO1_FLOW) \
-	  HANDOFF_DIR=$(BUILD)/handoff_eco1 SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
 
 # The LEF of every level must equal the committed one of Release 1.3, since the chip places
 # the block by it.
@@ -295,7 +286,7 @@ handoff-level:
 	  $(addprefix $(HANDOFF_FLOW)/views/,$(VIEW_FILES)) doc/pin_order.rst $(HANDOFF_DIR)/
 	cp $(CONSTRAINTS)/func.sdc $(HANDOFF_DIR)/pelmo_mmp_func.sdc
 	cp $(CONSTRAINTS)/shift.sdc $(HANDOFF_DIR)/pelmo_mmp_shift.sdc
-	cp $(HANDOFF_FLOW)/pelmo_mmp.sdc $(HANDOFF_DIR)/pelmo_mmp_func_written.sdc
+	cp $(HANDOFF_FLOW)/pelmo_mmp_func_written.sdc $(HANDOFF_FLOW)/pelmo_mmp_shift_written.sdc $(HANDOFF_DIR)/
 	{ echo "level $(HANDOFF_LEVEL)"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
 	  if [ -z "$$(git status --porcelain)" ]; then echo "work tree clean"; else echo "work tree modified"; fi; \
@@ -428,21 +419,24 @@ vt-check: $(CHECK_NETLIST)
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/vt_share.py $(CHECK_NETLIST) | tee $(CHECK_DIR)/vt_share.txt
 
-# ECO 1: the patched copy and its synthesis
-# The frozen design stays as it is. eco/eco1.patch holds the RTL, model, bench and interface
-# change, applied to a copy in the build folder, which is synthesized with the frozen script
-# and settings into a folder of its own.
+# ECO 1 and the repair: the patched copies
+# The frozen RTL of Release 1.3 stays as it is. eco/eco1.patch (ECO 1) and eco/eco2.patch (the
+# repair) hold the changes of RTL, model and bench, applied one after the other to copies in the
+# build folder. The repaired copy is the RTL of both levels in use.
 ECO1_DIR := $(BUILD)/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_INPUTS := $(RTL) $(sort $(wildcard rtl/macros/*.sv)) tb/pelmo_model.sv tb/pelmo_mmp_tb.sv \
-  $(sort $(wildcard tests/cases/*.svh)) doc/interface.rst
-ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL))
+  $(sort $(wildcard tests/cases/*.svh))
 ECO1_SRC_KEY := $(call key,$(ECO1_INPUTS) eco/eco1.patch,)
 ECO1_SRC_DONE := $(ECO1_SRC)/done.$(ECO1_SRC_KEY)
-ECO1_SYNTH_KEY := $(call key,constraints/func.sdc tools/synth.tcl,$(ECO1_SRC_KEY) $(NUM_BANKS) $(SYNTH))
-ECO1_SYNTH_DONE := $(ECO1_DIR)/synth/done.$(ECO1_SYNTH_KEY)
 
-.PHONY: eco1-source eco1-synth eco1-bench-frozen
+ECO2_DIR := $(BUILD)/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL))
+ECO2_SRC_KEY := $(call key,eco/eco2.patch,$(ECO1_SRC_KEY))
+ECO2_SRC_DONE := $(ECO2_SRC)/done.$(ECO2_SRC_KEY)
+
+.PHONY: eco1-source eco2-source eco2-bench-before bench-eco2 views-commit-eco2 handoff-eco2
 
 eco1-source: $(ECO1_SRC_DONE)
 
@@ -453,98 +447,60 @@ $(ECO1_SRC_DONE):
 	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --quiet < eco/eco1.patch
 	touch $@
 
-# The patched testbench must fail on the frozen RTL, where a tripped maker gets status 1.
-ECO1_FROZEN_BENCH := $(ECO1_DIR)/bench_frozen
+eco2-source: $(ECO2_SRC_DONE)
 
-eco1-bench-frozen: $(ECO1_SRC_DONE)
-	mkdir -p $(ECO1_FROZEN_BENCH)
-	printf '%s\n' $(RTL) $(sort $(wildcard rtl/macros/*.sv)) $(ECO1_SRC)/tb/pelmo_model.sv \
-	  $(ECO1_SRC)/tb/pelmo_mmp_tb.sv > $(ECO1_FROZEN_BENCH)/files.f
-	$(SIM) -f $(ECO1_FROZEN_BENCH)/files.f -I$(ECO1_SRC)/tests/cases +test=validation +period_ns=0.941 \
-	  > $(ECO1_FROZEN_BENCH)/validation.log 2>&1 || true
-	! grep -q '^BENCH PASS' $(ECO1_FROZEN_BENCH)/validation.log
-	grep -m 1 'BENCH FAIL.*expected tag [0-9]* status 5' $(ECO1_FROZEN_BENCH)/validation.log
-
-# the patched testbench on the patched RTL, in the project's simulator
-bench-eco1: $(ECO1_SRC_DONE)
-	$(MAKE) bench BENCH_DESIGN=eco/pelmo_mmp_eco1.json BENCH_DIR=$(BUILD)/bench_eco1
-
-eco1-synth: $(ECO1_SYNTH_DONE)
-
-$(ECO1_SYNTH_DONE): $(ECO1_SRC_DONE)
-	rm -rf $(ECO1_DIR)/synth
-	mkdir -p $(ECO1_DIR)/synth
-	printf '%s\n' $(ECO1_RTL) > $(ECO1_DIR)/synth/rtl.f
-	$(SYNTH) $(ECO1_DIR)/synth $(NUM_BANKS) $(THREADS) $(ECO1_DIR)/synth/rtl.f constraints/func.sdc \
-	  > $(ECO1_DIR)/synth/synth.log 2>&1 || { tail -n 20 $(ECO1_DIR)/synth/synth.log; exit 1; }
-	$(call synth_summary,$(ECO1_DIR)/synth/synth.log)
+$(ECO2_SRC_DONE): $(ECO1_SRC_DONE)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/tests $(ECO2_SRC)/
+	patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --quiet < eco/eco2.patch
 	touch $@
 
-# ECO 1: the scripted change on the routed database of the frozen design
-ECO1_FLOW := $(ECO1_DIR)/flow
-ECO1_KEY := $(call key,flow/settings.tcl flow/corners.tcl flow/fences.tcl flow/eco1.tcl tools/layout_options.tcl,$(FINISH_KEY))
-ECO1_DONE := $(ECO1_FLOW)/eco1.done.$(ECO1_KEY)
-ECO1_GDS := $(ECO1_FLOW)/pelmo_mmp.gds
-ECO1_VIEWS_DONE := $(ECO1_FLOW)/views/done.$(call key,flow/views.tcl constraints/func.sdc,$(ECO1_KEY))
+# Each run of the repair's cases in the level's design description must fail on the RTL of
+# ECO 1 with the message of its fault. A run that passes there, or ends without that message,
+# fails the target.
+ECO2_BEFORE := $(ECO2_DIR)/bench_before
+REPAIR_TESTS := tick_queue commit_order config_order reset_tick
 
-.PHONY: eco1 eco1-gds eco1-views
+eco2-bench-before: BENCH_DESIGN = eco/pelmo_mmp_eco2.json
+eco2-bench-before: $(ECO2_SRC_DONE)
+	mkdir -p $(ECO2_BEFORE)
+	printf '%s\n' $(addprefix $(ECO1_SRC)/,$(RTL)) $(sort $(wildcard rtl/macros/*.sv)) \
+	  $(ECO2_SRC)/tb/pelmo_model.sv $(ECO2_SRC)/tb/pelmo_mmp_tb.sv > $(ECO2_BEFORE)/files.f
+	$(call bench_list,d["bench"]["plusargs"]) | grep -E '\+test=($(subst $(eval) ,|,$(REPAIR_TESTS)))( |$$)' \
+	  > $(ECO2_BEFORE)/runs.txt
+	[ "$$(wc -l < $(ECO2_BEFORE)/runs.txt)" -ge $(words $(REPAIR_TESTS)) ]
+	failed=0; \
+	while read -r args; do \
+	  log=$(ECO2_BEFORE)/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_' | sed 's/^_*//').log; \
+	  case "$$args" in \
+	    *"+test=tick_queue"*) message='status 0 trip 1';; \
+	    *"+test=commit_order"*) message='seen tag [0-9]* status 2|committed after maker';; \
+	    *"+test=config_order"*) message='unexpected delete of slot';; \
+	    *"+test=reset_tick"*) message='exec_req_ready still low';; \
+	  esac; \
+	  $(SIM) -f $(ECO2_BEFORE)/files.f -I$(ECO2_SRC)/tests/cases $$args +period_ns=0.941 > $$log 2>&1 || true; \
+	  if grep -q '^BENCH PASS' $$log || ! grep -E -q "BENCH FAIL.*($$message)" $$log; then \
+	    echo "FAIL $$args did not fail on ECO 1 with '$$message' ($$log)"; failed=$$((failed + 1)); \
+	  else \
+	    echo "fails on ECO 1 as expected, $$args: $$(grep -m 1 'BENCH FAIL' $$log | cut -c 1-160)"; \
+	  fi; \
+	done < $(ECO2_BEFORE)/runs.txt; \
+	[ $$failed -eq 0 ]
 
-eco1: $(ECO1_DONE)
+# the repaired bench on the repaired RTL, in the project's simulator
+bench-eco2: $(ECO2_SRC_DONE)
+	$(MAKE) bench BENCH_DESIGN=eco/pelmo_mmp_eco2.json BENCH_DIR=$(BUILD)/bench_eco2
 
-$(ECO1_DONE): $(FINISH_DONE)
-	rm -rf $(ECO1_FLOW)
-	mkdir -p $(ECO1_FLOW)
-	$(FLOW_ENV) PELMO_FLOW_DIR=$(ECO1_FLOW) PELMO_FROZEN_DIR=$(BUILD)/flow \
-	  $(PNR) -log $(ECO1_FLOW)/eco1.log flow/eco1.tcl > $(ECO1_FLOW)/eco1.out 2>&1 \
-	  || { tail -n 20 $(ECO1_FLOW)/eco1.out; exit 1; }
-	grep -E '^(status register|selected trip|placed|filler removed|wires torn up|antenna violations|block|.*slack \()' \
-	  $(ECO1_FLOW)/eco1.out
-	touch $@
-
-eco1-gds: $(ECO1_GDS)
-
-$(ECO1_GDS): $(ECO1_DONE)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform_dir)/KLayout/asap7.lyt \
-	  --output $(ECO1_FLOW)/klayout.lyt --lef-files $(layout_lefs) --reference-dir $(ECO1_FLOW)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pelmo_mmp \
-	  -rd in_def=$$(realpath $(ECO1_FLOW)/final.def) -rd in_files="$(cell_layouts)" -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$$(realpath $(ECO1_FLOW)/klayout.lyt) -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO1_FLOW)/gds.out 2>&1 || { tail -n 20 $(ECO1_FLOW)/gds.out; exit 1; }
-	! grep -i 'warn\|error' $(ECO1_FLOW)/gds.out | grep -v 'DEF UNITS does not match\|Matches GDS_ALLOW_EMPTY'
-
-# The views are those of the frozen flow's script, with a first line that names this level.
-eco1-views: $(ECO1_VIEWS_DONE)
-
-$(ECO1_VIEWS_DONE): $(ECO1_DONE)
-	rm -rf $(ECO1_FLOW)/views
-	for corner in slow typical fast; do \
-	  PELMO_CORNER=$$corner $(FLOW_ENV) PELMO_FLOW_DIR=$(ECO1_FLOW) $(PNR) -log $(ECO1_FLOW)/views_$$corner.log \
-	    flow/views.tcl > $(ECO1_FLOW)/views_$$corner.out 2>&1 || { tail -n 20 $(ECO1_FLOW)/views_$$corner.out; exit 1; }; \
-	done
-	sed -i '1s|.*|/* Generated by make eco1-views from the routed database of ECO 1. Do not edit. */|' \
-	  $(ECO1_FLOW)/views/pelmo_mmp_*.lib
-	touch $@
-
-# equivalence of each level's final netlist with its RTL, scan_en held at 0
-# The frozen final netlist against the patched RTL must not prove equal.
+# equivalence of a level's final netlist with its RTL, scan_en held at 0
 EQ_FINAL_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence_final
 
-.PHONY: equivalence-final equivalence-final-eco1 equivalence-mismatch equivalence-planted
+.PHONY: equivalence-final equivalence-planted
 
 equivalence-final: $(FINISH_DONE)
 	$(call prove_equal,$(BUILD)/flow/pelmo_mmp.v,$(SYNTH_RTL),$(BUILD)/synth/stages,$(EQ_FINAL_DIR)/pelmo_mmp) \
 	  || { tail -n 5 $(EQ_FINAL_DIR)/pelmo_mmp/equivalence.out; exit 1; }
 	tail -n 1 $(EQ_FINAL_DIR)/pelmo_mmp/equivalence.out
-
-equivalence-final-eco1: $(ECO1_DONE) $(ECO1_SYNTH_DONE)
-	$(call prove_equal,$(ECO1_FLOW)/pelmo_mmp.v,$(ECO1_RTL),$(ECO1_DIR)/synth/stages,$(EQ_FINAL_DIR)/pelmo_mmp_eco1) \
-	  || { tail -n 5 $(EQ_FINAL_DIR)/pelmo_mmp_eco1/equivalence.out; exit 1; }
-	tail -n 1 $(EQ_FINAL_DIR)/pelmo_mmp_eco1/equivalence.out
-
-# The two designs differ only once a maker has tripped, hundreds of cycles after reset, so the
-# proof of this pair is expected to end without an answer at its time budget.
-equivalence-mismatch: $(FINISH_DONE) $(ECO1_SYNTH_DONE)
-	$(call prove_unequal,$(BUILD)/flow/pelmo_mmp.v,$(ECO1_RTL),$(ECO1_DIR)/synth/stages,$(EQ_FINAL_DIR)/mismatch)
 
 # A copy of the final netlist with two inputs of the exec_req_ready register's data gate swapped
 # must prove unequal, with a counterexample, which shows that the proof can find a difference.
@@ -553,44 +509,71 @@ PLANTED_PORT ?= exec_req_ready
 equivalence-planted: $(FINISH_DONE)
 	mkdir -p $(EQ_FINAL_DIR)
 	python3 scripts/plant_difference.py $(BUILD)/flow/pelmo_mmp.v $(PLANTED_PORT) $(EQ_FINAL_DIR)/planted.v
-	$(call prove_different,$(EQ_FINAL_DIR)/planted.v,$(RTL),$(BUILD)/synth/stages,$(EQ_FINAL_DIR)/planted)
+	$(call prove_different,$(EQ_FINAL_DIR)/planted.v,$(SYNTH_RTL),$(BUILD)/synth/stages,$(EQ_FINAL_DIR)/planted)
+
+# both modes' constraints as the final database resolves them, for a chip without the sign-off
+# command's SDC helper
+WRITTEN_SDC_DONE := $(BUILD)/flow/written_sdc.done.$(call key,flow/written_sdc.tcl $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc,$(FINISH_KEY))
+
+written-sdc: $(WRITTEN_SDC_DONE)
+
+$(WRITTEN_SDC_DONE): $(FINISH_DONE)
+	rm -f $(BUILD)/flow/written_sdc.done.*
+	for mode in func shift; do \
+	  $(FLOW_ENV) PELMO_SDC=$(CONSTRAINTS)/$$mode.sdc PELMO_WRITTEN_SDC=$(BUILD)/flow/pelmo_mmp_$${mode}_written.sdc \
+	    $(PNR) -log $(BUILD)/flow/written_sdc_$$mode.log flow/written_sdc.tcl > $(BUILD)/flow/written_sdc_$$mode.out 2>&1 \
+	    || { tail -n 20 $(BUILD)/flow/written_sdc_$$mode.out; exit 1; }; \
+	done
+	touch $@
+
+# the repair at 941 ps
+# The repaired copy is laid out again at 941 ps through the stages above, in a build folder of
+# its own, with the outline of Release 1.3 taken as given (flow/pelmo_mmp_eco2.tcl). Any stage
+# target of the block runs for it with the suffix -eco2 (make place-eco2, make gds-eco2).
+ECO2_CONFIG := signoff/pelmo_mmp_eco2.toml
+ECO2_MAKE = $(MAKE) BUILD=$(ECO2_DIR) SYNTH_RTL="$(ECO2_RTL)" LEVEL_SETTINGS=flow/pelmo_mmp_eco2.tcl \
+  BANK_DOC=doc/bank_paths_eco2.rst SIGNOFF_CONFIG=$(ECO2_CONFIG) UTILIZATION_FAULT=tests/cases/utilization_grown.tcl
+
+%-eco2: $(ECO2_SRC_DONE)
+	$(ECO2_MAKE) $*
+
+# The chip places the block by the committed LEF of Release 1.3, so only the Liberty views of a
+# level in use are committed, in a folder of its own.
+views-commit-eco2: views-eco2
+	mkdir -p views/pelmo_mmp_eco2
+	cp $(addprefix $(ECO2_DIR)/flow/views/,$(filter %.lib,$(VIEW_FILES))) views/pelmo_mmp_eco2/
+
+handoff-eco2: gds-eco2 views-eco2 written-sdc-eco2
+	$(ECO2_MAKE) handoff-level HANDOFF_LEVEL=pelmo_mmp_eco2 HANDOFF_DIR=$(BUILD)/handoff_eco2 \
+	  SIGNOFF_OUT=$(BUILD)/signoff/pelmo_mmp_eco2
 
 # the 1.15 GHz speed grade
-# The speed grade is the ECO level's patched copy implemented again at 870 ps, through the
-# stages above in a build folder of its own. Its constraints stand in constraints/pelmo_mmp_1150
-# and its differences from the released stages in flow/pelmo_mmp_1150.tcl, so that the
-# released levels build exactly as before. Any stage target of the block runs for the speed
-# grade with the suffix -1150 (make place-1150, make gds-1150).
+# The speed grade is the repaired copy implemented again at 870 ps, through the stages above in
+# a build folder of its own. Its constraints stand in constraints/pelmo_mmp_1150 and its
+# differences from the released stages in flow/pelmo_mmp_1150.tcl. Any stage target of the
+# block runs for the speed grade with the suffix -1150 (make place-1150, make gds-1150).
 SPEED_BUILD := $(BUILD)/1150
 SPEED_CONFIG := signoff/pelmo_mmp_1150.toml
-SPEED_MAKE = $(MAKE) BUILD=$(SPEED_BUILD) SYNTH_RTL="$(ECO1_RTL)" CONSTRAINTS=constraints/pelmo_mmp_1150 \
+SPEED_MAKE = $(MAKE) BUILD=$(SPEED_BUILD) SYNTH_RTL="$(ECO2_RTL)" CONSTRAINTS=constraints/pelmo_mmp_1150 \
   LEVEL_SETTINGS=flow/pelmo_mmp_1150.tcl BANK_DOC=doc/bank_paths_1150.rst SIGNOFF_CONFIG=$(SPEED_CONFIG) \
   UTILIZATION_FAULT=tests/cases/utilization_grown.tcl
 
-.PHONY: bench-1150 views-commit-1150 handoff-1150 released-defs
+.PHONY: bench-1150 views-commit-1150 handoff-1150 written-sdc
 
-%-1150: $(ECO1_SRC_DONE)
+%-1150: $(ECO2_SRC_DONE)
 	$(SPEED_MAKE) $*
 
-# the locked bench of the ECO level at the speed grade's period, in the project's simulator
-bench-1150: $(ECO1_SRC_DONE)
+# the repaired bench at the speed grade's period, in the project's simulator
+bench-1150: $(ECO2_SRC_DONE)
 	$(MAKE) bench BENCH_DESIGN=designs/pelmo_mmp_1150.json BENCH_DIR=$(BUILD)/bench_1150 BENCH_PERIOD=0.870
 
-# The chip places the speed grade by the committed LEF of Release 1.3, so only its Liberty
-# views are committed, in a folder of their own.
 views-commit-1150: views-1150
 	mkdir -p views/pelmo_mmp_1150
 	cp $(addprefix $(SPEED_BUILD)/flow/views/,$(filter %.lib,$(VIEW_FILES))) views/pelmo_mmp_1150/
 
-handoff-1150: gds-1150 views-1150
+handoff-1150: gds-1150 views-1150 written-sdc-1150
 	$(SPEED_MAKE) handoff-level HANDOFF_LEVEL=pelmo_mmp_1150 HANDOFF_DIR=$(BUILD)/handoff_1150 \
 	  SIGNOFF_OUT=$(BUILD)/signoff/pelmo_mmp_1150
-
-# Release 1.4's final DEFs, which the released levels must rebuild byte for byte. A list with
-# one digest changed must fail the same comparison.
-released-defs: $(FINISH_DONE) $(ECO1_DONE)
-	sed 's| build/| $(BUILD)/|' signoff/release14_defs.md5 | md5sum -c -
-	! sed 's| build/| $(BUILD)/|; 1s/^./0/' signoff/release14_defs.md5 | md5sum -c - > /dev/null 2>&1
 
 # mutant proofs
 # Each patch in tests/mutants/ writes one surviving mutant of the testbench into a copy of
@@ -657,54 +640,46 @@ tools:
 	done
 
 # continuous integration
-ECO1_CONFIG := signoff/pelmo_mmp_eco1.toml
-
+# The levels in use share the repaired RTL, so its mutants and coverage run once, at 941 ps.
 ci: tools
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
-	$(MAKE) eco1-synth eco1-bench-frozen
-	$(MAKE) bench bench-eco1 bench-assertion-planted
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage
-	signoff run $(ECO1_CONFIG) --early $(ECO1_DIR)/synth/pelmo_mmp.v
-	$(MAKE) place
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	signoff run $(SPEED_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci/pelmo_mmp_1150
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,mutants,coverage
+	$(MAKE) eco2-bench-before
+	$(MAKE) bench-eco2 bench-assertion-planted
+	$(MAKE) place-eco2
+	$(MAKE) equivalence-eco2
+	$(MAKE) early-eco2
+	$(MAKE) check-floorplan-eco2
+	signoff run $(SPEED_CONFIG) --only design,bench --out $(BUILD)/signoff_ci/pelmo_mmp_1150
 	$(MAKE) place-1150 early-1150 check-floorplan-1150
 
 # The levels are judged one after the other, since the sign-off command's own process holds
 # about 17 GB on this block, each job up to about 2 GB more, and two levels side by side ran
 # out of a 47 GB machine. Each run's time and peak memory go to build/signoff_NAME.mem. Then
-# each final netlist gets the project's own checks and its equivalence proof, and the released
-# levels' final DEFs are compared with those of Release 1.4. SIGNOFF_FLAGS=--release judges
-# every level at the release bars. Every step runs, and the target fails at the end if any
-# failed.
+# each final netlist gets the project's own checks and its equivalence proof, and each level's
+# bench runs in the project's simulator. SIGNOFF_FLAGS=--release judges every level at the
+# release bars. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 MEM_PEAK := python3 scripts/mem_peak.py
-LEVELS := pelmo_mmp pelmo_mmp_eco1 pelmo_mmp_1150
+LEVELS := pelmo_mmp_eco2 pelmo_mmp_1150
 
-signoff: gds views eco1-gds eco1-views eco1-synth gds-1150 views-1150
+signoff: gds-eco2 views-eco2 gds-1150 views-1150
 	failed=""; \
-	for config in $(SIGNOFF_CONFIG) $(ECO1_CONFIG) $(SPEED_CONFIG); do \
+	for config in $(ECO2_CONFIG) $(SPEED_CONFIG); do \
 	  level=$$(basename $$config .toml); \
 	  $(MEM_PEAK) $(BUILD)/signoff_$$level.mem -- signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    > $(BUILD)/signoff_$$level.out 2>&1 || failed="$$failed signoff:$$level"; \
 	  cat $(BUILD)/signoff_$$level.out; \
 	done; \
-	$(MAKE) own-checks CHECK_NETLIST=$(BUILD)/flow/pelmo_mmp.v PIN_ORDER_DEF=$(BUILD)/flow/final.def \
-	  || failed="$$failed own-checks:pelmo_mmp"; \
-	$(MAKE) own-checks CHECK_DIR=$(ECO1_DIR)/checks CHECK_NETLIST=$(ECO1_FLOW)/pelmo_mmp.v \
-	  PIN_ORDER_DEF=$(ECO1_FLOW)/final.def RESET_RTL="$(ECO1_RTL)" || failed="$$failed own-checks:pelmo_mmp_eco1"; \
+	$(MAKE) own-checks-eco2 CHECK_NETLIST=$(ECO2_DIR)/flow/pelmo_mmp.v PIN_ORDER_DEF=$(ECO2_DIR)/flow/final.def \
+	  || failed="$$failed own-checks:pelmo_mmp_eco2"; \
 	$(MAKE) own-checks-1150 CHECK_NETLIST=$(SPEED_BUILD)/flow/pelmo_mmp.v PIN_ORDER_DEF=$(SPEED_BUILD)/flow/final.def \
 	  || failed="$$failed own-checks:pelmo_mmp_1150"; \
-	$(MAKE) equivalence-final || failed="$$failed equivalence:pelmo_mmp"; \
-	$(MAKE) equivalence-final-eco1 || failed="$$failed equivalence:pelmo_mmp_eco1"; \
+	$(MAKE) equivalence-final-eco2 || failed="$$failed equivalence:pelmo_mmp_eco2"; \
 	$(MAKE) equivalence-final-1150 || failed="$$failed equivalence:pelmo_mmp_1150"; \
-	$(MAKE) equivalence-mismatch || failed="$$failed equivalence:mismatch"; \
-	$(MAKE) equivalence-planted || failed="$$failed equivalence:planted"; \
-	$(MAKE) released-defs || failed="$$failed released-defs"; \
-	$(MAKE) bench bench-eco1 bench-1150 || failed="$$failed bench:simulator"; \
+	$(MAKE) equivalence-planted-eco2 || failed="$$failed equivalence:planted"; \
+	$(MAKE) eco2-bench-before || failed="$$failed bench:before"; \
+	$(MAKE) bench-eco2 bench-1150 || failed="$$failed bench:simulator"; \
 	echo "sign-off runs, time and peak memory:"; \
 	for level in $(LEVELS); do echo "$$level $$(cat $(BUILD)/signoff_$$level.mem || echo no figure)"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \

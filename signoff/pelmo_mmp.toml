@@ -34,7 +34,7 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 7.4
 
-# window tick, registered at its pin
+# window tick, which reaches the port-close logic and the scheduler in its own cycle
 [[timing.port]]
 name = ["tick"]
 input_ns = [0.0, 0.470]
@@ -107,11 +107,8 @@ module = "commit_scheduler"
 text = ["default: begin"]
 reason = "the mode register takes only the ten named codes from reset, so the recovery arm is never entered"
 
-[[coverage.exclude]]
-module = "protection"
-text = ["default: begin"]
-reason = "the state register takes only its named codes from reset, so the recovery arm is never entered"
-
+# No exclusion in protection: its state register's recovery arm reads exactly as the decrement
+# machine's write arm, so a text would leave out both, and it stays the one uncovered line.
 [[coverage.exclude]]
 module = "quote_ingress"
 text = ["end else if (slot_seen || even_slot_bad || odd_slot_bad) begin"]

@@ -35,7 +35,8 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 7.4
 
-# window tick, registered at its pin, with the share of the period that it takes at 941 ps
+# window tick, which reaches the port-close logic and the scheduler in its own cycle, with the
+# share of the period that it takes at 941 ps
 [[timing.port]]
 name = ["tick"]
 input_ns = [0.0, 0.435]
@@ -110,8 +111,13 @@ reason = "the mode register takes only the ten named codes from reset, so the re
 
 [[coverage.exclude]]
 module = "protection"
-text = ["default: begin"]
+text = ["default: state <= STATE_IDLE;"]
 reason = "the state register takes only its named codes from reset, so the recovery arm is never entered"
+
+[[coverage.exclude]]
+module = "protection"
+text = ["default: decrement_state <= DECREMENT_IDLE;"]
+reason = "the decrement state takes only its three named codes from reset, so the recovery arm is never entered"
 
 [[coverage.exclude]]
 module = "quote_ingress"
