@@ -14,3 +14,8 @@ set hold_held_registers {u_quote_ingress.beat_data*}
 # The slew repair on extracted wires buffers the return multiplexer's select with small
 # buffers that cost the select path about 40 ps, so setup is repaired again before hold.
 set extracted_setup_margin 5
+
+# scan
+# The gated write-image branch came out 46 ps after the mean at the slow corner, over the
+# port-register bound of 43.5 ps, where chains ended on its flops.
+set scan_ends_ungated 1

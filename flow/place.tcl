@@ -298,6 +298,25 @@ if {$flop_count < $scan_chains} {
   error "only $flop_count scan flops for $scan_chains chains"
 }
 
+# A chain's two ends are port registers, held within 5% of the period of the mean clock arrival.
+# A level may take them from flops that no clock gate drives, nearest the south edge, since a
+# gated branch's extracted delay can stray from the tree's mean by more than that.
+proc ungated_flop {entries} {
+  foreach entry $entries {
+    set clock_net [[[lindex $entry 0] findITerm CLK] getNet]
+    set gated 0
+    foreach term [$clock_net getITerms] {
+      if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {!$gated} {
+      return [lindex $entry 0]
+    }
+  }
+  return [lindex $entries 0 0]
+}
+
 set chain_report [open $build_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chains}]
@@ -306,6 +325,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set half [expr {[llength $strip] / 2}]
   set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
   set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+  if {$scan_ends_ungated} {
+    set up [concat [lsearch -all -inline -exact -index 0 $up [ungated_flop $up]] \
+      [lsearch -all -inline -not -exact -index 0 $up [ungated_flop $up]]]
+    set tail [ungated_flop [lreverse $down]]
+    set down [concat [lsearch -all -inline -not -exact -index 0 $down $tail] \
+      [lsearch -all -inline -exact -index 0 $down $tail]]
+  }
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]

@@ -114,6 +114,8 @@ set scan_flop_map {
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 set sync_patterns {*rst*sync* *reset_sync*sync_first* *reset_sync*sync_second*}
+# Chain ends taken from flops that no clock gate drives (see the placement script).
+set scan_ends_ungated 0
 
 # routing
 set signal_layers M2-M7

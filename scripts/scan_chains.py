@@ -12,7 +12,7 @@ STORAGE = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 
 
 def main(netlist_path, header_path, report_path):
