@@ -456,36 +456,33 @@ $(ECO2_SRC_DONE): $(ECO1_SRC_DONE)
 	patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --quiet < eco/eco2.patch
 	touch $@
 
-# Each run of the repair's cases in the level's design description must fail on the RTL of
-# ECO 1 with the message of its fault. A run that passes there, or ends without that message,
-# fails the target.
+# Each of the repair's cases must fail on the RTL of ECO 1 with the message of its fault. A run
+# that passes there, or ends without that message, fails the target. On the repaired RTL the
+# cases run within the ordering, window and reset runs of the level's design description.
 ECO2_BEFORE := $(ECO2_DIR)/bench_before
 REPAIR_TESTS := tick_queue commit_order config_order reset_tick
 
-eco2-bench-before: BENCH_DESIGN = eco/pelmo_mmp_eco2.json
 eco2-bench-before: $(ECO2_SRC_DONE)
 	mkdir -p $(ECO2_BEFORE)
 	printf '%s\n' $(addprefix $(ECO1_SRC)/,$(RTL)) $(sort $(wildcard rtl/macros/*.sv)) \
 	  $(ECO2_SRC)/tb/pelmo_model.sv $(ECO2_SRC)/tb/pelmo_mmp_tb.sv > $(ECO2_BEFORE)/files.f
-	$(call bench_list,d["bench"]["plusargs"]) | grep -E '\+test=($(subst $(eval) ,|,$(REPAIR_TESTS)))( |$$)' \
-	  > $(ECO2_BEFORE)/runs.txt
-	[ "$$(wc -l < $(ECO2_BEFORE)/runs.txt)" -ge $(words $(REPAIR_TESTS)) ]
 	failed=0; \
-	while read -r args; do \
-	  log=$(ECO2_BEFORE)/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_' | sed 's/^_*//').log; \
-	  case "$$args" in \
-	    *"+test=tick_queue"*) message='status 0 trip 1';; \
-	    *"+test=commit_order"*) message='seen tag [0-9]* status 2|committed after maker';; \
-	    *"+test=config_order"*) message='unexpected delete of slot';; \
-	    *"+test=reset_tick"*) message='exec_req_ready still low';; \
+	for test in $(REPAIR_TESTS); do \
+	  log=$(ECO2_BEFORE)/$$test.log; \
+	  case $$test in \
+	    tick_queue) message='status 0 trip 1';; \
+	    commit_order) message='seen tag [0-9]* status 2|committed after maker';; \
+	    config_order) message='unexpected delete of slot';; \
+	    reset_tick) message='exec_req_ready still low';; \
 	  esac; \
-	  $(SIM) -f $(ECO2_BEFORE)/files.f -I$(ECO2_SRC)/tests/cases $$args +period_ns=0.941 > $$log 2>&1 || true; \
+	  $(SIM) -f $(ECO2_BEFORE)/files.f -I$(ECO2_SRC)/tests/cases +test=$$test +cycles=1000000 +period_ns=0.941 \
+	    > $$log 2>&1 || true; \
 	  if grep -q '^BENCH PASS' $$log || ! grep -E -q "BENCH FAIL.*($$message)" $$log; then \
-	    echo "FAIL $$args did not fail on ECO 1 with '$$message' ($$log)"; failed=$$((failed + 1)); \
+	    echo "FAIL $$test did not fail on ECO 1 with '$$message' ($$log)"; failed=$$((failed + 1)); \
 	  else \
-	    echo "fails on ECO 1 as expected, $$args: $$(grep -m 1 'BENCH FAIL' $$log | cut -c 1-160)"; \
+	    echo "fails on ECO 1 as expected, $$test: $$(grep -m 1 'BENCH FAIL' $$log | cut -c 1-150)"; \
 	  fi; \
-	done < $(ECO2_BEFORE)/runs.txt; \
+	done; \
 	[ $$failed -eq 0 ]
 
 # the repaired bench on the repaired RTL, in the project's simulator
@@ -523,6 +520,7 @@ $(WRITTEN_SDC_DONE): $(FINISH_DONE)
 	  $(FLOW_ENV) PELMO_SDC=$(CONSTRAINTS)/$$mode.sdc PELMO_WRITTEN_SDC=$(BUILD)/flow/pelmo_mmp_$${mode}_written.sdc \
 	    $(PNR) -log $(BUILD)/flow/written_sdc_$$mode.log flow/written_sdc.tcl > $(BUILD)/flow/written_sdc_$$mode.out 2>&1 \
 	    || { tail -n 20 $(BUILD)/flow/written_sdc_$$mode.out; exit 1; }; \
+	  grep '^reference register' $(BUILD)/flow/written_sdc_$$mode.out | sed "s/^/$$mode: /"; \
 	done
 	touch $@
 

@@ -50,26 +50,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=ordering +cycles=150000",
+      "+test=ordering +cycles=1000000",
       "+test=validation",
       "+test=sweep +cycles=100000",
-      "+test=window +cycles=1400000",
-      "+test=reset",
-      "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=window +cycles=1600000",
+      "+test=reset +cycles=200000",
+      "+test=reset +cycles=200000 +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=mix +seed=1 +cycles=100000",
       "+test=mix +seed=2 +cycles=100000",
       "+test=slots +cycles=120000",
-      "+test=hot_bank",
-      "+test=tick_queue +cycles=150000",
-      "+test=tick_queue +part=book",
-      "+test=tick_queue +part=four",
-      "+test=commit_order",
-      "+test=commit_order +part=paced",
-      "+test=commit_order +part=trip",
-      "+test=commit_order +part=deletes",
-      "+test=config_order +cycles=800000",
-      "+test=config_order +part=walk +cycles=800000",
-      "+test=reset_tick +cycles=100000"
+      "+test=hot_bank"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,7 +1,7 @@
 diff --git a/rtl/commit_scheduler.sv b/rtl/commit_scheduler.sv
 --- a/rtl/commit_scheduler.sv
 +++ b/rtl/commit_scheduler.sv
-@@ -153,6 +153,17 @@
+@@ -153,6 +153,16 @@
    logic tick_pending;
    logic tail;
  
@@ -14,12 +14,11 @@ diff --git a/rtl/commit_scheduler.sv b/rtl/commit_scheduler.sv
 +  logic tick_begin;
 +
 +  assign tick_pending = ticks_waiting != '0;
-+  assign tick_begin = mode == MODE_TICK_DRAIN && port_empty && pipe_empty && settled;
 +
    assign chain_take = sending && !tail && !chained_loaded && !tick_pending && message_valid
                     && !message.is_config && maker_enabled[message.maker]
                     && !maker_tripped[message.maker];
-@@ -643,15 +654,16 @@
+@@ -643,15 +653,16 @@
                          && occupied == '0 && picked == '0 && record_count == '0
                          && credits_home && packets_pending == '0;
  
@@ -39,6 +38,14 @@ diff --git a/rtl/commit_scheduler.sv b/rtl/commit_scheduler.sv
  
    for (genvar bank = 0; bank < 16; bank++) begin : g_busy
      assign bank_busy[bank] = tail && !credit_two[bank] && bank < NUM_BANKS;
+@@ -700,6 +711,7 @@
+   // an enabling waits at the head while a sweep covers its maker, and executions go on
+   assign enable_waits = enabling && sweep_covered[current.maker];
+ 
++  assign tick_begin = mode == MODE_TICK_DRAIN && port_empty && pipe_empty && settled;
+   assign issue_hold = hold;
+   assign port_close = tick || tick_close || mode == MODE_DRAIN;
+   assign cfg_maker = current.maker;
 @@ -714,7 +726,7 @@
        tail <= 1'b0;
        hold <= 1'b0;
@@ -291,7 +298,24 @@ diff --git a/tb/pelmo_mmp_tb.sv b/tb/pelmo_mmp_tb.sv
    task automatic wait_cycles(int count);
      repeat (count) @(stepped);
    endtask
-@@ -620,6 +649,10 @@
+@@ -610,6 +639,16 @@
+     rst_n = 1;
+   endtask
+ 
++  // A later case in the same run starts from a reset, with the ready knobs as at the start.
++  task automatic next_case();
++    wait_idle();
++    apply_reset(8, 0.5);
++    book_ready_percent = 100;
++    book_ready_period = 0;
++    trip_ready_percent = 100;
++    wait_ready();
++  endtask
++
+   `include "workload.svh"
+   `include "latency.svh"
+   `include "ordering.svh"
+@@ -620,6 +659,10 @@
    `include "mix.svh"
    `include "slots.svh"
    `include "hot_bank.svh"
@@ -302,7 +326,7 @@ diff --git a/tb/pelmo_mmp_tb.sv b/tb/pelmo_mmp_tb.sv
  
    initial begin
      int limit_cycles;
-@@ -643,6 +676,7 @@
+@@ -643,6 +686,7 @@
      quote_gap_percent = 0;
      request_gap_percent = 0;
      book_ready_percent = 100;
@@ -310,7 +334,7 @@ diff --git a/tb/pelmo_mmp_tb.sv b/tb/pelmo_mmp_tb.sv
      trip_ready_percent = 100;
      tick_pending = 0;
      last_tick_cycle = -TICK_SPACING;
-@@ -657,6 +691,7 @@
+@@ -657,6 +701,7 @@
      reset_first_edge = 1;
      release_edges = 0;
      ready_rise_cycle = 0;
@@ -318,7 +342,33 @@ diff --git a/tb/pelmo_mmp_tb.sv b/tb/pelmo_mmp_tb.sv
      next_id = 1;
      next_tag = 0;
      max_latency = 0;
-@@ -702,6 +737,10 @@
+@@ -693,15 +738,33 @@
+     case (test_name)
+       "workload": run_workload();
+       "latency": run_latency();
+-      "ordering": run_ordering();
++      "ordering": begin
++        run_commit_order();
++        next_case();
++        run_config_order();
++        next_case();
++        run_ordering();
++      end
+       "validation": run_validation();
+       "slot_range": run_slot_range();
+       "sweep": run_sweep();
+-      "window": run_window();
+-      "reset": run_reset();
++      "window": begin
++        run_tick_queue();
++        next_case();
++        run_window();
++      end
++      "reset": begin
++        run_reset_tick();
++        next_case();
++        run_reset();
++      end
        "mix": run_mix();
        "slots": run_slots();
        "hot_bank": run_hot_bank();

@@ -24,6 +24,8 @@ task automatic disable_behind_commit();
   entry_t list[$];
   int id;
   int config_id;
+  int deletes_before;
+  deletes_before = model.deletes_seen[5];
   list = {make_entry(slot_of(0, 0), 10, 100, 11, 100)};
   quote(5, list);
   wait_idle();
@@ -42,7 +44,9 @@ task automatic disable_behind_commit();
     expect_record_before_deletes(config_id, 5, "disable behind a stalled mass quote");
   join
   wait_idle();
-  if (model.deletes_seen[5] != 1) fail($sformatf("disabling deleted %0d slots of maker 5, 1 expected", model.deletes_seen[5]));
+  if (model.deletes_seen[5] - deletes_before != 1) begin
+    fail($sformatf("disabling deleted %0d slots of maker 5, 1 expected", model.deletes_seen[5] - deletes_before));
+  end
 endtask
 
 // The walk of maker 10, which trips, fills egress with deletes while the book takes one
