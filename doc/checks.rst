@@ -27,7 +27,8 @@ fails on a fork, a break, a loop, a chain that ends on another output, and a sca
 chain. The chain lengths must add up to the number of scan flops in the netlist. Full scan
 is checked at the same time: every flip-flop and latch must be a scan flop, except the two
 stages of the reset synchronizer (``u_reset_sync.sync_first`` and ``sync_second``). Every
-scan flop and every clock gate must take ``scan_en`` at its ``SE`` pin through buffers only.
+scan flop and every clock gate must take ``scan_en`` at its ``SE`` pin through buffers, or
+through inverters in even number (the kit's ``INV`` and clock inverter ``CKINVDC`` cells).
 The trace writes the length of each chain and its polarity, which is the number of flops
 plus the number of inverters, modulo 2, because each scan flop stores the complement of its
 scan input.
@@ -124,14 +125,27 @@ the RTL, changes the slot banks' first assertion so that every execution read vi
 (``tests/cases/assertion_planted.patch``), and requires the ``latency`` run to fail on that
 assertion. It runs in continuous integration.
 
-ECO levels
-----------
+Levels in use
+-------------
 
-For the ECO 1 level ``make signoff`` runs the scan, reset, threshold and pin-order checks on
-the ECO level's final netlist and DEF, with the patched RTL in the RTL view of the reset
-check. ``make eco1-bench-frozen`` builds the patched testbench with the RTL of Release 1.3,
-which refuses a tripped maker with status 1, and requires the ``validation`` run to fail on a
-grant for which it expected status 5. It runs in continuous integration.
+``make signoff`` runs the scan, reset, threshold, floorplan and pin-order checks on the final
+netlist and DEF of the repair at 941 ps (``make own-checks-eco2``) and of the speed grade
+(``make own-checks-1150``), with the repaired RTL in the RTL view of the reset check. The
+floorplan check of both judges the utilization against the bound of 53.0% and fails on the
+floorplan grown by ``tests/cases/utilization_grown.tcl``.
+
+``make eco2-bench-before`` builds the repaired testbench with the RTL of ECO 1 and runs each
+of the repair's cases alone (``tick_queue``, ``commit_order``, ``config_order``,
+``reset_tick``). Each must fail with the message of its fault: a grant with the trip bit
+where the window has let the old bucket go, a grant of status 2 or a commit of a tripped
+maker's message, a delete ahead of the disabling configuration's record, and
+``exec_req_ready`` still low after a tick in the initialization walk. A run that passes, or
+fails with another message, fails the target. On the repaired RTL the same runs pass, and
+the target then fails every one of them, as seen once with its file list pointed at the
+repaired RTL. It runs in continuous integration and in ``make signoff``.
+
+The checks of ECO 1 (``make eco1-bench-frozen``, the metal ECO and ``make released-defs``)
+run at commit 23493ee, where the ECO 1 level is built.
 
 Targets and their checks
 ------------------------
@@ -245,9 +259,8 @@ Speed grade
 
 ``make own-checks-1150`` runs the same checks on the speed grade ``pelmo_mmp_1150``: the
 floorplan check on its floorplan and placed design, the others on its routed netlist
-(``build/1150/flow/pelmo_mmp.v``) and final DEF, with the ECO level's patched RTL in the RTL
-view of the reset check. ``make signoff`` runs it after the sign-off
-command. The floorplan check judges the utilization against the level's bound of 53.0% in
+(``build/1150/flow/pelmo_mmp.v``) and final DEF, with the repaired RTL in the RTL view of
+the reset check. ``make signoff`` runs it after the sign-off command. The floorplan check judges the utilization against the level's bound of 53.0% in
 place of 52% within one point, and runs once more on a floorplan grown by about 300 um2 of
 cells (``tests/cases/utilization_grown.tcl``), which must fail that item.
 

@@ -11,8 +11,10 @@ draws of the testbench, and its fix lies in the testbench. Rows T2 and T3 are bo
 the specification that the testbench showed to be wrong. Rows E come from the review of the
 plan of ECO 1, row F1 from a review of Release 1.3 as landed, and rows G from a review of
 Release 1.4 as landed. Rows S come from the review of the speed grade's plan, and their
-fixes stand in its flow settings and in Pelmo-MMP specification, section Speed grade. Every
-other fix now stands in the specification, Pelmo-MMP interface or Pelmo-MMP units.
+fixes stand in its flow settings and in Pelmo-MMP specification, section Speed grade. Rows P
+come from a review of Release 1.6 as landed, and their fixes stand in the repair
+(``eco/eco2.patch``) and its hand-off. Every other fix now stands in the specification,
+Pelmo-MMP interface or Pelmo-MMP units.
 
 The covering runs are those of the top-level testbench, selected by ``+test=``, the model
 runs of ``make model``, and the project's own checks. Every testbench run that the design
@@ -640,3 +642,74 @@ the faults found.
      - The Liberty views of the speed grade stand in ``views/pelmo_mmp_1150/``. After
        signoff-37, ``make handoff-1150`` wrote its views to ``build/handoff_1150`` with a
        manifest that names the level, commit ba4d542, a clean work tree and SIGNOFF PASS.
+
+Review of Release 1.6 as landed
+-------------------------------
+
+Release 1.6 was simulated at 16 and at 12 banks with legal input that holds issue for long
+or paces the book-update stream, and its hand-off was read as a chip team would. Rows P1 to
+P4 are faults seen at the ports, each confirmed by a trial edit of the RTL, and row P5 a
+fault of the hand-off. The frozen RTL of Release 1.3 has the same code as Release 1.4 in
+each of P1 to P4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - Three makers trip while ``trip_ready`` is low, so issue holds with one request in the
+       port, and three ticks come in the hold. The scheduler kept one pending bit for ticks,
+       so the third was lost: a maker's first bucket stayed in the window after 16 ticks and
+       its next execution tripped it, and the tick number fell one behind. A commit that
+       waits for ``book_tready`` over three tick intervals loses ticks the same way.
+     - high
+     - Waiting ticks are counted in ten bits, and the port stays closed until the last of
+       their walks has ended.
+     - ``+test=tick_queue`` (the trip queue, the book stream, four ticks in one hold)
+     - Open until the repair's sign-off.
+   * - P2
+     - A chained message's first record waits in the scheduler's record store, behind a
+       stalled book stream or behind deletes that egress takes first, while issue resumes.
+       An execution granted in that time read the slot after the message's write (status
+       2), and an execution that tripped the message's maker came ahead of a commit that
+       should have been dropped with reason 6.
+     - high
+     - Issue stays held until the record store is empty and the first record of each packet
+       has left the pins.
+     - ``+test=commit_order`` (a stall, a book stream paced every other cycle, deletes ahead
+       of the record, the trip form)
+     - Open until the repair's sign-off.
+   * - P3
+     - A tick between the fourth and the 255th edge after ``rst_n`` rises falls in
+       protection's initialization walk, which took the one-cycle walk request only when
+       idle. ``exec_req_ready`` then stayed low until the next reset.
+     - high
+     - The scheduler holds the walk request until the walk is done, so the walk follows the
+       initialization walk. The interface gives the behaviour and its bound.
+     - ``+test=reset_tick``
+     - Open until the repair's sign-off.
+   * - P4
+     - A configuration with enable 0 takes effect and starts its sweep at ``cfg_done``,
+       before its kind 4 record reaches egress, and egress takes waiting deletes ahead of a
+       new packet, so a delete of the disabled maker left ahead of the record.
+     - medium
+     - Sweeps pause from ``cfg_done`` until egress has taken the kind 4 record.
+     - ``+test=config_order`` (a stalled stream after a mass quote, and another maker's
+       sweep with a paced stream)
+     - Open until the repair's sign-off.
+   * - P5
+     - The hand-off's shift-mode SDC sourced the sign-off command's SDC helper, so a chip
+       without that installation could not read it. The functional SDC that went along
+       resolved its reference pin before the wires were extracted.
+     - medium
+     - Both modes' constraints are written from the final database with its extracted wires
+       (``make written-sdc``) and handed over.
+     - the hand-off manifests of ``make handoff-eco2`` and ``make handoff-1150``
+     - Open until the repair's sign-off.
+

@@ -5,8 +5,13 @@ Release 1.4 refuses an execution of a tripped maker with status 5, where Release
 status 1 to both a tripped and a disabled maker. The order book needs the difference, because
 a tripped maker is enabled again only after the exchange's own review, while a disabled one is
 a configuration state. The change is made as an ECO on the signed-off layout of Release 1.3,
-which stays the frozen base: its RTL, testbench, constraints and scripts are unchanged, and
-``make signoff`` still rebuilds it.
+which stays the frozen base: its RTL, testbench, constraints and scripts are unchanged.
+
+The RTL and testbench change of ECO 1 (``eco/eco1.patch``) is part of the design in use, under
+the repair of Release 1.7, which is laid out again. The metal change on the routed database
+(``flow/eco1.tcl``), the ECO level's sign-off and the comparison of released DEFs are no
+longer built. They run at commit 23493ee, where ``make signoff`` rebuilds Release 1.3 and
+the ECO level and this chapter's figures were made.
 
 Change
 ------

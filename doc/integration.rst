@@ -11,8 +11,9 @@ clean checkout of commit 1808fbd, which gave SIGNOFF PASS, unless another run is
 Views
 -----
 
-``make gds views handoff`` builds the views from the routed database and collects them,
-with the constraints and the pin order, in ``build/handoff``. The hand-off stops unless the
+``make handoff-eco2`` and ``make handoff-1150`` build the views of the two levels in use from
+their routed databases and collect them, with the constraints and the pin order, in
+``build/handoff_eco2`` and ``build/handoff_1150``. The hand-off stops unless the
 sign-off report named by ``SIGNOFF_OUT`` is SIGNOFF PASS and judged the same GDS, and its
 manifest gives the commit, the state of the work tree and the checksum of every file.
 
@@ -44,11 +45,13 @@ manifest gives the commit, the state of the work tree and the checksum of every 
      - ``constraints/func.sdc`` and ``constraints/shift.sdc``, which place the port
        budgets at the mean clock arrival through the sign-off's SDC helper
    * - constraints, resolved
-     - ``pelmo_mmp_func_written.sdc``
-     - the functional constraints as the finish stage wrote them, every budget's
-       reference pin named, for a chip flow without that helper. The layout tool takes
-       the macros into the mean arrival, so its reference register is not always the
-       sign-off's. The difference in budget was not measured.
+     - ``pelmo_mmp_func_written.sdc``, ``pelmo_mmp_shift_written.sdc``
+     - both modes' constraints as ``make written-sdc`` reads them on the final database
+       with its extracted wires, every budget's reference register named, for a chip flow
+       without that helper. One register serves both corners, where sign-off takes the
+       one nearest the mean at each corner, so a written budget differs from sign-off's
+       by that register's distance from the corner's mean, which the target prints (see
+       Release 1.7).
    * - pin order
      - ``pin_order.rst``
      - Pelmo-MMP pin order
@@ -429,7 +432,7 @@ Current density in the block's grid was not judged.
 Release 1.4
 -----------
 
-Release 1.4 adds grant status 5 (Pelmo-MMP interface, section Release 1.4). The order book
+Release 1.4 adds grant status 5 (Pelmo-MMP interface, section Execution request and grant). The order book
 must read status 5 as a refusal of a tripped maker and keep such a maker out of trading until
 the exchange's review enables it again, and must read status 1 as a refusal of a maker that
 is only disabled. A book that treats every nonzero status as a refusal keeps working, but
@@ -444,14 +447,54 @@ are committed in ``views/eco1``. They differ from those of Release 1.3 in the ce
 ``clk``, ``tick``, ``exec_req_valid``, ``scan_in[6]`` and ``exec_grant_data[29:16]``, whose
 wires were extracted again beside the new cell. The port timing of Release 1.3 still holds.
 
+Release 1.7
+-----------
+
+Release 1.7 hands over two levels, both of the repaired RTL: ``pelmo_mmp_eco2`` for the
+chip at 941 ps and the speed grade ``pelmo_mmp_1150`` at 870 ps. Releases 1.3 and 1.4 are
+no longer handed over. The pins, the pin order, the LEF, the grant status codes, the 6-cycle
+grant, the trip event and the book-update stream are those of Release 1.4. What a
+neighbour sees changes only where Release 1.4 broke the interface:
+
+- ticks that come while issue is held by ``trip_ready`` or by a stalled ``book_tready`` are
+  all counted, and ``exec_req_ready`` stays low until the last of their walks ends;
+- an execution is ordered by its grant against a message's first book record also when
+  the message is chained or its record waits behind deletes;
+- a tick after a reset and before the readys rise holds ``exec_req_ready`` low until its
+  walk ends, at most 137 cycles after ``quote_tready`` rises (Pelmo-MMP interface, section
+  Reset);
+- the deletes of a disabling configuration follow its kind 4 record.
+
+``make handoff-eco2`` collects the views of the 941 ps level in ``build/handoff_eco2``, its
+Liberty views are committed in ``views/pelmo_mmp_eco2``, and its LEF is byte for byte the
+committed LEF of Release 1.3. The written constraints of both levels name a reference
+register within 0.1 ps of the layout tool's mean arrival at both corners. The chip's tree
+should deliver ``clk`` to the block's pin one mean insertion delay ahead of the clock at the
+neighbours' registers.
+
+.. list-table:: Insertion delay of ``pelmo_mmp_eco2`` from the ``clk`` pin, run signoff-38
+   :header-rows: 1
+
+   * - figure
+     - SS (0.63 V, 100 C)
+     - TT
+     - FF
+   * - mean arrival at the registers
+     - 320.6 ps
+     - 240.0 ps
+     - 194.9 ps
+
+The 1,312 port registers lie within 22.2 ps of the mean, against the 47.1 ps that the
+sign-off clocks check allows.
+
 Speed grade
 -----------
 
 The faster chip, with its core clock at 1.15 GHz, carries eight instances of the speed grade
-``pelmo_mmp_1150``. It is the function of Release 1.4 laid out again for ``clk`` at 870 ps,
+``pelmo_mmp_1150``. It is the repaired function of Release 1.7 laid out for ``clk`` at 870 ps,
 in the same outline and with the same pins, supply pins and keep-out. Its LEF is byte for
 byte the committed LEF of Release 1.3, and ``make handoff-1150`` stops if it differs. The
-ports behave as those of Release 1.4 cycle for cycle. The grant is on the port 6 cycles
+ports behave as those of ``pelmo_mmp_eco2`` cycle for cycle. The grant is on the port 6 cycles
 after its request is accepted, 5.22 ns at 870 ps. The two grades never share a chip. The
 speed grade keeps the cell name ``pelmo_mmp``, and its Liberty views stand in a folder of
 their own.
@@ -470,7 +513,7 @@ their own.
    * - constraints by mode
      - ``constraints/pelmo_mmp_1150/func.sdc`` and ``shift.sdc``
 
-``make handoff-1150`` collects these views, the resolved functional constraints and the pin
+``make handoff-1150`` collects these views, both modes' resolved constraints and the pin
 order in ``build/handoff_1150``. Its manifest names the level, the commit, the state of the
 work tree, the sign-off run and its verdict, and the checksum of every file, and the
 hand-off stops unless that run is SIGNOFF PASS on the same GDS.
@@ -520,14 +563,14 @@ ahead of the clock at the neighbours' registers, as for the block.
      - TT
      - FF
    * - mean arrival at the registers
-     - 293.6 ps
-     - 217.0 ps
-     - 174.6 ps
+     - 304.3 ps
+     - 226.8 ps
+     - 183.8 ps
 
-The figures come from sign-off runs signoff-34 and 37, which gave the same values. The flow's own estimate after the clock tree
-was 292.7 ps at SS and 174.3 ps at FF, against 323.0 ps and 194.4 ps for the block. The
-1,302 port registers lie within 18.8 ps of the mean, against the 43.5 ps (5% of the
-period) that the sign-off clocks check allows. The macros' own tree clocks them
+The figures come from sign-off run signoff-40 on the layout of run grade-5. The flow's own
+estimate after the clock tree was 305.1 ps at SS and 182.9 ps at FF. The 1,312 port
+registers lie within 16.1 ps of the mean, against the 43.5 ps (5% of the period) that the
+sign-off clocks check allows. The macros' own tree clocks them
 59 to 67 ps ahead of the register mean in the flow's estimate at SS. The reset and the tick
 are those of the block, counted in cycles of ``clk``, and the chains shift at 100 MHz as in
 the block.

@@ -725,9 +725,9 @@ Speed grade
 -----------
 
 A faster version of the matching chip runs its core clock at 1.15 GHz and carries eight
-instances of the speed grade ``pelmo_mmp_1150``. The speed grade is the design of Release
-1.4, with ECO 1 applied, synthesized and laid out again at a period of 870 ps. Its RTL is
-the ECO level's patched copy, unchanged. The outline, the pins, the 24 macros and the 16
+instances of the speed grade ``pelmo_mmp_1150``. The speed grade is the repaired design of
+Release 1.7 (Repair), synthesized and laid out at a period of 870 ps. Its RTL is the copy of
+the repair level ``pelmo_mmp_eco2``, unchanged. The outline, the pins, the 24 macros and the 16
 banks are those of Release 1.3. The two grades run on different core clocks and never sit
 in one chip. The speed grade therefore keeps the cell name ``pelmo_mmp``, which the locked
 testbench instantiates.
@@ -828,21 +828,36 @@ floorplan check allows. At that bound the netlist may grow by about 2%:
      - about 310 um2
    * - standard cells allowed
      - about 9,521 um2
-   * - standard cells in the netlist
-     - 9,327.7 um2
+   * - standard cells in the repaired netlist
+     - about 9,340 um2
    * - starting utilization, taps included
-     - 52.72%
+     - 52.73%
 
 The floorplan, the macro positions and the pin field of Release 1.3 are kept, and the LEF
 written from the speed grade's layout is byte for byte the LEF of Release 1.3. Pelmo-MMP
 floorplan, section Speed grade, gives each bank's distance and slacks at 870 ps.
 
-The ports of the speed grade behave as those of Release 1.4 cycle for cycle (Pelmo-MMP
-releases, section Release 1.4). The grant leaves 6 cycles after its request, 5.22 ns at
-870 ps, and the rate per cycle is the same. The locked testbench runs at 870 ps from the
-level's design description, and ``signoff run signoff/pelmo_mmp_1150.toml --only
-lock,design,bench`` reports ``quote_entries_per_cycle`` 1.242 and an uncontended grant of 6
-cycles.
+The ports of the speed grade behave as those of the repair level cycle for cycle. The grant
+leaves 6 cycles after its request, 5.22 ns at 870 ps, and the rate per cycle is the same.
+The repaired testbench runs at 870 ps from the level's design description.
+
+A chain's two ends are port registers, which must stay within 43.5 ps of the mean arrival.
+The speed grade takes them from flops that no clock gate drives (``scan_ends_ungated``),
+since a gated branch can come out later than the mean after extraction.
+
+Repair
+------
+
+Release 1.7 mends four faults of Release 1.4 that broke the interface: ticks lost while issue
+was held, a chained or delayed message applied ahead of its first record, a tick in the
+initialization walk that hung ``exec_req_ready``, and deletes of a disabled maker ahead of
+the configuration's record (Pelmo-MMP design review, section Review of Release 1.6 as
+landed). The changes lie in the commit scheduler and protection (Pelmo-MMP units) and stand
+in ``eco/eco2.patch``, applied to the copy of ECO 1. They add registers, so the repair is laid
+out again and not changed on the routed database: the level ``pelmo_mmp_eco2`` at 941 ps with
+the block's own limits, in the outline of Release 1.3 taken as given under the bound of
+53.0% above, and the speed grade at 870 ps. The targets are those of the block and of the
+speed grade.
 
 Status
 ------
