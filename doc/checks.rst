@@ -104,8 +104,9 @@ expected failure, and fails on a pass, a refused job or a checker that could not
 Since that pair ends without an answer, it does not show that the proof finds a difference.
 ``make equivalence-planted`` therefore copies the final netlist of Release 1.3 and swaps two
 inputs of one gate (``scripts/plant_difference.py``). The script follows ``exec_req_ready``
-back through its output buffer and inverter to the port register and swaps inputs A1 and B
-of the AOI21 cell that drives the register's data pin. It fails if the path holds any other
+back through its output buffer and inverter to the port register, and from the register's
+data pin through any hold buffer to the AOI21 cell that drives it, and swaps that cell's
+inputs A1 and B. It fails if the path holds any other
 cell or the gate's cell has no listed pair. The proof of the copy against the RTL must end
 not equivalent (exit 1) with a counterexample in the checker's report, which names the port
 and the cycle at which it differs. A pass, no answer or a report without a counterexample

@@ -3,8 +3,11 @@ Pelmo-MMP releases
 
 Pelmo-MMP is released as levels that ``make signoff`` rebuilds from a clean checkout and
 judges one after the other. Release 1.3 is the frozen block ``pelmo_mmp``, Release 1.4 adds
-the ECO level ``pelmo_mmp_eco1`` on its routed database, and Release 1.5 changes the
-testbench and the sign-off of both levels but neither layout.
+the ECO level ``pelmo_mmp_eco1`` on its routed database, Release 1.5 changes the testbench
+and the sign-off of both levels but neither layout, Release 1.6 adds the speed grade, and
+Release 1.7 repairs the RTL at both levels in use. Pelmo-MMP interface describes Release
+1.7. Release 1.3 gave a tripped maker's execution status 1, and Releases 1.3 to 1.6 have the
+four faults that Release 1.7 mends.
 
 Release 1.6
 -----------
@@ -139,8 +142,7 @@ Release 1.4
 -----------
 
 Release 1.4 is commit 073ec23. It is Release 1.3 with ECO 1, which refuses an execution of a
-tripped maker with status 5 where Release 1.3 gave status 1 (Pelmo-MMP interface, section
-Release 1.4, and ECO 1). The change is a patch in ``eco/`` applied to a copy, and a scripted
+tripped maker with status 5 where Release 1.3 gave status 1 (ECO 1). The change is a patch in ``eco/`` applied to a copy, and a scripted
 stage on the routed database of Release 1.3 that adds one AO21 cell on three fill cells'
 sites and routes four nets again. Release 1.3 stays the frozen base, and ``make signoff``
 rebuilds and signs off both levels, ``pelmo_mmp`` and ``pelmo_mmp_eco1``.

@@ -4,8 +4,8 @@
 usage: plant_difference.py NETLIST PORT OUT
 
 The port's driver is followed back through buffers and inverters to the register that
-drives it, and the two inputs of that register's data gate that the table below names are
-swapped. The copy must then prove unequal to the RTL. The script fails where the path
+drives it, and from its data pin through buffers and inverters (hold buffers among them) to
+its data gate, whose two inputs that the table below names are swapped. The copy must then prove unequal to the RTL. The script fails where the path
 holds anything else, where the gate's cell has no entry in the table, or where the
 netlist does not hold exactly the lines that it expects.
 """
@@ -66,14 +66,20 @@ def main():
             sys.exit(f"plant_difference: {name} ({cell}) between {port} and its register")
         net = pins["A"]
 
+    # back from the data pin to its gate
     data_net = pins["D"]
-    gate = driver.get(data_net)
-    if gate is None:
-        sys.exit(f"plant_difference: the data net {data_net} of {name} has no driver")
-    gate_cell, gate_pins, match = cells[gate]
-    kind = family(gate_cell)
-    if kind not in SWAPS:
-        sys.exit(f"plant_difference: no swap is listed for {gate} ({gate_cell})")
+    while True:
+        gate = driver.get(data_net)
+        if gate is None:
+            sys.exit(f"plant_difference: the data net {data_net} of {name} has no driver")
+        gate_cell, gate_pins, match = cells[gate]
+        kind = family(gate_cell)
+        if kind in SWAPS:
+            break
+        if not kind.startswith(("BUF", "INV", "HB")) or "A" not in gate_pins:
+            sys.exit(f"plant_difference: no swap is listed for {gate} ({gate_cell})")
+        path.append(f"{gate} ({gate_cell})")
+        data_net = gate_pins["A"]
     first, second = SWAPS[kind]
     if first not in gate_pins or second not in gate_pins:
         sys.exit(f"plant_difference: {gate} ({gate_cell}) lacks pin {first} or {second}")
