@@ -640,6 +640,7 @@ tools:
 # continuous integration
 # The levels in use share the repaired RTL, so its mutants and coverage run once, at 941 ps.
 ci: tools
+	$(MAKE) eco2-source
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) eco2-bench-before
 	$(MAKE) bench-eco2 bench-assertion-planted
