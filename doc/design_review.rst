@@ -672,7 +672,8 @@ each of P1 to P4.
      - Waiting ticks are counted in ten bits, and the port stays closed until the last of
        their walks has ended.
      - ``+test=tick_queue`` (the trip queue, the book stream, four ticks in one hold)
-     - Open until the repair's sign-off.
+     - Run and passed: fails on the RTL of ECO 1 (``make eco2-bench-before``), passes on
+       the repair in the window run of signoff-44 and 45.
    * - P2
      - A chained message's first record waits in the scheduler's record store, behind a
        stalled book stream or behind deletes that egress takes first, while issue resumes.
@@ -684,7 +685,8 @@ each of P1 to P4.
        has left the pins.
      - ``+test=commit_order`` (a stall, a book stream paced every other cycle, deletes ahead
        of the record, the trip form)
-     - Open until the repair's sign-off.
+     - Run and passed: fails on the RTL of ECO 1, passes on the repair in the ordering run
+       of signoff-44 and 45.
    * - P3
      - A tick between the fourth and the 255th edge after ``rst_n`` rises falls in
        protection's initialization walk, which took the one-cycle walk request only when
@@ -693,7 +695,8 @@ each of P1 to P4.
      - The scheduler holds the walk request until the walk is done, so the walk follows the
        initialization walk. The interface gives the behaviour and its bound.
      - ``+test=reset_tick``
-     - Open until the repair's sign-off.
+     - Run and passed: fails on the RTL of ECO 1, passes on the repair in the reset runs of
+       signoff-44 and 45.
    * - P4
      - A configuration with enable 0 takes effect and starts its sweep at ``cfg_done``,
        before its kind 4 record reaches egress, and egress takes waiting deletes ahead of a
@@ -702,7 +705,8 @@ each of P1 to P4.
      - Sweeps pause from ``cfg_done`` until egress has taken the kind 4 record.
      - ``+test=config_order`` (a stalled stream after a mass quote, and another maker's
        sweep with a paced stream)
-     - Open until the repair's sign-off.
+     - Run and passed: fails on the RTL of ECO 1, passes on the repair in the ordering run
+       of signoff-44 and 45.
    * - P5
      - The hand-off's shift-mode SDC sourced the sign-off command's SDC helper, so a chip
        without that installation could not read it. The functional SDC that went along
@@ -711,5 +715,6 @@ each of P1 to P4.
      - Both modes' constraints are written from the final database with its extracted wires
        (``make written-sdc``) and handed over.
      - the hand-off manifests of ``make handoff-eco2`` and ``make handoff-1150``
-     - Open until the repair's sign-off.
+     - Run: both manifests of commit cf9c582 list both written SDC files, with SIGNOFF
+       PASS; the reference register lies within 0.1 ps of the layout tool's mean arrival.
 

@@ -9,6 +9,77 @@ Release 1.7 repairs the RTL at both levels in use. Pelmo-MMP interface describes
 1.7. Release 1.3 gave a tripped maker's execution status 1, and Releases 1.3 to 1.6 have the
 four faults that Release 1.7 mends.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit cf9c582, and later commits add only records and documents. It mends
+four faults of the RTL that Releases 1.3 to 1.6 share (Pelmo-MMP design
+review, section Review of Release 1.6 as landed): ticks lost while issue was held, a
+chained or delayed message applied ahead of its first record, a tick in the initialization
+walk that left ``exec_req_ready`` low, and deletes of a disabled maker ahead of the
+configuration's record. The repair is ``eco/eco2.patch`` on the copy of ECO 1, with a case
+for each fault that fails on the RTL of ECO 1. It adds registers, so both levels in use are
+laid out again: ``pelmo_mmp_eco2`` at 941 ps with the block's own limits, and the speed grade
+``pelmo_mmp_1150`` at 870 ps, whose scan chains now end on flops of the main clock tree.
+Both keep the outline, pins and LEF of Release 1.3, and both modes' constraints are handed
+over as the final database resolves them. Releases 1.3 and 1.4 are no longer built; their
+metal ECO, sign-off and DEF comparison run at commit 23493ee.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+     - run
+   * - verdicts at the release bars
+     - SIGNOFF PASS at every level in use
+     - ``pelmo_mmp_eco2`` SIGNOFF PASS (30 checks, record 17 of 17), ``pelmo_mmp_1150`` SIGNOFF PASS (30 checks, record 17 of 17)
+     - signoff-44 and 45
+   * - ``make signoff`` from a clean checkout
+     - passes, within the machine's 47 GB
+     - passed as a whole in 9,589 s with 8 threads, the two sign-off runs one after the
+       other, 21.7 GB over a run's process tree at the peak
+     - signoff-44 and 45
+   * - the four faults
+     - none
+     - each case fails on the RTL of ECO 1 with its fault's message and passes on the repair,
+       in both simulators, at 16 and 12 banks
+     - ``make eco2-bench-before``, the bench runs of signoff-44 and 45
+   * - rate and grant
+     - 1.2 entries a cycle, within 7 cycles
+     - 1.242 entries a cycle, 6 cycles at both levels
+     - signoff-44 and 45
+   * - ``pelmo_mmp_eco2``, setup and hold
+     - 941 ps at SS, hold at FF
+     - setup +50.0 ps at SS, hold +5.6 ps at FF (SS +20.2)
+     - signoff-44
+   * - speed grade, setup and hold
+     - 870 ps at SS, hold at FF
+     - setup +26.8 ps at SS, hold +7.0 ps at FF (SS +25.3)
+     - signoff-45
+   * - port registers
+     - within 5% of the period of the mean arrival
+     - within 22.2 ps at 941 ps (mean 320.6 ps at SS), within 16.1 ps at 870 ps (mean 304.3 ps)
+     - signoff-44 and 45
+   * - LEF
+     - the pins of Release 1.3
+     - the LEF of Release 1.3, byte for byte, at both levels
+     - rebuilt check of signoff-44 and 45
+   * - power and drop
+     - 3% per rail
+     - 189.0 mW, 1.51% VDD and 1.25% VSS at 941 ps; 205.0 mW, 1.64% VDD and 1.35% VSS at 870 ps
+     - signoff-44 and 45
+   * - own checks and proofs
+     - pass
+     - floorplan checks (52.61% and 52.73% under 53.0%), 16 chains, reset runs, SLVT 13.59%
+       and 16.49%, both final netlists EQUIVALENT, the planted difference found
+     - the ``make signoff`` of signoff-44 and 45
+   * - CI
+     - about 20 minutes
+     - 1,258 s from a clean clone of cf9c582, beside the flows of the clean-checkout run
+     - local ``bash .ci/run``
+
 Release 1.6
 -----------
 

@@ -731,3 +731,118 @@ The record of these runs is "Placement at the slow corner".
      - 12,432.6 of cells, 57.3% with macros
      - SIGNOFF PASS at the release bars, 30 checks passed, record among them; the final
        DEF of signoff-34 and grade-3, byte for byte, and its figures; 3,276 s and 22.5 GB.
+   * - repair-1
+     - routed and streamed to GDS
+     - +43.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - not read
+     - The repair ``pelmo_mmp_eco2`` at 941 ps, ``make gds-eco2`` with 8 threads from synthesis
+       into ``build/eco2``: the repaired copy of the RTL (60,080 cells) with the settings of
+       Release 1.3 and the outline as given, 52.61% at the floorplan, SLVT 13.6% of 81,655
+       cells. Built three times with the same final DEF. Its record is "The repair of
+       Release 1.7: cases, layouts and sign-off".
+   * - grade-4
+     - routed and streamed to GDS
+     - -44.9
+     - not read
+     - -15.4
+     - 0
+     - 0
+     - not read
+     - The speed grade on the repaired RTL with the settings of Release 1.6 (60,963 cells).
+       The flow's figures rest on a reference register chosen before extraction.
+   * - grade-5
+     - routed and streamed to GDS
+     - +16.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - not read
+     - grade-4 with the scan chains' ends on ungated flops (``scan_ends_ungated``), 52.73% at
+       the floorplan, SLVT 16.5% of 84,165 cells. The speed grade's layout of Release 1.7.
+   * - signoff-38
+     - ``slack,electrical,clocks`` on repair-1
+     - +50.0
+     - 0
+     - +5.6
+     - 0
+     - not run
+     - not read
+     - PASS: port registers within 22.2 ps of the mean arrival (320.6 ps at SS).
+   * - signoff-39
+     - ``slack,electrical,clocks`` on grade-4
+     - +5.7
+     - 0
+     - +7.8
+     - 0
+     - not run
+     - not read
+     - FAIL in clocks: four write-image flops at chain ends 46.4 ps after the mean at SS,
+       over 43.5 ps.
+   * - signoff-40
+     - ``slack,clocks`` on grade-5
+     - +26.8
+     - 0
+     - +7.0
+     - 0
+     - not run
+     - not read
+     - PASS: port registers within 16.1 ps of the mean arrival (304.3 ps at SS).
+   * - signoff-41
+     - ``lock,design,bench,coverage`` of the repair
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - PASS: 12 runs, 1.242 entries a cycle, 6-cycle grant, 1,216 of 1,218 lines and 479 of
+       480 branches covered. A first try with the ten repair runs beside the twelve failed
+       the design check (22 runs, at most 12).
+   * - signoff-42
+     - ``--record`` with bench, size, placement, routing, power, slack, exceptions and
+       constrained on repair-1
+     - +50.0
+     - 0
+     - +5.6
+     - 0
+     - not run
+     - 12,573.6 of cells
+     - PASS, 8 checks, 15 figures written to ``runs/signoff.csv``: 60,056 cells synthesized,
+       189.0 mW.
+   * - signoff-43
+     - the same on grade-5
+     - +26.8
+     - 0
+     - +7.0
+     - 0
+     - not run
+     - 12,785.6 of cells
+     - PASS, 8 checks, 15 figures written: 60,939 cells synthesized, 205.0 mW.
+   * - signoff-44
+     - ``make signoff`` from a clean checkout of cf9c582 at the release bars, repair
+     - +50.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 12,573.6 of cells
+     - SIGNOFF PASS, 30 checks passed, record 17 of 17; the final DEF of repair-1; mutants
+       29 of 30 and 16 of 20; 4,306 s and 21.2 GB.
+   * - signoff-45
+     - the same ``make signoff``, speed grade
+     - +26.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 12,785.6 of cells
+     - SIGNOFF PASS, 30 checks passed, record 17 of 17; the final DEF of grade-5; mutants
+       29 of 30 and 16 of 20; 4,068 s and 21.7 GB. Own checks, both proofs, the planted
+       difference, the repair's cases on ECO 1 and both benches passed; ``make signoff``
+       passed as a whole in 9,589 s.
+

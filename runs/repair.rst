@@ -142,3 +142,61 @@ register's recovery arms and the decrement machine's own recovery arm. Its write
 the exclusion of Release 1.6 also hid, is covered. On the frozen RTL of ECO 1, where that arm
 reads exactly as the state register's, no exclusion is given, and coverage is 1,211 of 1,213
 lines with only the state register's recovery arm unreached.
+
+Clean-checkout sign-off
+-----------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran from a clean checkout of commit
+cf9c582 with the lock beside it and an empty build folder, and passed as a whole in 9,589 s.
+Its flows rebuilt repair-1 and grade-5. The two levels were judged one after the other::
+
+   SIGNOFF PASS pelmo_mmp_eco2: 30 passed; not applicable: frozen, antenna, levels, faults
+   mem_peak: ... peak_tree_gb 21.2 peak_process_gb 12.7 ... elapsed_s 4306 exit 0
+   SIGNOFF PASS pelmo_mmp_1150: 30 passed; not applicable: frozen, antenna, levels, faults
+   mem_peak: ... peak_tree_gb 21.7 peak_process_gb 12.2 ... elapsed_s 4068 exit 0
+   make signoff: every level and every own check passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pelmo_mmp_eco2`` (signoff-44)
+     - ``pelmo_mmp_1150`` (signoff-45)
+   * - setup at SS, TT, FF
+     - +50.0, +166.5, +222.4 ps
+     - +26.8, +162.8, +214.2 ps
+   * - hold at SS, TT, FF
+     - +20.2, +11.6, +5.6 ps
+     - +25.3, +14.5, +7.0 ps
+   * - mean clock arrival at SS, port registers from it
+     - 320.6 ps, within 22.2 ps (limit 47.1)
+     - 304.3 ps, within 16.1 ps (limit 43.5)
+   * - power on the workload, static drop VDD and VSS
+     - 189.0 mW, 1.51% and 1.25%
+     - 205.0 mW, 1.64% and 1.35%
+   * - bench
+     - 1.242 entries a cycle, 6-cycle grant; gatesim 24 of 24
+     - the same
+   * - mutants, default draw
+     - 29 of 30 and 16 of 20
+     - 29 of 30 and 16 of 20
+   * - DRC
+     - no judged marker on the default draw (146 of 726 windows)
+     - the same
+   * - record
+     - 17 of 17 within 2% of ``runs/signoff.csv``
+     - 17 of 17
+
+After the sign-off runs the own checks passed at both levels (utilization 52.61% and 52.73%,
+the grown floorplans failing at 53.05% and 53.17%, 16 chains shifting through, the reset
+runs on RTL and netlist, SLVT 13.59% of 81,655 and 16.49% of 84,165 cells), both final
+netlists were proved EQUIVALENT to the repaired RTL, the planted difference was found at
+``exec_req_ready`` in frame 17, each repair case failed on the RTL of ECO 1, and both
+levels' benches passed in the project's simulator. ``make handoff-eco2`` and ``make
+handoff-1150`` then wrote manifests naming commit cf9c582, a clean work tree and SIGNOFF
+PASS, with both modes' written constraints.
+
+CI from a clean clone of the same commit (``bash .ci/run`` with an empty HOME) passed in
+1,258 s while the flows of this run went on beside it, 58 s over the aim of 20 minutes. It
+was not timed alone.
+
