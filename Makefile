@@ -419,10 +419,11 @@ vt-check: $(CHECK_NETLIST)
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/vt_share.py $(CHECK_NETLIST) | tee $(CHECK_DIR)/vt_share.txt
 
-# ECO 1 and the repair: the patched copies
-# The frozen RTL of Release 1.3 stays as it is. eco/eco1.patch (ECO 1) and eco/eco2.patch (the
-# repair) hold the changes of RTL, model and bench, applied one after the other to copies in the
-# build folder. The repaired copy is the RTL of both levels in use.
+# ECO 1, the repair and the scrub mend: the patched copies
+# The frozen RTL of Release 1.3 stays as it is. eco/eco1.patch (ECO 1), eco/eco2.patch (the
+# repair) and eco/scrub.patch (the scrub mend) hold the changes of RTL, model and bench, applied
+# one after the other to copies in the build folder. The repair's copy stands in repair/ for
+# the scrub case's check, and the mended copy in src/ is the RTL of both levels in use.
 ECO1_DIR := $(BUILD)/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_INPUTS := $(RTL) $(sort $(wildcard rtl/macros/*.sv)) tb/pelmo_model.sv tb/pelmo_mmp_tb.sv \
@@ -431,9 +432,10 @@ ECO1_SRC_KEY := $(call key,$(ECO1_INPUTS) eco/eco1.patch,)
 ECO1_SRC_DONE := $(ECO1_SRC)/done.$(ECO1_SRC_KEY)
 
 ECO2_DIR := $(BUILD)/eco2
+ECO2_REPAIR := $(ECO2_DIR)/repair
 ECO2_SRC := $(ECO2_DIR)/src
 ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL))
-ECO2_SRC_KEY := $(call key,eco/eco2.patch,$(ECO1_SRC_KEY))
+ECO2_SRC_KEY := $(call key,eco/eco2.patch eco/scrub.patch,$(ECO1_SRC_KEY))
 ECO2_SRC_DONE := $(ECO2_SRC)/done.$(ECO2_SRC_KEY)
 
 .PHONY: eco1-source eco2-source eco2-bench-before bench-eco2 views-commit-eco2 handoff-eco2
@@ -450,10 +452,12 @@ $(ECO1_SRC_DONE):
 eco2-source: $(ECO2_SRC_DONE)
 
 $(ECO2_SRC_DONE): $(ECO1_SRC_DONE)
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/tests $(ECO2_SRC)/
-	patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --quiet < eco/eco2.patch
+	rm -rf $(ECO2_REPAIR) $(ECO2_SRC)
+	mkdir -p $(ECO2_REPAIR)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/tests $(ECO2_REPAIR)/
+	patch -d $(ECO2_REPAIR) -p1 --no-backup-if-mismatch --quiet < eco/eco2.patch
+	cp -r $(ECO2_REPAIR) $(ECO2_SRC)
+	patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --quiet < eco/scrub.patch
 	touch $@
 
 # Each of the repair's cases must fail on the RTL of ECO 1 with the message of its fault. A run
@@ -484,6 +488,45 @@ eco2-bench-before: $(ECO2_SRC_DONE)
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# The scrub case must fail on the repair's RTL before the scrub mend, once with the RTL's
+# assertions, at the scrub count's assertion, and once with that assertion taken out, at the
+# ports as a gate-level run sees it. On the mended RTL its part with a sweep row held runs
+# within the sweep run, and scrub-bench runs both parts alone.
+SCRUB_BEFORE := $(ECO2_DIR)/scrub_before
+SCRUB_MENDED := $(ECO2_DIR)/scrub_mended
+SCRUB_ASSERTION := assert (!(scrub_request \&\& scrub_count == 4'hf));
+SCRUB_MESSAGE := slot B after 512 ticks.*expected status 0 trip 1
+
+.PHONY: scrub-bench-before scrub-bench
+
+scrub-bench-before: $(ECO2_SRC_DONE)
+	rm -rf $(SCRUB_BEFORE)
+	mkdir -p $(SCRUB_BEFORE)/unasserted
+	cp -r $(ECO2_REPAIR)/rtl $(SCRUB_BEFORE)/unasserted/
+	sed -i "/$(SCRUB_ASSERTION)/d" $(SCRUB_BEFORE)/unasserted/rtl/trip_sequencer.sv
+	! grep -q "scrub_count == 4'hf" $(SCRUB_BEFORE)/unasserted/rtl/trip_sequencer.sv
+	printf '%s\n' $(addprefix $(ECO2_REPAIR)/,$(RTL)) $(sort $(wildcard rtl/macros/*.sv)) \
+	  $(ECO2_SRC)/tb/pelmo_model.sv $(ECO2_SRC)/tb/pelmo_mmp_tb.sv > $(SCRUB_BEFORE)/asserted.f
+	printf '%s\n' $(addprefix $(SCRUB_BEFORE)/unasserted/,$(RTL)) $(sort $(wildcard rtl/macros/*.sv)) \
+	  $(ECO2_SRC)/tb/pelmo_model.sv $(ECO2_SRC)/tb/pelmo_mmp_tb.sv > $(SCRUB_BEFORE)/unasserted.f
+	! $(SIM) -f $(SCRUB_BEFORE)/asserted.f -I$(ECO2_SRC)/tests/cases +test=scrub_stall +part=held +cycles=1400000 \
+	  +period_ns=0.941 > $(SCRUB_BEFORE)/asserted.log 2>&1
+	line=$$(grep -n "scrub_count == 4'hf" $(ECO2_REPAIR)/rtl/trip_sequencer.sv | cut -d : -f 1); \
+	  $(call assertion_failed,$(SCRUB_BEFORE)/asserted.log,$(ECO2_REPAIR)/rtl/trip_sequencer.sv:'"$$line"')
+	$(SIM) -f $(SCRUB_BEFORE)/unasserted.f -I$(ECO2_SRC)/tests/cases +test=scrub_stall +part=held +cycles=1400000 \
+	  +period_ns=0.941 > $(SCRUB_BEFORE)/unasserted.log 2>&1 || true
+	! grep -q '^BENCH PASS' $(SCRUB_BEFORE)/unasserted.log
+	grep -E -m 1 "BENCH FAIL.*$(SCRUB_MESSAGE)" $(SCRUB_BEFORE)/unasserted.log
+
+scrub-bench: $(ECO2_SRC_DONE)
+	mkdir -p $(SCRUB_MENDED)
+	printf '%s\n' $(ECO2_RTL) $(sort $(wildcard rtl/macros/*.sv)) \
+	  $(ECO2_SRC)/tb/pelmo_model.sv $(ECO2_SRC)/tb/pelmo_mmp_tb.sv > $(SCRUB_MENDED)/mended.f
+	$(SIM) -f $(SCRUB_MENDED)/mended.f -I$(ECO2_SRC)/tests/cases +test=scrub_stall +cycles=2300000 \
+	  +period_ns=0.941 > $(SCRUB_MENDED)/mended.log 2>&1
+	grep 'scrub stall' $(SCRUB_MENDED)/mended.log
+	[ "$$(tail -n 1 $(SCRUB_MENDED)/mended.log)" = "BENCH PASS" ]
 
 # the repaired bench on the repaired RTL, in the project's simulator
 bench-eco2: $(ECO2_SRC_DONE)
@@ -642,7 +685,7 @@ tools:
 ci: tools
 	$(MAKE) eco2-source
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,mutants,coverage
-	$(MAKE) eco2-bench-before
+	$(MAKE) eco2-bench-before scrub-bench-before scrub-bench
 	$(MAKE) bench-eco2 bench-assertion-planted
 	$(MAKE) place-eco2
 	$(MAKE) equivalence-eco2
@@ -677,7 +720,8 @@ signoff: gds-eco2 views-eco2 gds-1150 views-1150
 	$(MAKE) equivalence-final-eco2 || failed="$$failed equivalence:pelmo_mmp_eco2"; \
 	$(MAKE) equivalence-final-1150 || failed="$$failed equivalence:pelmo_mmp_1150"; \
 	$(MAKE) equivalence-planted-eco2 || failed="$$failed equivalence:planted"; \
-	$(MAKE) eco2-bench-before || failed="$$failed bench:before"; \
+	$(MAKE) eco2-bench-before scrub-bench-before || failed="$$failed bench:before"; \
+	$(MAKE) scrub-bench || failed="$$failed bench:scrub"; \
 	$(MAKE) bench-eco2 bench-1150 || failed="$$failed bench:simulator"; \
 	echo "sign-off runs, time and peak memory:"; \
 	for level in $(LEVELS); do echo "$$level $$(cat $(BUILD)/signoff_$$level.mem || echo no figure)"; done; \

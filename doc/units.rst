@@ -250,8 +250,11 @@ sweep set together with a tripping maker from the cycle of its trip event, so a 
 covered without a gap from its trip or its disabling until its walk ends.
 
 Rows are walked one at a time with a ``walk_op_t`` broadcast, held until every bank has
-acknowledged. A bank acknowledges once it has done the row and egress has taken its
-delete record. The row's mask is the sweep set when the row starts. Any join sets the
+acknowledged. A bank acknowledges once it has written the row, and a delete record that it
+offered may still wait for egress. ``delete_held`` tells the sequencer, two edges after a
+bank raises or drops its delete, whether any bank still holds one. A sweep row starts only
+when none does, so a bank never holds two deletes. The row's mask is the sweep set when
+the row starts. Any join sets the
 count of rows left to 256, and the walk then runs from the next row that starts, so a
 maker that joins during a row is covered by the 256 rows after it. The row in progress at
 the join is visited again as the last. The set is cleared when the count reaches zero and
@@ -260,12 +263,16 @@ no row is in progress.
 After reset the sequencer runs the initialization walk, 256 rows of ``clear`` in every bank
 at once, which no pause stops. A scrub row is requested after each tick walk and starts
 ahead of any sweep row. ``scrub_count`` counts requests until their rows start. Scrub
-requests must never be lost, because every row must be visited within 256 ticks. Requests
-come only after tick walks, which never run while a commit or a configuration record
-pauses the sweeps, so a row starts within a walk's time of its request and the count stays
-far below its limit of 15, which an assertion checks. No tick
-waits for a scrub row, because a tick that waited for one behind a commit's pause would
-deadlock.
+requests must never be lost, because every row must be visited within 256 ticks. A scrub
+row never waits for egress. While a delete is held it carries an empty mask, so it clears
+old records and deletes nothing, and the swept slots of its row are left to the sweep's
+own visit. A scrub row therefore waits only for the row in progress, which every bank
+writes within a walk's time whatever the book does, and for a pause. The pause is never
+raised during a tick walk, and a tick that finds it raised while a mass quote waits
+clears it, while a commit or a configuration record that holds it holds the ticks as
+well. No request is added while a scrub row waits for a pause, so the count stays far
+below its limit of 15, which an assertion checks. No tick waits for a scrub row, because
+a tick that waited for one behind a commit's pause would deadlock.
 
 .. list-table::
    :header-rows: 1
@@ -288,12 +295,15 @@ deadlock.
    * - ``walk_op`` (walk_op_t), ``walk_ack``
      - out, in
      - row operation to every bank, and one acknowledge pulse from each bank
+   * - ``delete_held``
+     - in
+     - registered at the hub: a bank holds a delete for egress
    * - ``sweep_pause``
      - in
      - from the scheduler: start no sweep or scrub row
    * - ``sweep_quiet``
      - out
-     - no row in progress, initialization done
+     - no row in progress and no delete held, initialization done
    * - ``scrub_request``
      - in
      - one scrub row, pulsed after a tick walk
@@ -444,7 +454,8 @@ in one, odd entries in the other, word {buffer, entry/2}.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The crossbar registers quote ports A and B and the row operation at the hub, drives them
-to every bank slice, and registers ``commit_done`` and ``walk_ack`` on their way back. It
+to every bank slice, and registers ``commit_done``, ``walk_ack`` and ``delete_held`` (a bank
+holds a delete) on their way back. It
 returns the read data of the bank read at the last edge, selected by a register in the hub
 (``read_bank``). Each bank has its own delete channel to egress (``delete_valid``,
 ``delete_row``, ``delete_maker``, ``delete_ready``).
@@ -484,10 +495,10 @@ merge is applied to the written data.
      - registered pulse: one FIFO entry written
    * - ``walk_op`` (walk_op_t), ``walk_ack``
      - in, out
-     - row operation, and a registered acknowledge once the row is done and its delete taken
-   * - ``delete_valid``, ``delete_maker``, ``delete_ready``
-     - out, out, in
-     - one delete record a row, held until egress takes it
+     - row operation, and a registered acknowledge once the row is written
+   * - ``delete_valid``, ``delete_row``, ``delete_maker``, ``delete_ready``
+     - out, out, out, in
+     - one delete record a row, with its row, held until egress takes it
 
 ``book_egress``
 ~~~~~~~~~~~~~~~

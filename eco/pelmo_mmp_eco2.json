@@ -52,7 +52,7 @@
       "+test=latency",
       "+test=ordering +cycles=1000000",
       "+test=validation",
-      "+test=sweep +cycles=100000",
+      "+test=sweep +part=held +cycles=1300000",
       "+test=window +cycles=1600000",
       "+test=reset +cycles=200000",
       "+test=reset +cycles=200000 +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
