@@ -117,10 +117,11 @@ minutes (``build/equivalence_final/planted`` of the Release 1.4 build).
 Assertions
 ----------
 
-The RTL holds six immediate assertions, in the slot banks, the commit scheduler and the trip
-sequencer. The sign-off command runs the testbench in Verilator without them, so ``make
-bench`` and ``make bench-eco1`` run the twelve bench runs of each level in the project's
-simulator, which fails a run on a failed assertion. Both run in continuous integration and
+The RTL of the levels in use holds eight immediate assertions, in the slot banks, the commit
+scheduler and the trip sequencer (six in Release 1.3). The sign-off command runs the
+testbench in Verilator without them, so ``make bench-eco2`` and ``make bench-1150`` run the
+twelve bench runs of each level in the project's simulator, which fails a run on a failed
+assertion. Both run in continuous integration and
 in ``make signoff``, and take about 20 seconds each. ``make bench-assertion-planted`` copies
 the RTL, changes the slot banks' first assertion so that every execution read violates it
 (``tests/cases/assertion_planted.patch``), and requires the ``latency`` run to fail on that
@@ -144,6 +145,15 @@ maker's message, a delete ahead of the disabling configuration's record, and
 fails with another message, fails the target. On the repaired RTL the same runs pass, and
 the target then fails every one of them, as seen once with its file list pointed at the
 repaired RTL. It runs in continuous integration and in ``make signoff``.
+
+``make scrub-bench-before`` runs the held part of ``+test=scrub_stall`` on the RTL of the
+repair before the scrub mend (``build/eco2/repair``) twice. With the RTL's assertions the run
+must fail at the scrub count's assertion in the trip sequencer, and on a copy without that
+assertion it must end with the case's own failure at slot B's grant (``slot B after 512
+ticks``, trip bit expected), as a gate-level run would see the fault. Pointed at the mended
+RTL the target fails at its first run, as seen once. ``make scrub-bench`` runs both parts of
+the case alone on the mended RTL, the part with a sweep row held and the part without, and
+requires BENCH PASS. Both run in continuous integration and in ``make signoff``.
 
 The checks of ECO 1 (``make eco1-bench-frozen``, the metal ECO and ``make released-defs``)
 run at commit 23493ee, where the ECO 1 level is built.
@@ -290,6 +300,10 @@ cells (``tests/cases/utilization_grown.tcl``), which must fail that item.
    * - ``eco2-bench-before``
      - each of the four cases fails on the RTL of ECO 1 with its fault's message
      - the same RTL and cases
+   * - ``scrub-bench-before``, ``scrub-bench``
+     - the scrub case fails on the repair's RTL at the assertion and at slot B's grant, and
+       both its parts pass on the mended RTL
+     - the same RTL and case
 
 The speed grade's constraints set no slew limit on clock paths either (no
 ``set_max_transition -clock_path``), so the statement of work's check of clock-path slew on

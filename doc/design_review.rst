@@ -718,3 +718,35 @@ each of P1 to P4.
      - Run: both manifests of commit cf9c582 list both written SDC files, with SIGNOFF
        PASS; the reference register lies within 0.1 ps of the layout tool's mean arrival.
 
+
+Review of Release 1.7 as landed
+-------------------------------
+
+Release 1.7 was simulated at 16 and at 12 banks with a book-update stream held low for
+hundreds of ticks while a sweep waits. Row Q1 is a fault seen at the ports and at the
+trip sequencer's assertion. Every earlier release has the same code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - Q1
+     - A sweep row stayed in progress until egress had taken its deletes, and a scrub row
+       could start only after it. With ``book_tready`` held low the scrub count reached 15
+       at the 16th tick, later requests were dropped, and no row was scrubbed. A series
+       record from 512 ticks earlier then read as in the window, so a maker at its series
+       limit was not tripped.
+     - high
+     - A bank acknowledges a row once it has written it and keeps the delete's row with the
+       delete. A sweep row waits until no delete is held, and a scrub row runs while one
+       is held, without the sweep mask.
+     - ``+test=scrub_stall``
+     - Run and passed: fails on the RTL of Release 1.7 (``make scrub-bench-before``),
+       passes on the mend in the sweep run of signoff-48 and 49 and in ``make
+       scrub-bench``.

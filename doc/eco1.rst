@@ -8,7 +8,7 @@ a configuration state. The change is made as an ECO on the signed-off layout of 
 which stays the frozen base: its RTL, testbench, constraints and scripts are unchanged.
 
 The RTL and testbench change of ECO 1 (``eco/eco1.patch``) is part of the design in use, under
-the repair of Release 1.7, which is laid out again. The metal change on the routed database
+the repair of Release 1.7 and the scrub mend of Release 1.8, which are laid out again. The metal change on the routed database
 (``flow/eco1.tcl``), the ECO level's sign-off and the comparison of released DEFs are no
 longer built. They run at commit 23493ee, where ``make signoff`` rebuilds Release 1.3 and
 the ECO level and this chapter's figures were made.

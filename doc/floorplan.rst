@@ -385,15 +385,15 @@ the included table.
 Repair at 941 ps
 ----------------
 
-The repaired level ``pelmo_mmp_eco2`` is laid out again at 941 ps with the scripts of
-Release 1.3 and the outline taken as given (``flow/pelmo_mmp_eco2.tcl``), under the
-starting-utilization bound of 53.0% that the speed grade uses. Its netlist of 60,080 cells
-gives 52.61% at the floorplan, and ``tests/cases/utilization_grown.tcl`` lifts it to 53.05%,
-which the check fails. The bank fields, macro positions and pin field are those of
+The repaired and scrub-mended level ``pelmo_mmp_eco2`` is laid out again at 941 ps with the
+scripts of Release 1.3 and the outline taken as given (``flow/pelmo_mmp_eco2.tcl``), under
+the starting-utilization bound of 53.0% that the speed grade uses. Its netlist of 60,185
+cells gives 52.60% at the floorplan, and ``tests/cases/utilization_grown.tcl`` lifts it to
+53.04%, which the check fails. The bank fields, macro positions and pin field are those of
 Release 1.3, and the LEF written from its layout is byte for byte the committed one. The
-table below is generated from its routed database, run repair-1, the layout of the level
-in use at 941 ps. Every bank's paths have positive slack, the worst +63.5 ps on bank 8's
-merge paths and +69.3 ps on bank 0's request paths.
+table below is generated from its routed database, run scrub-1, the layout of the level in
+use at 941 ps. Every bank's paths have positive slack, the worst +27.0 ps on bank 10's
+request paths and +59.3 ps on bank 9's merge paths.
 
 .. include:: bank_paths_eco2.rst
 
@@ -412,7 +412,7 @@ written from the routed layout is byte for byte the LEF of Release 1.3.
    * - quantity
      - value
    * - standard cells in the netlist at 870 ps
-     - 9,327.7 um2
+     - 9,349.4 um2
    * - macros (16 x 256x128, 4 x 256x64, 4 x 64x64)
      - 26,217.0 um2
    * - die, as given
@@ -420,7 +420,7 @@ written from the routed layout is byte for byte the LEF of Release 1.3.
    * - core
      - 320.490 x 212.220 um (68,014 um2)
    * - utilization at the floorplan, taps included
-     - 52.73%
+     - 52.75%
    * - bound on that utilization
      - 53.0%
 
@@ -429,8 +429,8 @@ the level judges the utilization against it in place of 52% within one point, an
 other item as for the block. ``tests/cases/utilization_grown.tcl`` adds about 300 um2 of
 flip-flops to the floorplan, and the check must then fail the utilization item.
 
-The table below is generated like the one in Banks, from the routed database of run grade-5
-at 870 ps, the speed grade's layout of the repaired RTL. The macros' early clock of about
+The table below is generated like the one in Banks, from the routed database of run grade-6
+at 870 ps, the speed grade's layout of the mended RTL. The macros' early clock of about
 60 ps is kept.
 
 .. include:: bank_paths_1150.rst
@@ -439,9 +439,9 @@ at 870 ps, the speed grade's layout of the repaired RTL. The macros' early clock
    :width: 640
    :alt: routed speed grade, cells and pins only, with the banks, macros and pin field of Release 1.3
 
-The picture shows the routed speed grade of run grade-5 with wires, grid and fill hidden
+The picture shows the routed speed grade of run grade-6 with wires, grid and fill hidden
 (``make small-picture-1150``).
 
 Every bank's request, return and merge paths have positive setup slack at 870 ps. The worst
-are bank 4's merge paths (+20.0 ps) and request paths (+60.9 ps), and bank 12's return paths
-(+142.6 ps). The smallest hold slack is +30.3 ps, on the request paths of bank 7.
+are bank 7's merge paths (+28.1 ps), and bank 12's request paths (+47.9 ps) and return paths
+(+160.6 ps). The smallest hold slack is +40.3 ps, on the request paths of bank 6.

@@ -2,9 +2,9 @@ Pelmo-MMP documents
 ===================
 
 Pelmo-MMP is the mass-quote and market-maker protection engine of the options exchange
-matching chip, one flat hard block, ``pelmo_mmp``, in ASAP7. Release 1.7 hands it over at
+matching chip, one flat hard block, ``pelmo_mmp``, in ASAP7. Release 1.8 hands it over at
 941 ps as ``pelmo_mmp_eco2`` and at 870 ps as the speed grade ``pelmo_mmp_1150`` of a faster
-chip, both with the repaired RTL. Its documents are
+chip, both with the repaired and scrub-mended RTL. Its documents are
 listed below in reading order. The specification derives the design from its targets, the
 interface and units chapters are the contracts that the RTL and the testbench are written
 to, the remaining chapters cover the layout, the timing constraints and the checks, and
@@ -55,6 +55,7 @@ synthesis and the bank count, Pin access of a mirrored bank, Placement at the sl
 Clock tree and routing, First full sign-off run, Second sign-off run and the routed seam,
 Power grid on M7 and the third sign-off run, Hold margin, DRC draws and the
 clean-checkout sign-off, ECO 1 and Release 1.4, Release 1.5: the testbench, its proofs
-and the sign-off in sequence, The 1.15 GHz speed grade: placement, repair and closure, and
-The repair of Release 1.7: cases, layouts and sign-off.
+and the sign-off in sequence, The 1.15 GHz speed grade: placement, repair and closure,
+The repair of Release 1.7: cases, layouts and sign-off, and The scrub mend of Release 1.8:
+case, layouts and sign-off.
 The tools that run each step, and their versions, are given in Tools.

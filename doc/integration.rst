@@ -51,7 +51,7 @@ manifest gives the commit, the state of the work tree and the checksum of every 
        without that helper. One register serves both corners, where sign-off takes the
        one nearest the mean at each corner, so a written budget differs from sign-off's
        by that register's distance from the corner's mean, which the target prints (see
-       Release 1.7).
+       Release 1.8).
    * - pin order
      - ``pin_order.rst``
      - Pelmo-MMP pin order
@@ -447,14 +447,15 @@ are committed in ``views/eco1``. They differ from those of Release 1.3 in the ce
 ``clk``, ``tick``, ``exec_req_valid``, ``scan_in[6]`` and ``exec_grant_data[29:16]``, whose
 wires were extracted again beside the new cell. The port timing of Release 1.3 still holds.
 
-Release 1.7
+Release 1.8
 -----------
 
-Release 1.7 hands over two levels, both of the repaired RTL: ``pelmo_mmp_eco2`` for the
-chip at 941 ps and the speed grade ``pelmo_mmp_1150`` at 870 ps. Releases 1.3 and 1.4 are
-no longer handed over. The pins, the pin order, the LEF, the grant status codes, the 6-cycle
-grant, the trip event and the book-update stream are those of Release 1.4. What a
-neighbour sees changes only where Release 1.4 broke the interface:
+Release 1.8 hands over two levels, both of the repaired and scrub-mended RTL:
+``pelmo_mmp_eco2`` for the chip at 941 ps and the speed grade ``pelmo_mmp_1150`` at 870 ps.
+Releases 1.3 and 1.4 are no longer handed over. The pins, the pin order, the LEF, the grant
+status codes, the 6-cycle grant, the trip event and the book-update stream are those of
+Release 1.4. What a neighbour sees changes only where Releases 1.4 and 1.7 broke the
+interface:
 
 - ticks that come while issue is held by ``trip_ready`` or by a stalled ``book_tready`` are
   all counted, and ``exec_req_ready`` stays low until the last of their walks ends;
@@ -463,7 +464,9 @@ neighbour sees changes only where Release 1.4 broke the interface:
 - a tick after a reset and before the readys rise holds ``exec_req_ready`` low until its
   walk ends, at most 137 cycles after ``quote_tready`` rises (Pelmo-MMP interface, section
   Reset);
-- the deletes of a disabling configuration follow its kind 4 record.
+- the deletes of a disabling configuration follow its kind 4 record;
+- a row is scrubbed at every tick also while ``book_tready`` holds a sweep's deletes, so a
+  series record older than the window is never counted in it (Release 1.8).
 
 ``make handoff-eco2`` collects the views of the 941 ps level in ``build/handoff_eco2``, its
 Liberty views are committed in ``views/pelmo_mmp_eco2``, and its LEF is byte for byte the
@@ -472,7 +475,7 @@ register within 0.1 ps of the layout tool's mean arrival at both corners. The ch
 should deliver ``clk`` to the block's pin one mean insertion delay ahead of the clock at the
 neighbours' registers.
 
-.. list-table:: Insertion delay of ``pelmo_mmp_eco2`` from the ``clk`` pin, run signoff-38
+.. list-table:: Insertion delay of ``pelmo_mmp_eco2`` from the ``clk`` pin, run signoff-46
    :header-rows: 1
 
    * - figure
@@ -480,18 +483,18 @@ neighbours' registers.
      - TT
      - FF
    * - mean arrival at the registers
-     - 320.6 ps
-     - 240.0 ps
-     - 194.9 ps
+     - 293.3 ps
+     - 216.6 ps
+     - 174.3 ps
 
-The 1,312 port registers lie within 22.2 ps of the mean, against the 47.1 ps that the
+The 1,312 port registers lie within 14.9 ps of the mean, against the 47.1 ps that the
 sign-off clocks check allows.
 
 Speed grade
 -----------
 
 The faster chip, with its core clock at 1.15 GHz, carries eight instances of the speed grade
-``pelmo_mmp_1150``. It is the repaired function of Release 1.7 laid out for ``clk`` at 870 ps,
+``pelmo_mmp_1150``. It is the mended function of Release 1.8 laid out for ``clk`` at 870 ps,
 in the same outline and with the same pins, supply pins and keep-out. Its LEF is byte for
 byte the committed LEF of Release 1.3, and ``make handoff-1150`` stops if it differs. The
 ports behave as those of ``pelmo_mmp_eco2`` cycle for cycle. The grant is on the port 6 cycles
@@ -563,15 +566,15 @@ ahead of the clock at the neighbours' registers, as for the block.
      - TT
      - FF
    * - mean arrival at the registers
-     - 304.3 ps
-     - 226.8 ps
-     - 183.8 ps
+     - 311.1 ps
+     - 232.8 ps
+     - 189.4 ps
 
-The figures come from sign-off run signoff-40 on the layout of run grade-5. The flow's own
-estimate after the clock tree was 305.1 ps at SS and 182.9 ps at FF. The 1,312 port
-registers lie within 16.1 ps of the mean, against the 43.5 ps (5% of the period) that the
+The figures come from sign-off run signoff-47 on the layout of run grade-6. The flow's own
+estimate after the clock tree was 317.2 ps at SS and 193.2 ps at FF. The 1,312 port
+registers lie within 23.0 ps of the mean, against the 43.5 ps (5% of the period) that the
 sign-off clocks check allows. The macros' own tree clocks them
-59 to 67 ps ahead of the register mean in the flow's estimate at SS. The reset and the tick
+51 to 57 ps ahead of the register mean in the flow's estimate at SS. The reset and the tick
 are those of the block, counted in cycles of ``clk``, and the chains shift at 100 MHz as in
 the block.
 

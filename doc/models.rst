@@ -196,8 +196,14 @@ The message model also showed a deadlock when a tick waits for the previous tick
 row while a waiting commit pauses the walk. The tick therefore never waits for a scrub
 row. Scrub requests must be counted rather than dropped when a row waits behind a sweep
 row or a commit, because the design relies on every row being visited within 256 ticks.
-The model lets a tick arrive only when the previous scrub row is done, which the 2,048
-cycles between ticks give.
+The model lets a tick arrive only when the previous scrub row is done. The 2,048 cycles
+between ticks give this only while no held delete or pause keeps the scrub row waiting
+longer, so the model does not judge the scrub's progress while the book stream is stalled.
+The scrub count's assertion and ``+test=scrub_stall`` do (Pelmo-MMP units, section
+trip_sequencer). The model's banks also acknowledge a row only once its delete is taken,
+where the design's banks acknowledge it once written and a scrub row may then pass a held
+delete. For sweep rows and commits the order is the same in both, since neither starts
+while a delete is held.
 
 The walk is modelled as writing every slot of its row, because the Pelmo-MMP units
 chapter (section bank_crossbar and slot_bank) makes each walk access a read-merge-write

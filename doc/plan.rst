@@ -725,8 +725,8 @@ Speed grade
 -----------
 
 A faster version of the matching chip runs its core clock at 1.15 GHz and carries eight
-instances of the speed grade ``pelmo_mmp_1150``. The speed grade is the repaired design of
-Release 1.7 (Repair), synthesized and laid out at a period of 870 ps. Its RTL is the copy of
+instances of the speed grade ``pelmo_mmp_1150``. The speed grade is the repaired and
+scrub-mended design (Repair), synthesized and laid out at a period of 870 ps. Its RTL is the copy of
 the repair level ``pelmo_mmp_eco2``, unchanged. The outline, the pins, the 24 macros and the 16
 banks are those of Release 1.3. The two grades run on different core clocks and never sit
 in one chip. The speed grade therefore keeps the cell name ``pelmo_mmp``, which the locked
@@ -858,6 +858,12 @@ out again and not changed on the routed database: the level ``pelmo_mmp_eco2`` a
 the block's own limits, in the outline of Release 1.3 taken as given under the bound of
 53.0% above, and the speed grade at 870 ps. The targets are those of the block and of the
 speed grade.
+
+Release 1.8 mends the scrub, which stopped while a sweep row waited for the book stream to
+take its deletes (Pelmo-MMP design review, section Review of Release 1.7 as landed). The
+change lies in the slot banks, the crossbar and the trip sequencer (Pelmo-MMP units) and
+stands in ``eco/scrub.patch``, applied after ``eco/eco2.patch``. It adds 130 registers, so
+both levels are laid out again in the same way.
 
 Status
 ------
