@@ -275,28 +275,28 @@ the reset check. ``make signoff`` runs it after the sign-off command. The floorp
 place of 52% within one point, and runs once more on a floorplan grown by about 300 um2 of
 cells (``tests/cases/utilization_grown.tcl``), which must fail that item.
 
-.. list-table:: Own checks of the levels in use, in the make signoff of signoff-44 and 45
+.. list-table:: Own checks of the levels in use, in the clean checkout of signoff-50 and 51
    :header-rows: 1
 
    * - check
      - ``pelmo_mmp_eco2``
      - ``pelmo_mmp_1150``
    * - ``check-floorplan``
-     - pass, 52.61% at the floorplan, the grown floorplan fails at 53.05%, the five planted
+     - pass, 52.60% at the floorplan, the grown floorplan fails at 53.04%, the five planted
        faults each fail their item
-     - pass, 52.73%, the grown floorplan fails at 53.17%, the five planted faults fail
+     - pass, 52.75%, the grown floorplan fails at 53.19%, the five planted faults fail
    * - ``pin-order``
      - pass
      - pass
    * - ``scan-check``
-     - pass, 16 chains of 996 or 997 flops shift through on the routed netlist
+     - pass, 16 chains of 1,004 or 1,005 flops shift through on the routed netlist
      - pass, the same
    * - ``reset-check``, RTL and netlist
      - pass, readys up 265 cycles after ``rst_n`` rose
      - pass, the same
    * - ``vt-check``
-     - pass, SLVT 13.59% of 81,655 cells
-     - pass, SLVT 16.49% of 84,165 cells
+     - pass, SLVT 10.25% of 81,129 cells
+     - pass, SLVT 12.31% of 80,535 cells
    * - ``eco2-bench-before``
      - each of the four cases fails on the RTL of ECO 1 with its fault's message
      - the same RTL and cases

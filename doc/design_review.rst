@@ -748,5 +748,5 @@ trip sequencer's assertion. Every earlier release has the same code.
        is held, without the sweep mask.
      - ``+test=scrub_stall``
      - Run and passed: fails on the RTL of Release 1.7 (``make scrub-bench-before``),
-       passes on the mend in the sweep run of signoff-48 and 49 and in ``make
-       scrub-bench``.
+       passes on the mend in the sweep run of signoff-50 and 51, at gate level too, and in
+       ``make scrub-bench``.

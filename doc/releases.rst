@@ -4,10 +4,80 @@ Pelmo-MMP releases
 Pelmo-MMP is released as levels that ``make signoff`` rebuilds from a clean checkout and
 judges one after the other. Release 1.3 is the frozen block ``pelmo_mmp``, Release 1.4 adds
 the ECO level ``pelmo_mmp_eco1`` on its routed database, Release 1.5 changes the testbench
-and the sign-off of both levels but neither layout, Release 1.6 adds the speed grade, and
-Release 1.7 repairs the RTL at both levels in use. Pelmo-MMP interface describes Release
-1.7. Release 1.3 gave a tripped maker's execution status 1, and Releases 1.3 to 1.6 have the
-four faults that Release 1.7 mends.
+and the sign-off of both levels but neither layout, Release 1.6 adds the speed grade,
+Release 1.7 repairs the RTL at both levels in use, and Release 1.8 mends the scrub at both.
+Pelmo-MMP interface describes Release 1.8. Release 1.3 gave a tripped maker's execution
+status 1, Releases 1.3 to 1.6 have the four faults that Release 1.7 mends, and Releases 1.3
+to 1.7 stop the scrub while a sweep row waits for the book stream.
+
+Release 1.8
+-----------
+
+Release 1.8 is commit 1ba4ac9, and later commits add only records and documents. It
+mends a fault that every earlier release has (Pelmo-MMP design review, section Review of
+Release 1.7 as landed): while ``book_tready`` was held low, a sweep row waited for egress to
+take its deletes and held every scrub row behind it, so after 15 ticks no row was scrubbed
+and a series record read as in the window again once the tick number wrapped. The mend is
+``eco/scrub.patch``, applied after ``eco/eco2.patch``, with the case ``+test=scrub_stall``,
+which fails on the RTL of Release 1.7. It adds 130 registers, so both levels in use are laid
+out again with the settings of Release 1.7, in the outline, pins and LEF of Release 1.3. The
+layouts of Release 1.7 rebuild at commit 363b7be.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+     - run
+   * - verdicts at the release bars
+     - SIGNOFF PASS at every level in use
+     - ``pelmo_mmp_eco2`` SIGNOFF PASS (30 checks, record 17 of 17), ``pelmo_mmp_1150`` SIGNOFF PASS (30 checks, record 17 of 17)
+     - signoff-50 and 51
+   * - sign-off in a clean checkout
+     - passes, within the machine's 47 GB
+     - every step of ``make signoff`` passed, the speed grade's sign-off and the own checks
+       started beside the end of the eco2 sign-off; 23.6 GB over a run's process tree at the peak
+     - signoff-50 and 51
+   * - the scrub fault
+     - none
+     - ``scrub_stall`` fails on the RTL of Release 1.7 at the scrub count's assertion and at
+       slot B's grant, and passes on the mend in both simulators, at 16 and 12 banks, and at
+       gate level in the sweep run
+     - ``make scrub-bench-before``, ``make scrub-bench``, the gate-level runs of signoff-50 and 51
+   * - rate and grant
+     - 1.2 entries a cycle, within 7 cycles
+     - 1.242 entries a cycle, 6 cycles at both levels
+     - signoff-50 and 51
+   * - ``pelmo_mmp_eco2``, setup and hold
+     - 941 ps at SS, hold at FF
+     - setup +35.7 ps at SS, hold +4.8 ps at FF (SS +16.9)
+     - signoff-50
+   * - speed grade, setup and hold
+     - 870 ps at SS, hold at FF
+     - setup +28.6 ps at SS, hold +6.9 ps at FF (SS +19.8)
+     - signoff-51
+   * - port registers
+     - within 5% of the period of the mean arrival
+     - within 14.9 ps at 941 ps (mean 293.3 ps at SS), within 23.0 ps at 870 ps (mean 311.1 ps)
+     - signoff-50 and 51
+   * - LEF
+     - the pins of Release 1.3
+     - the LEF of Release 1.3, byte for byte, at both levels
+     - rebuilt check of signoff-50 and 51
+   * - power and drop
+     - 3% per rail
+     - 189.4 mW, 1.51% VDD and 1.26% VSS at 941 ps; 205.3 mW, 1.64% VDD and 1.36% VSS at 870 ps
+     - signoff-50 and 51
+   * - own checks and proofs
+     - pass
+     - floorplan checks (52.60% and 52.75% under 53.0%), 16 chains, reset runs, SLVT 10.25%
+       and 12.31%, both final netlists EQUIVALENT, the planted difference found
+     - the clean checkout of signoff-50 and 51
+   * - CI
+     - about 20 minutes
+     - 1,400 s from a clean clone of af970f7, beside other runs
+     - local ``bash .ci/run``
 
 Release 1.7
 -----------

@@ -254,11 +254,10 @@ acknowledged. A bank acknowledges once it has written the row, and a delete reco
 offered may still wait for egress. ``delete_held`` tells the sequencer, two edges after a
 bank raises or drops its delete, whether any bank still holds one. A sweep row starts only
 when none does, so a bank never holds two deletes. The row's mask is the sweep set when
-the row starts. Any join sets the
-count of rows left to 256, and the walk then runs from the next row that starts, so a
+the row starts. Any join sets the count of rows left to 256, and the walk then runs from the next row that starts, so a
 maker that joins during a row is covered by the 256 rows after it. The row in progress at
-the join is visited again as the last. The set is cleared when the count reaches zero and
-no row is in progress.
+the join is visited again as the last. The set is cleared when the count reaches zero, no
+row is in progress and no delete is held.
 
 After reset the sequencer runs the initialization walk, 256 rows of ``clear`` in every bank
 at once, which no pause stops. A scrub row is requested after each tick walk and starts

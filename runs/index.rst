@@ -845,4 +845,89 @@ The record of these runs is "Placement at the slow corner".
        29 of 30 and 16 of 20; 4,068 s and 21.7 GB. Own checks, both proofs, the planted
        difference, the repair's cases on ECO 1 and both benches passed; ``make signoff``
        passed as a whole in 9,589 s.
-
+   * - scrub-1
+     - routed and streamed to GDS
+     - +27.0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - not read
+     - The scrub mend at 941 ps, ``make gds-eco2`` with 8 threads from synthesis into
+       ``build/eco2``: the mended copy of the RTL (60,185 cells, 16,076 registers) with the
+       settings of Release 1.7, 52.60% at the floorplan. The same final DEF came out at 4
+       threads. Its record is "The scrub mend of Release 1.8: case, layouts and sign-off".
+   * - grade-6
+     - routed and streamed to GDS
+     - +26.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - not read
+     - The speed grade on the mended RTL (60,063 cells) with the settings of Release 1.7,
+       52.75% at the floorplan; placement ended at -50.5 ps on ideal clocks.
+   * - signoff-46
+     - ``slack,electrical,clocks`` on scrub-1
+     - +35.7
+     - 0
+     - +4.8
+     - 0
+     - not run
+     - not read
+     - PASS: setup +35.7 / +167.6 / +223.6 ps at SS / TT / FF, hold +16.9 / +10.5 / +4.8 ps,
+       port registers within 14.9 ps of the mean arrival (293.3 ps at SS).
+   * - signoff-47
+     - ``slack,electrical,clocks`` on grade-6
+     - +28.6
+     - 0
+     - +6.9
+     - 0
+     - not run
+     - not read
+     - PASS: setup +28.6 / +154.6 / +207.3 ps, hold +19.8 / +12.7 / +6.9 ps, port registers
+       within 23.0 ps of the mean arrival (311.1 ps at SS).
+   * - signoff-48
+     - ``--record`` with bench, size, placement, routing, power, slack, exceptions and
+       constrained on scrub-1
+     - +35.7
+     - 0
+     - +4.8
+     - 0
+     - not run
+     - 12,512 of cells
+     - PASS, 8 checks, figures written to ``runs/signoff.csv``: 1.242 entries a cycle,
+       6-cycle grant, 60,161 cells synthesized, 189.4 mW.
+   * - signoff-49
+     - the same on grade-6
+     - +28.6
+     - 0
+     - +6.9
+     - 0
+     - not run
+     - 12,571 of cells
+     - PASS, 8 checks, figures written: 1.242 entries a cycle, 6-cycle grant, 60,039 cells
+       synthesized, 205.3 mW.
+   * - signoff-50
+     - sign-off at the release bars in a clean checkout of 1ba4ac9 (``make signoff``),
+       scrub mend
+     - +35.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 12,512 of cells
+     - SIGNOFF PASS, 30 checks passed, record 17 of 17; the final DEF of scrub-1 byte for
+       byte; mutants 29 of 30 and 16 of 20; 1,222 of 1,224 lines; 5,376 s and 22.2 GB.
+   * - signoff-51
+     - the speed grade's sign-off at the release bars in the same checkout, started by hand
+       after ``make signoff`` was stopped
+     - +28.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,571 of cells
+     - SIGNOFF PASS, 30 checks passed, record 17 of 17; the final DEF of grade-6 byte for
+       byte; mutants 29 of 30 and 16 of 20; 4,415 s and 23.6 GB. The own checks, proofs and
+       simulator runs of ``make signoff`` then passed in the same checkout.
